@@ -1,0 +1,375 @@
+Manitoba-DCC specification
+==========================
+
+Manitoba-DCC rebuilds delta color compression for render-target blocks that
+shader-storage writes left uncompressed. The render backend sends the address
+of each such 256-byte block (8x8 pixels, RGBA8). The walker reads the block
+from the L2, encodes it, and where it fits 2:1 or 4:1 it writes the compressed
+data and the block's 4-bit header back in place. It is built in ASAP7 at
+1.41 GHz as one top level, ``dcc_walker``, with four placed copies of one
+hardened encode slice, ``dcc_slice``.
+
+Ports and registers are tabled in interface.rst. This document gives the
+behaviour behind them, the encoding format, the pipelines and their cycle
+counts, the floorplan and the clocking.
+
+Levels, clocks and resets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Description
+   * - ``dcc_walker``
+     - top level: top logic, slices ``u_slice0`` to ``u_slice3`` (west to east), three SRAMs
+   * - ``dcc_slice``
+     - hardened encode slice, one netlist and one layout placed four times, eight SRAMs
+   * - ``clk``
+     - core clock, 0.709 ns (1.41 GHz)
+   * - ``apb_pclk``
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``func``
+     - functional mode, ``scan_en`` and ``scan_mode`` at 0
+   * - ``shift``
+     - scan shift mode, ``clk`` and ``apb_pclk`` at 10 ns, ``scan_en`` and ``scan_mode`` at 1
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are
+asserted asynchronously and released through a reset synchronizer
+(``reset_sync``) in their own domain. Every other flip-flop takes a
+synchronous, active-high reset from its domain's synchronizer, because ASAP7
+has no scan flip-flop with an asynchronous reset. The core reset reaches each
+slice through one register stage inside the slice (``rst_slice``), so a slice
+leaves reset one cycle after the top.
+
+Definitions
+-----------
+
+Block address
+   36-bit address of a 256-byte block. Bits [35:6] give the header line and
+   bits [5:0] the block's nibble within it.
+
+Header line
+   256 bits holding the 4-bit headers of 64 consecutive blocks. Nibble ``n``
+   occupies bits [4n+3:4n]. A header line address (39 bits) counts 32-byte
+   header lines.
+
+Header code
+   0 uncompressed, 1 compressed 2:1 (four rows), 2 compressed 4:1 (two rows).
+   The walker writes only codes 1 and 2, and rebuilds only blocks whose code is 0.
+
+Row, beat
+   A block is eight rows of 256 bits. Row ``y`` (read beat ``y``) holds pixels
+   (0, y) to (7, y); pixel ``x`` is bits [32x+31:32x] with R in [7:0], G in
+   [15:8], B in [23:16] and A in [31:24]. An encoded block is two or four rows,
+   written as beats 0 to 1 or 0 to 3.
+
+Rebuild id
+   {tracker entry[4:0], block in line[5:0]}, 11 bits. It names the tracker
+   entry that covers the block while it is rebuilt.
+
+Latency
+   Counted in clock edges. The first edge that samples a transfer at its
+   starting point is edge 1, and the latency is the number of the edge that
+   loads the end point. A west transfer sampled by the port register at edge 1
+   and written into the intake buffer at edge 6 has a latency of 6 cycles.
+
+Encoding format
+---------------
+
+Each channel (R, G, B, A) is predicted separately, with 8-bit values and
+arithmetic modulo 256. A residual is ``(value - prediction) mod 256`` read as a
+signed 8-bit number. Three predictors are defined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Predictor
+     - Prediction of pixel (x, y)
+   * - 0
+     - block anchor
+     - pixel (0, 0)
+   * - 1
+     - quad anchors
+     - pixel (4*floor(x/4), 4*floor(y/4)), the top-left pixel of its 4x4 quad
+   * - 2
+     - gradient
+     - left + up - up-left where x > 0 and y > 0; left where y = 0 and x > 0;
+       up where x = 0 and y > 0; pixel (0, 0) itself at (0, 0)
+
+Anchor pixels predict themselves, so their residual is 0. The width of a
+residual ``r`` is the least ``n`` in 0 to 8 with -2^(n-1) <= r <= 2^(n-1) - 1
+(width 0 holds only 0). A channel's width ``W`` is the largest width of its 64
+residuals. The encoded size in bits is::
+
+   size = 18 + anchors + 64 * (W_R + W_G + W_B + W_A)
+
+with ``anchors`` 32 for predictors 0 and 2 and 128 for predictor 1. Mode
+select takes the predictor with the smallest size, the lower code on a tie.
+The block is encoded 4:1 (header code 2, two rows) if that size is at most
+512 bits, else 2:1 (code 1, four rows) if it is at most 1024, and is otherwise
+skipped. A block is also skipped when any of its read beats returned a header
+code other than 0.
+
+The bit stream is packed from bit 0 of row 0 upwards, so stream bit ``k`` is
+bit ``k mod 256`` of row ``floor(k/256)``. Fields follow one another with no
+gaps, in this order:
+
+#. predictor code, 2 bits;
+#. widths ``W_R``, ``W_G``, ``W_B``, ``W_A``, 4 bits each;
+#. anchors: pixel (0, 0) as 32 bits for predictors 0 and 2, or the anchor
+   pixels of quads 0 to 3 (quad ``q`` at x = 4*(q mod 2), y = 4*floor(q/2)) as
+   32 bits each for predictor 1;
+#. residuals for pixels in raster order (index 8y + x), each pixel's R, G, B
+   and A residuals in the low ``W`` bits of their two's-complement value.
+
+Stream bits past the last field, up to the end of the last row, are 0.
+
+Throughput
+----------
+
+``LANES`` (package ``dcc_pkg``) is the number of pixels each slice handles per
+cycle, 4 or 8. A slice reads a block's rows in 64/LANES cycles in each of its
+two passes, and the passes of successive blocks overlap, so a slice encodes a
+block every 64/LANES cycles. At 8 lanes the four slices take a block every 2
+cycles, which is also the rate at which the dirty queue's single-ported SRAM
+can write and read one entry each. The full rate is reached by streams whose
+blocks fall into runs within header lines (at most 32 header lines with work
+in flight), with no entry dropped at the pop, and with L2 read latency under
+about 100 cycles so that 16 intake slots cover it.
+
+Top units
+---------
+
+dirty_queue
+   A FIFO of {surface slot[2:0], block address[35:0]} in one 2048x39 SRAM
+   (``sram_2048x39``), with a two-entry flop head buffer that entries bypass
+   into while the SRAM is empty. An invalidation is accepted on ``rb_inv`` only
+   when its surface slot is enabled and the block lies in that surface
+   (block base <= address[35:6] < block base + line count); any other
+   invalidation is accepted, dropped and counted in ERRORS. While ``CTRL.enable``
+   is 0 every invalidation is accepted and dropped without counting. While the
+   SRAM holds entries, ``rb_inv_ready`` admits at most one entry every two
+   cycles, because the SRAM takes one access a cycle and the pop needs the
+   other. A flush (``rb_inv_flush`` = 1) is never queued: ``rb_inv_ready`` stays
+   low for it until the queue, the retry buffer, the tracker and the header
+   buffer are empty, every committed block's last beat has left the east port
+   register, and every header write-out has its credit back. The flush is
+   then accepted in one cycle. Each accepted entry increments its surface's
+   busy count, which the pop decrements.
+
+walk_sequencer
+   Pops one entry a cycle at most and looks its block up in the order tracker,
+   the header buffer and the write-out slots. The entry is
+
+   * dropped and counted in DUPLICATES when the block is in flight, or
+     committed with its header still pending in the tracker, the header
+     buffer, a write-out slot waiting for a credit, or a write-out sent on
+     ``wc_hdr`` whose credit has not returned. No write has reached the block
+     since that rebuild was dispatched, because every write to it is snooped;
+   * set aside in the retry buffer (4 entries) when the block is cancelled
+     and its drop is not yet reported, and retried once the tracker shows it
+     idle. The sequencer stalls while the retry buffer is full;
+   * otherwise dispatched. It joins the tracker entry of its header line, or
+     allocates a free entry and computes the header line address
+     (header base + address[35:6] - block base) from the surface descriptor.
+     If no entry is free, the oldest entry that may retire is retired early
+     and the pop waits.
+
+   A dispatch picks the next slice in round-robin order that has a free intake
+   slot, takes the lowest free slot there, sends {slot, rebuild id, address}
+   to the slice and issues the read {slice, slot, address} on ``l2_req``. The
+   slice's block table holds the dispatch one edge after the sequencer's
+   dispatch register, and the read is not accepted at ``l2_req`` before that
+   edge.
+
+order_tracker
+   32 entries, each one header line ({address[35:6], header line address,
+   surface slot}) with a 3-bit state for each of its 64 blocks: idle, in
+   flight, cancelled, committed 2:1, committed 4:1. Dispatch sets in flight;
+   a commit report sets committed; a skip or drop report sets idle; a snoop
+   that finds the block in flight sets cancelled; a snoop that finds it
+   committed sets idle (the render backend then owns the header). An entry
+   retires when none of its blocks is in flight or cancelled, no commit
+   report for it arrived in the last 8 cycles (the last beat of a commit
+   leaves the east port register at most 8 edges after the commit), and no
+   dispatch joined it for RETIRE_TIME cycles, or earlier when an entry is
+   needed or a flush waits. Its committed blocks are then merged into the
+   header buffer as a pending mask and a ratio mask, and the entry is freed.
+
+header_buffer
+   Two 256x256 SRAMs (``sram_256x256``), a direct-mapped buffer of 512 header
+   lines: bank = address bit 6, row = bits [14:7]. Each line's valid bit and
+   tag (bits [35:15]) are flip-flops reset by ``rst_n``. A row holds the
+   header line address (39 bits), a pending mask (64) and a ratio mask (64,
+   1 for 4:1). A merge writes a new line, ORs into a valid line of the same
+   tag, or first moves a different line in its row out to a write-out slot.
+   Lines are written out when a merge meets another line in their row, when
+   older than WRITEOUT_AGE cycles, when the reserve below is full, and on a
+   flush.
+
+   The write-out path has 32 slots, each {header line address, pending mask,
+   ratio mask, sent}. Valid lines plus occupied slots never exceed 32: a
+   merge that would make a new valid line while the count is at 32 first
+   writes the oldest valid line out, and stalls until it can. A line written
+   out takes its slot from the reserve it already held, so a snoop hit can
+   always move a line out. A slot waits for a header credit, is sent on
+   ``wc_hdr`` (data nibble 1 or 2 where the mask is set, 0 elsewhere) and is
+   freed when that credit returns, which the write combiner does only once L2
+   reads see the header. Snoops and lookups search every occupied slot.
+
+snoop pipeline
+   The snoop is answered exactly 4 cycles after the port, identically for every
+   outcome. Edge 1 loads the port register, which also drives the slices'
+   snoop registers (loaded at edge 2). In stage 1 the tag flops are compared,
+   the tracker entries and write-out slots are searched, and on a tag match
+   the bank is read (edge 2). In stage 2 the SRAM row's pending and ratio bits,
+   or the last row read in that bank from its flop copy, give the buffer's
+   answer (edge 3). Stage 3 combines tracker, buffer and slot answers with the
+   commit reports received at edges 2 and 3, and edge 4 loads
+   ``rb_snoop_hit`` and ``rb_snoop_hdr``. A snoop never stalls. On a hit in the
+   buffer the line is moved to a write-out slot from the row just read,
+   without the hit block, and its valid bit is cleared; on a hit in an unsent
+   slot the block's mask bit is cleared; on a hit in the tracker the block
+   becomes idle. A hit on a sent slot is answered and changes nothing.
+
+apb_regs
+   The APB slave runs on ``apb_pclk``; the registers are in the core domain.
+   An access raises a request level that crosses to the core through a
+   two-flop synchronizer, the core performs it and raises an acknowledge that
+   crosses back; the slave then completes the access and lowers the request,
+   and the core lowers the acknowledge. The slave raises a new request only
+   while the synchronized acknowledge is low. While the core is in reset,
+   a synchronized copy of the core reset makes the slave complete every
+   access at once with ``apb_pslverr``.
+
+west_stations, east_stations
+   Port registers of the long channels and the end-column stages that make
+   every slice's channel equally long.
+
+Slice units
+-----------
+
+intake_buffer
+   Four 128x64 two-port register files (``regfile_128x64``) side by side, 16
+   slots of 8 rows. A beat {slot, beat} is written at row {slot, beat} in any
+   order. A slot is ready when all 8 beats are written; ready slots are
+   encoded in the order they became ready. A slot is freed (reported on
+   ``slot_free``) once the encoder's first pass has read it.
+
+delta_predictor
+   For each channel and lane, the residuals of the three predictors and
+   their widths, and the running maximum width per channel and predictor.
+
+mode_select
+   Applies the size formula once a block's last row has passed the first
+   pass and gives the predictor, widths and ratio, or skip.
+
+bit_packer
+   The first pass also copies the block into one of two flop buffers. The
+   second pass reads that copy, forms the chosen predictor's residuals again,
+   and packs fields into 256-bit rows written to the output queue. The two
+   passes overlap across blocks, so there is no bubble between blocks.
+
+output_queue
+   Four 128x64 register files, 16 encoded blocks of up to four rows, kept in
+   encoding order.
+
+commit_unit
+   Holds one credit count for its write channel (pool of 16 beats). The
+   oldest encoded block is committed once the count covers its rows and no
+   snoop has cancelled it, by reading its rows on consecutive cycles. The
+   commit edge is the edge at which the output queue samples the read of the
+   first row. A cancelled block at the head is dropped instead.
+
+snoop_match
+   Compares the snoop register (loaded one edge after the top's port
+   register) with every block the slice holds, from the dispatch until the
+   commit or drop. A match cancels the block. A commit whose first read would
+   be sampled at the edge after the snoop register is loaded is blocked by the
+   match in the same cycle, so a snoop sampled at port edge E cancels every
+   block whose commit edge is after E + 1, and every commit at or before E + 1
+   is reported to the tracker by edge E + 2.
+
+lane_stations
+   One register stage on every lane that passes through the slice.
+
+Reports
+   The slice reports each commit {rebuild id, ratio} in a report register
+   loaded at the commit edge, and the tracker's receive register one edge
+   later. Skips and drops use the same port in cycles without a commit.
+
+Long channels
+-------------
+
+Each slice has four read lanes entering its west edge and three leaving its
+east edge. Lane 0 is its own, and lanes 1 to 3 leave as lanes 0 to 2 after one
+register stage. Write lanes mirror this eastward: the slice's own write leaves
+on east lane 0, and lanes 0 to 2 from the west leave as lanes 1 to 3 after one
+stage. Credit lanes run westward like read lanes: lane 0 entering the east
+edge is the slice's own, and lanes 1 to 3 leave the west edge as lanes 0 to 2
+after one stage. The lane inputs with no neighbour are tied to 0 in the top.
+``west_stations`` delays read channel ``c`` by 3 - ``c`` stages and
+``east_stations`` delays the write of slice ``k`` by ``k`` stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Edges
+     - Latency
+     - Bound
+   * - read return
+     - 1 west port register, 2 to 4 end-column or lane stages, 5 slice entry register, 6 intake write
+     - 6
+     - 7
+   * - block write
+     - 1 output queue read, 2 SRAM output register, 3 to 5 lane or end-column stages, 6 east port register
+     - 6
+     - 7
+   * - snoop
+     - 1 port register, 2 tag compare and bank read, 3 buffer answer, 4 response register
+     - 4
+     - 4
+
+A snoop sampled at edge E orders before it every commit at or before E + 1,
+so the last beat ordered before it leaves the east port register at most at
+edge E + 9 (a 2:1 block committed at E + 1). A header reaches ``wc_hdr`` only
+after every beat of its blocks has left the east port.
+
+Resets
+------
+
+Core reset alone
+   Every rebuild, queued entry, tracker line, buffered header and write-out
+   is discarded. Blocks whose data was written but whose header was not are
+   left inconsistent, so software flushes and waits for STATUS.idle before a
+   planned reset. While ``rst_n`` is low and until the slices leave reset,
+   every core port refuses transfers: ``l2_retK_ready``, ``rb_inv_ready``,
+   ``l2_req_valid``, ``wc_*_valid`` and ``rb_snoop_hit`` are 0 and credits are
+   ignored. APB accesses to core registers complete with ``apb_pslverr``.
+   Registers return to their reset values, descriptors are disabled.
+
+APB reset alone
+   The slave returns to idle. An access in progress is abandoned. A write
+   whose request had reached the core takes effect, one that had not is lost.
+   The core side completes its handshake and waits for the request to fall.
+
+Interface assumptions
+---------------------
+
+* ``rb_snoop`` carries every render write and every shader-storage write to a
+  block of an enabled surface, before that write's invalidation on ``rb_inv``.
+* A read accepted on ``l2_req`` after the edge that sampled a write's snoop
+  returns data and metadata that include that write.
+* ``rst_n`` also resets the L2 crossbar's and the write combiner's ends of the
+  channels. The crossbar's end drops queued returns, remembers reads accepted
+  before the reset, discards their later returns and holds ``l2_req_ready``
+  low until they have drained.
+* The write combiner returns its credit pools (16 beats for each ``wc_blkK``,
+  4 writes for ``wc_hdr``) as credit pulses, the first no earlier than 16
+  cycles after ``rst_n`` rises at the walker. A header credit returns only
+  once L2 reads see the header.
+* The write combiner orders a block write and a later header write to the
+  same block as they reach its ports.

@@ -1,0 +1,101 @@
+module dcc_walker (
+  input            clk,
+  input            rst_n,
+  input            apb_pclk,
+  input            apb_presetn,
+
+  // test
+  input            scan_en,
+  input            scan_mode,
+  input  [35:0]    scan_in,
+  output [35:0]    scan_out,
+
+  // L2 crossbar, read requests
+  output           l2_req_valid,
+  input            l2_req_ready,
+  output [1:0]     l2_req_slice,
+  output [3:0]     l2_req_slot,
+  output [35:0]    l2_req_addr,
+
+  // L2 crossbar, read returns, one channel per slice
+  input            l2_ret0_valid,
+  output           l2_ret0_ready,
+  input  [255:0]   l2_ret0_data,
+  input  [3:0]     l2_ret0_slot,
+  input  [2:0]     l2_ret0_beat,
+  input  [3:0]     l2_ret0_hdr,
+  input            l2_ret1_valid,
+  output           l2_ret1_ready,
+  input  [255:0]   l2_ret1_data,
+  input  [3:0]     l2_ret1_slot,
+  input  [2:0]     l2_ret1_beat,
+  input  [3:0]     l2_ret1_hdr,
+  input            l2_ret2_valid,
+  output           l2_ret2_ready,
+  input  [255:0]   l2_ret2_data,
+  input  [3:0]     l2_ret2_slot,
+  input  [2:0]     l2_ret2_beat,
+  input  [3:0]     l2_ret2_hdr,
+  input            l2_ret3_valid,
+  output           l2_ret3_ready,
+  input  [255:0]   l2_ret3_data,
+  input  [3:0]     l2_ret3_slot,
+  input  [2:0]     l2_ret3_beat,
+  input  [3:0]     l2_ret3_hdr,
+
+  // write combiner, block writes, one credited channel per slice
+  output           wc_blk0_valid,
+  output [255:0]   wc_blk0_data,
+  output [35:0]    wc_blk0_addr,
+  output [1:0]     wc_blk0_beat,
+  output           wc_blk0_last,
+  input            wc_blk0_credit,
+  output           wc_blk1_valid,
+  output [255:0]   wc_blk1_data,
+  output [35:0]    wc_blk1_addr,
+  output [1:0]     wc_blk1_beat,
+  output           wc_blk1_last,
+  input            wc_blk1_credit,
+  output           wc_blk2_valid,
+  output [255:0]   wc_blk2_data,
+  output [35:0]    wc_blk2_addr,
+  output [1:0]     wc_blk2_beat,
+  output           wc_blk2_last,
+  input            wc_blk2_credit,
+  output           wc_blk3_valid,
+  output [255:0]   wc_blk3_data,
+  output [35:0]    wc_blk3_addr,
+  output [1:0]     wc_blk3_beat,
+  output           wc_blk3_last,
+  input            wc_blk3_credit,
+
+  // write combiner, header writes
+  output           wc_hdr_valid,
+  output [255:0]   wc_hdr_data,
+  output [38:0]    wc_hdr_addr,
+  output [63:0]    wc_hdr_mask,
+  input            wc_hdr_credit,
+
+  // render backend
+  input            rb_snoop_valid,
+  input  [35:0]    rb_snoop_addr,
+  output           rb_snoop_hit,
+  output [3:0]     rb_snoop_hdr,
+  input            rb_inv_valid,
+  output           rb_inv_ready,
+  input            rb_inv_flush,
+  input  [2:0]     rb_inv_slot,
+  input  [35:0]    rb_inv_addr,
+
+  // APB
+  input            apb_psel,
+  input            apb_penable,
+  input            apb_pwrite,
+  input  [11:0]    apb_paddr,
+  input  [31:0]    apb_pwdata,
+  output [31:0]    apb_prdata,
+  output           apb_pready,
+  output           apb_pslverr
+);
+
+endmodule
