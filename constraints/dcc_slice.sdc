@@ -1,0 +1,109 @@
+# timing_mode (func, shift or flow) is set by the file that sources this one
+
+# clk
+if {$timing_mode eq "shift"} {
+  set clock_period 10000
+} else {
+  set clock_period 709
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register files have a typical view only, so they take 10% both ways.
+# This gives the 240 ps clock to output and 55 ps setup and hold budgeted
+# for them. The early check derate is the one that lengthens hold.
+set register_files [get_lib_cells */fakeregfile_*]
+set_timing_derate -early -cell_delay 0.90 $register_files
+set_timing_derate -late -cell_delay 1.10 $register_files
+set_timing_derate -early -cell_check 1.10 $register_files
+set_timing_derate -late -cell_check 1.10 $register_files
+
+# test mode
+# The flow leaves scan_en free, so that the shift paths get hold repair,
+# and gives it no delay, because it is static in each mode.
+if {$timing_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$timing_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# port drive and load
+# The slice's timing views are written without the drivers, which would
+# else be counted into every arc. The view script sets timing_view.
+if {![info exists timing_view] || !$timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$timing_mode eq "shift"} {
+  set lane_budget 4000
+  set snoop_budget 4000
+  set dispatch_budget 4000
+  set reset_budget 4000
+  set scan_budget 4000
+} else {
+  # Lanes run register to register from one slice, across a 10 um channel,
+  # into the next slice, and at the row ends across the end columns to their
+  # stations (up to 80 um on M6). Of the 688 ps left after uncertainty, 60 ps
+  # go to the crossing and 314 ps to each slice, so either side sees 374 ps
+  # outside, taken down to 370.
+  set lane_budget 370
+
+  # The snoop comes from the top's port register at the north-east corner,
+  # and reports go to the tracker's receive register there. For slice 0 that
+  # is about 500 um of buffered wire (about 250 ps at SS) plus clock to
+  # output or setup at the top (about 70 ps). The slice keeps 268 ps for its
+  # own register next to the pins.
+  set snoop_budget 420
+
+  # Dispatch and slot release go to the sequencer in the top strip above.
+  # From the middle of the strip to the farthest slice is about 250 um
+  # (125 ps), plus 60 ps clock to output and about 115 ps of logic at the
+  # top's end.
+  set dispatch_budget 300
+
+  # The reset comes from the core reset synchronizer in the top strip over a
+  # tree that spans the die.
+  set reset_budget 420
+
+  # The slice's scan pins join the top's scan ports through the top's port
+  # buffers. The top budgets those ports at 100 ps in func mode, and the
+  # buffer and wire add up to 40 ps.
+  set scan_budget 140
+}
+
+set lanes_in [get_ports {rd_in_* wr_in_* cr_in*}]
+set_input_delay {*}$outside -max $lane_budget $lanes_in
+set_input_delay {*}$outside -min 0 $lanes_in
+set lanes_out [get_ports {rd_out_* wr_out_* cr_out*}]
+set_output_delay {*}$outside -max $lane_budget $lanes_out
+set_output_delay {*}$outside -min 0 $lanes_out
+
+set_input_delay {*}$outside -max $snoop_budget [get_ports snp_*]
+set_input_delay {*}$outside -min 0 [get_ports snp_*]
+set_output_delay {*}$outside -max $snoop_budget [get_ports rpt_*]
+set_output_delay {*}$outside -min 0 [get_ports rpt_*]
+
+set_input_delay {*}$outside -max $dispatch_budget [get_ports disp_*]
+set_input_delay {*}$outside -min 0 [get_ports disp_*]
+set_output_delay {*}$outside -max $dispatch_budget [get_ports slot_free_*]
+set_output_delay {*}$outside -min 0 [get_ports slot_free_*]
+
+set_input_delay {*}$outside -max $reset_budget [get_ports rst]
+set_input_delay {*}$outside -min 0 [get_ports rst]
+
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,92 @@
+include tools/tools.mk
+
+FLOW_RTL_FILES = rtl/dcc_pkg.sv $(filter-out rtl/dcc_pkg.sv,$(sort $(wildcard rtl/*.v rtl/*.sv)))
+FLOW_PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+# DFFHQx4 has no scan twin. The platform's own bars are repeated, because a
+# list given to make replaces them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+
+FLOW_SLICE_LEFS = $(FLOW_PLATFORM_LEF)/asap7_tech_1x_201209.lef $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM_LEF)/fakeregfile_128x64.lef
+FLOW_WALKER_LEFS = $(filter-out %fakeregfile_128x64.lef,$(FLOW_SLICE_LEFS)) $(FLOW_PLATFORM_LEF)/fakeram7_2048x39.lef \
+  $(FLOW_PLATFORM_LEF)/fakeram7_256x256.lef build/flow/dcc_slice/views/dcc_slice.lef
+
+# $(call run_flow,DESIGN,LEFS)
+# The stock flow starts from our netlist, so make is told with -o that its
+# own synthesis results are up to date, and everything after them is cleared
+# first. The placed design is then written as DEF and as a picture, and held
+# to the floorplan rules.
+define run_flow
+rm -rf build/flow/$(1)/results build/flow/$(1)/logs build/flow/$(1)/reports build/flow/$(1)/objects
+mkdir -p build/flow/$(1)/results/asap7/$(1)/base
+cp build/flow/$(1)/synth/$(1).v build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+echo "source $(abspath constraints/$(1).flow.sdc)" > build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/flow/$(1)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(abspath build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.v) \
+  -o $(abspath build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc) \
+  place
+$(call pnr_script,flow/write_def.tcl,build/flow/$(1)/write_def.log,\
+  RESULTS=build/flow/$(1)/results/asap7/$(1)/base DEF=build/flow/$(1)/placed.def)
+LEFS="$(2)" DEF=build/flow/$(1)/placed.def PICTURE=build/flow/$(1)/placed.png QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit flow/picture.tcl > build/flow/$(1)/picture.log 2>&1 \
+  || (tail -20 build/flow/$(1)/picture.log; false)
+LEFS="$(2)" DEF=build/flow/$(1)/placed.def RULES=flow/$(1)/floorplan.rules CONFIG=flow/$(1)/config.mk \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+# $(call slice_view,CORNER)
+define slice_view
+$(call pnr_script,flow/views.tcl,build/flow/dcc_slice/views/$(1).log,\
+  DESIGN=dcc_slice CORNER=$(1) MEMORIES=fakeregfile_128x64 VIEW_SDC=constraints/dcc_slice.func.sdc \
+  RESULTS=build/flow/dcc_slice/results/asap7/dcc_slice/base VIEWS=build/flow/dcc_slice/views)
+endef
+
+.PHONY: slice-synth slice-place slice-views walker-synth walker-place check-floorplan-case
+
+# slice
+slice-synth: build/flow/dcc_slice/synth/dcc_slice.v
+
+build/flow/dcc_slice/synth/dcc_slice.v: $(FLOW_RTL_FILES) constraints/dcc_slice.sdc constraints/dcc_slice.func.sdc tools/synth.tcl
+	$(call synthesize,dcc_slice,constraints/dcc_slice.func.sdc,$@,build/flow/dcc_slice/synth,$(FLOW_RTL_FILES))
+
+slice-place: build/flow/dcc_slice/placed.def
+
+build/flow/dcc_slice/placed.def: build/flow/dcc_slice/synth/dcc_slice.v $(wildcard flow/dcc_slice/*) \
+  $(wildcard flow/*.tcl) constraints/dcc_slice.sdc constraints/dcc_slice.flow.sdc scripts/check_floorplan.tcl
+	$(call run_flow,dcc_slice,$(FLOW_SLICE_LEFS))
+
+slice-views: build/flow/dcc_slice/views/dcc_slice.lef
+
+build/flow/dcc_slice/views/dcc_slice.lef: build/flow/dcc_slice/placed.def constraints/dcc_slice.func.sdc flow/views.tcl
+	mkdir -p build/flow/dcc_slice/views
+	$(call slice_view,fast)
+	$(call slice_view,typical)
+	$(call slice_view,slow)
+
+# top
+walker-synth: build/flow/dcc_walker/synth/dcc_walker.v
+
+build/flow/dcc_walker/synth/dcc_walker.v: $(FLOW_RTL_FILES) constraints/dcc_walker.sdc constraints/dcc_walker.func.sdc \
+  tools/synth.tcl build/flow/dcc_slice/views/dcc_slice.lef
+	$(call synthesize,dcc_walker,constraints/dcc_walker.func.sdc,$@,build/flow/dcc_walker/synth,$(FLOW_RTL_FILES),\
+	  dcc_slice $(abspath build/flow/dcc_slice/views))
+
+walker-place: build/flow/dcc_walker/placed.def
+
+build/flow/dcc_walker/placed.def: build/flow/dcc_walker/synth/dcc_walker.v build/flow/dcc_slice/views/dcc_slice.lef \
+  $(wildcard flow/dcc_walker/*) $(wildcard flow/*.tcl) constraints/dcc_walker.sdc constraints/dcc_walker.flow.sdc \
+  scripts/check_floorplan.tcl
+	$(call run_flow,dcc_walker,$(FLOW_WALKER_LEFS))
+
+# The floorplan check must fail on a placement that breaks each of its rules.
+check-floorplan-case:
+	mkdir -p build/flow/check_case
+	LEFS="$(filter-out %_SL_1x_220121a.lef,$(FLOW_SLICE_LEFS))" DEF=tests/cases/floorplan_bad/placed.def \
+	  RULES=tests/cases/floorplan_bad/floorplan.rules CONFIG=tests/cases/floorplan_bad/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/flow/check_case/check.log 2>&1; \
+	  test $$? -eq 1
+	grep "^FAIL" build/flow/check_case/check.log | diff tests/cases/floorplan_bad/expected.txt -
+	@echo "check_floorplan fails on tests/cases/floorplan_bad as expected"

@@ -1,0 +1,8 @@
+# Pieces of row under 14 um beside a macro would get no tap, so they are
+# dropped. That also empties the channels between the top's slices.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
