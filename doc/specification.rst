@@ -125,6 +125,9 @@ gaps, in this order:
    and A residuals in the low ``W`` bits of their two's-complement value.
 
 Stream bits past the last field, up to the end of the last row, are 0.
+Every field is packed least significant bit first, so bit 0 of the predictor
+code is stream bit 0 and ``W_R`` occupies stream bits [5:2]. An anchor pixel
+keeps its place in the residual field as ``W_R + W_G + W_B + W_A`` zero bits.
 
 Throughput
 ----------
@@ -152,12 +155,20 @@ dirty_queue
    is 0 every invalidation is accepted and dropped without counting. While the
    SRAM holds entries, ``rb_inv_ready`` admits at most one entry every two
    cycles, because the SRAM takes one access a cycle and the pop needs the
-   other. A flush (``rb_inv_flush`` = 1) is never queued: ``rb_inv_ready`` stays
+   other. ``rb_inv_ready`` is a register. While the walker is idle it
+   stays at 1, so the first invalidation or a flush is taken at once.
+   Otherwise it rises only for an invalidation already on the port and falls
+   after each transfer, so the port takes at most one invalidation every two
+   cycles. Invalidations that a disabled walker drops hold neither
+   STATUS.idle nor a flush. The SRAM holds at most 2,044 entries. A flush (``rb_inv_flush`` = 1) is never queued: ``rb_inv_ready`` stays
    low for it until the queue, the retry buffer, the tracker and the header
    buffer are empty, every committed block's last beat has left the east port
    register, and every header write-out has its credit back. The flush is
-   then accepted in one cycle. Each accepted entry increments its surface's
-   busy count, which the pop decrements.
+   then accepted in one cycle. The flush rule holds whatever ``CTRL.enable``
+   is. Each queued entry increments its surface's busy count, which falls
+   when the entry leaves the sequencer by dispatch or as a duplicate, not
+   when it is set aside for retry. Entries already queued for a surface that
+   is then disabled are rebuilt with its locked fields.
 
 walk_sequencer
    Pops one entry a cycle at most and looks its block up in the order tracker,
@@ -182,57 +193,84 @@ walk_sequencer
    to the slice and issues the read {slice, slot, address} on ``l2_req``. The
    slice's block table holds the dispatch one edge after the sequencer's
    dispatch register, and the read is not accepted at ``l2_req`` before that
-   edge.
+   edge. A new lookup may start in the cycle in which its predecessor's
+   answer arrives, so dispatches come at best every R + 1 cycles, where R is
+   the number of edges from a lookup's acceptance to the edge that loads its
+   answer. The full rate needs R = 1. A retried entry becomes eligible at the
+   first resolve event after its answer, and eligible retries go before new
+   pops.
 
 order_tracker
-   32 entries, each one header line ({address[35:6], header line address,
-   surface slot}) with a 3-bit state for each of its 64 blocks: idle, in
-   flight, cancelled, committed 2:1, committed 4:1. Dispatch sets in flight;
-   a commit report sets committed; a skip or drop report sets idle; a snoop
-   that finds the block in flight sets cancelled; a snoop that finds it
-   committed sets idle (the render backend then owns the header). An entry
-   retires when none of its blocks is in flight or cancelled, no commit
-   report for it arrived in the last 8 cycles (the last beat of a commit
-   leaves the east port register at most 8 edges after the commit), and no
-   dispatch joined it for RETIRE_TIME cycles, or earlier when an entry is
-   needed or a flush waits. Its committed blocks are then merged into the
-   header buffer as a pending mask and a ratio mask, and the entry is freed.
+   32 entries, each one header line ({address[35:6], header line address})
+   with a 2-bit state for each of its 64 blocks: idle, in flight, committed
+   2:1 and committed 4:1. A lookup's dispatch answer sets in flight, a commit
+   report sets committed and a skip or drop report sets idle. A snoop that
+   finds the block committed sets it idle, because the render backend then
+   owns the header. A snoop that finds the block in flight enters its rebuild
+   id in a 16-entry cancel list, which the id leaves when its slice reports
+   the block. If the list is full the entry is marked instead, and a lookup
+   of any block in flight in that entry is answered with retry until the
+   entry has no block in flight. A lookup is answered one edge after it is
+   accepted, and waits while a snoop of its block is in the snoop pipeline.
+
+   An entry retires when it has no block in flight, no commit report for it
+   has arrived in the last 8 cycles (the last beat of a commit leaves the
+   east port register at most 8 edges after the commit edge), and no
+   dispatch has joined it for RETIRE_TIME cycles. It retires at once during a
+   flush. While a lookup waits for a free entry, every join timer counts down
+   by 16 a cycle, so the least recently joined entry goes first. Its
+   committed blocks are then merged into the header buffer as a pending mask
+   and a ratio mask, and the entry is freed.
 
 header_buffer
-   Two 256x256 SRAMs (``sram_256x256``), a direct-mapped buffer of 512 header
-   lines: bank = address bit 6, row = bits [14:7]. Each line's valid bit and
-   tag (bits [35:15]) are flip-flops reset by ``rst_n``. A row holds the
-   header line address (39 bits), a pending mask (64) and a ratio mask (64,
-   1 for 4:1). A merge writes a new line, ORs into a valid line of the same
-   tag, or first moves a different line in its row out to a write-out slot.
-   Lines are written out when a merge meets another line in their row, when
-   older than WRITEOUT_AGE cycles, when the reserve below is full, and on a
-   flush.
+   The buffer has 32 records. Each holds one header line that is buffered,
+   waiting to be written, or written and waiting for its credit, so buffered
+   lines plus lines on their way out never exceed 32 and a snoop hit can
+   always move a line out. A record's address bits [35:6] and pending mask
+   are flip-flops. Its header line address, ratio mask and creation time are
+   kept in row r[4:1] of bank r[0] of the two 256x256 SRAMs
+   (``sram_256x256``), and rows 16 to 31 hold the header line address of each
+   tracker entry. A line has at most one record. A retire merges into its
+   line's buffered or waiting record by reading the row and writing it back,
+   or else it creates a record, and it waits while its line's only record is
+   written and waiting for a credit.
 
-   The write-out path has 32 slots, each {header line address, pending mask,
-   ratio mask, sent}. Valid lines plus occupied slots never exceed 32: a
-   merge that would make a new valid line while the count is at 32 first
-   writes the oldest valid line out, and stalls until it can. A line written
-   out takes its slot from the reserve it already held, so a snoop hit can
-   always move a line out. A slot waits for a header credit, is sent on
-   ``wc_hdr`` (data nibble 1 or 2 where the mask is set, 0 elsewhere) and is
-   freed when that credit returns, which the write combiner does only once L2
-   reads see the header. Snoops and lookups search every occupied slot.
+   Buffered lines are written out in creation order when older than
+   WRITEOUT_AGE cycles, during a flush, and when a retire finds no free
+   record and no record waiting or written. A waiting record is sent on
+   ``wc_hdr`` (data nibble 1 or 2 where the mask is set, 0 elsewhere) once a
+   header credit is held, and is freed when that credit returns, which the
+   write combiner does only once L2 reads see the header. Header writes
+   begin once the four credits returned after reset have arrived. A record
+   whose pending mask becomes empty is freed without a write. Snoops and
+   lookups search every record.
+
+   The plan's direct-mapped buffer of 512 lines (valid and tag flip-flops,
+   bank by address bit 6) was replaced by these records, because the reserve
+   rule already limits the buffer to 32 lines and a fully associative search
+   of 32 lines costs fewer flip-flops than 512 tags.
 
 snoop pipeline
-   The snoop is answered exactly 4 cycles after the port, identically for every
-   outcome. Edge 1 loads the port register, which also drives the slices'
-   snoop registers (loaded at edge 2). In stage 1 the tag flops are compared,
-   the tracker entries and write-out slots are searched, and on a tag match
-   the bank is read (edge 2). In stage 2 the SRAM row's pending and ratio bits,
-   or the last row read in that bank from its flop copy, give the buffer's
-   answer (edge 3). Stage 3 combines tracker, buffer and slot answers with the
-   commit reports received at edges 2 and 3, and edge 4 loads
-   ``rb_snoop_hit`` and ``rb_snoop_hdr``. A snoop never stalls. On a hit in the
-   buffer the line is moved to a write-out slot from the row just read,
-   without the hit block, and its valid bit is cleared; on a hit in an unsent
-   slot the block's mask bit is cleared; on a hit in the tracker the block
-   becomes idle. A hit on a sent slot is answered and changes nothing.
+   The snoop is answered exactly 4 cycles after the port, identically for
+   every outcome. Edge 1 loads the port register, which also drives the
+   slices' snoop registers (loaded at edge 2). In stage 1 the tracker entries
+   and the buffer records are searched by line (edge 2). In stage 2 the
+   matched entry's block state and the matched record's pending bit are
+   read, the reports received at edge 2 are compared with the block's
+   rebuild id, and on a record hit the record's row is read for its ratio bit
+   (edge 3). In stage 3 the reports received at edge 3 are compared, and
+   edge 4 loads ``rb_snoop_hit`` and ``rb_snoop_hdr`` (0 without a hit). A
+   snoop never stalls, and the bank is read only on a record hit.
+
+   A tracker hit makes the block idle, and a record hit clears the block's
+   pending bit. A buffered line hit this way is written out. A hit on a
+   record already sent is answered and changes nothing. A header write sent
+   up to edge E + 2 may still carry a block hit by a snoop sampled at E; it
+   leaves the port by E + 9, inside the ordering window. A snoop sees the
+   effect of every earlier snoop, so a committed block is answered with a
+   hit by one snoop only. An entry accepted on ``rb_inv`` is looked up only
+   after every snoop sampled before it has taken effect. A cancelled block is
+   always reported as a drop.
 
 apb_regs
    The APB slave runs on ``apb_pclk``; the registers are in the core domain.
@@ -271,6 +309,15 @@ bit_packer
    second pass reads that copy, forms the chosen predictor's residuals again,
    and packs fields into 256-bit rows written to the output queue. The two
    passes overlap across blocks, so there is no bubble between blocks.
+
+   The encoder accepts a block only if ``in_ready`` is high at its first beat,
+   and the block's beats then follow on consecutive cycles. It gives the
+   decision 4 cycles after the last beat and sustains one block every
+   64/LANES cycles. A block's second pass starts only while the output queue
+   has room for every non-skipped block whose decision has been given and
+   whose first row has not arrived. Its rows then follow 18 cycles after the
+   last beat at 8 lanes (26 at 4 lanes) when the pass starts at once, on
+   consecutive cycles, with rows past the end of the stream set to 0.
 
 output_queue
    Four 128x64 register files, 16 encoded blocks of up to four rows, kept in
@@ -345,16 +392,24 @@ Core reset alone
    Every rebuild, queued entry, tracker line, buffered header and write-out
    is discarded. Blocks whose data was written but whose header was not are
    left inconsistent, so software flushes and waits for STATUS.idle before a
-   planned reset. While ``rst_n`` is low and until the slices leave reset,
-   every core port refuses transfers: ``l2_retK_ready``, ``rb_inv_ready``,
-   ``l2_req_valid``, ``wc_*_valid`` and ``rb_snoop_hit`` are 0 and credits are
-   ignored. APB accesses to core registers complete with ``apb_pslverr``.
+   planned reset. The port outputs are registers with a synchronous reset,
+   so from the first ``clk`` edge after ``rst_n`` falls until the slices
+   leave reset every core port refuses transfers: ``l2_retK_ready``,
+   ``rb_inv_ready``, ``l2_req_valid``, ``wc_*_valid`` and ``rb_snoop_hit`` are 0
+   and credits are ignored. A transfer at the edge at which ``rst_n`` falls
+   is undefined, because the neighbours' channel ends are reset by the same
+   ``rst_n``. APB accesses to core registers complete with ``apb_pslverr``. An
+   access whose request was raised before a core reset completes with
+   ``apb_pslverr`` and is not performed afterwards, and an access that begins
+   within about three ``apb_pclk`` cycles of a change of ``rst_n`` may end with
+   ``apb_pslverr``.
    Registers return to their reset values, descriptors are disabled.
 
 APB reset alone
    The slave returns to idle. An access in progress is abandoned. A write
    whose request had reached the core takes effect, one that had not is lost.
-   The core side completes its handshake and waits for the request to fall.
+   The core side completes its handshake and waits for the request to fall. After ``apb_presetn`` is released the slave
+   holds wait states for two ``apb_pclk`` cycles.
 
 Interface assumptions
 ---------------------

@@ -1,0 +1,251 @@
+Manitoba-DCC design review
+==========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone. Concrete cases were worked through it step by step (area and pins
+against the floorplan, timing budgets across the boundaries and corners, the
+clock and power plans, and the design's own hazards), its budgets were
+recomputed, and only faults that a failing case showed were kept. The plan was
+then fixed, and a second review of it, done the same way, added six cases.
+Nothing beyond that working of cases is claimed here. The covering tests are
+runs of the top-level testbench, the Murphi models run by ``make model``, the
+flow checks and the four-state reset simulation. The status column says
+whether each exists yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 18 10
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - Two invalidations of one block are queued before its dispatch. The
+       first rebuild commits at 4:1 with its header still pending, and the
+       second reads back the compressed data with header 0, so it re-encodes
+       or skips it and the header is lost.
+     - serious
+     - An entry whose block is in flight, or committed with its header
+       pending anywhere, is dropped as a duplicate.
+     - dup_inv, ``make model`` (rebuild_messages)
+     - planned
+   * - A line retired at once puts a 2:1 header on ``wc_hdr`` about 6 cycles
+       after the commit, ahead of the block's last beat at about 11. A flush
+       can complete in that gap, and a reset then leaves the wrong header.
+     - serious
+     - A committed block is merged only after its last beat has left the
+       east port register, and a flush is accepted only once every header
+       write has its credit back.
+     - workload (header after last beat), flush_reset
+     - planned
+   * - With the commit point at a tracker grant, a snoop in the grant cycle is
+       answered as committed while the beats reach the east port 11 to 13
+       cycles later, outside the combiner's window.
+     - serious
+     - The commit point is the slice's output queue read of the first row.
+       Snoops reach every slice one cycle after the port, and commit reports
+       reach the tracker one cycle after the commit, within the 4-cycle
+       answer.
+     - ``make model`` (snoop_pipeline), snoop_offsets
+     - planned
+   * - Grants sent back to back for three queued 2:1 blocks delay the second
+       and third blocks' beats by 3 and 6 cycles.
+     - serious
+     - With the commit at the output queue read and each block's rows read
+       back to back, every beat takes the same time to the east port.
+     - workload (east latency minimum equal to maximum)
+     - planned
+   * - Snoops on every cycle to one header-buffer bank hold its single SRAM
+       port, so a hit's pending-bit clear is lost or merges starve and the
+       tracker fills.
+     - serious
+     - Valid and tag are flip-flops, a snoop reads the bank only on a tag
+       match, a row copy per bank serves repeated snoops, and a hit writes
+       the line out from the row just read. Merges, lookups and write-outs
+       stall instead of snoops, and waiting write-outs are searched.
+       Register-file macros for the pending bits were not added, because they
+       change the required SRAM count.
+     - snoop_bank, ``make model`` (snoop_pipeline)
+     - planned
+   * - With the valid bits in the SRAM, the first merge after power-up reads
+       an unknown valid and tag, random rows could be written out into real
+       surfaces, and a core reset would not discard pending headers.
+     - serious
+     - The valid bits are flip-flops reset by ``rst_n``.
+     - reset simulation, core_reset
+     - planned
+   * - After a core reset alone with reads outstanding, the old returns fill
+       slot 0 and are encoded under the next block's address, and old credits
+       overrun the restarted counts.
+     - serious
+     - ``rst_n`` also resets the crossbar's and the combiner's ends of the
+       channels, the combiner returns its pools after reset, software waits
+       for ``STATUS.idle`` before a planned reset, and the loss on an
+       unplanned reset is specified.
+     - core_reset, credits_reset
+     - planned
+   * - A descriptor reprogrammed while its lines wait in the header buffer
+       sends them to the new header base, and a lookup between two APB writes
+       uses a half-written descriptor.
+     - serious
+     - The header line address is computed at tracker allocation and carried
+       with the line, and descriptor fields are written only while the
+       descriptor is disabled, else the write completes with
+       ``apb_pslverr``.
+     - descriptor
+     - planned
+   * - The end columns do not fit. 40 + 4 x 104 + 3 x 10 + 55 um exceeds the
+       die, the queue macro's pins face slice 0 with no space, and the east
+       column leaves under 10 um for 634 header-buffer wires running north.
+     - serious
+     - The queue macro is placed in R0 with its pins toward its logic, the
+       east column is about 80 um wide with a 30 um lane on the SRAMs' pin
+       side, and the die is about 580 x 290 um.
+     - top floorplan and global route (congestion map)
+     - planned
+   * - The three macro types have a typical view only, and the plan's 5%
+       derate leaves SRAM paths 11 ps optimistic against the 10% that
+       sign-off needs.
+     - serious
+     - Macros are derated by 10%, SRAM paths are budgeted at 240 ps clock to
+       output and 55 ps setup and hold, and the figures are marked as
+       estimates.
+     - signoff ``--early`` (sdc), both levels
+     - planned
+   * - The dirty queue's single SRAM port is fully used when the queue is
+       backed up, so entries dropped at the pop cut the rate.
+     - minor
+     - Surfaces are checked before the write, and the specification states
+       the condition for the full rate.
+     - workload, scattered
+     - planned
+   * - With one header line per tracker entry, a scattered stream has at most
+       32 rebuilds in flight and falls below the full rate once a rebuild
+       takes more than 64 cycles.
+     - minor
+     - The specification states which streams reach the rate. The workload
+       has render-target locality, and a scattered run reports its own rate.
+     - workload, scattered
+     - planned
+   * - A snoop that arrives before the dispatch relies on the L2 returning
+       data that includes the snooped write.
+     - minor
+     - Stated as an interface assumption.
+     - snoop_offsets
+     - planned
+   * - After ``apb_presetn`` alone, an acknowledge still in the synchronizer
+       could complete the next access with old data.
+     - minor
+     - The slave raises a request only while the synchronized acknowledge is
+       low, and the specification says whether an abandoned write takes
+       effect.
+     - apb_reset
+     - planned
+   * - The reset synchronizers' asynchronous-reset flip-flops cannot be scan
+       flip-flops.
+     - minor
+     - None needed. They are the only flip-flops left out of the chains.
+     - scan shift simulation
+     - planned
+   * - Mode select decides one cycle after a block's last row, so the packer
+       needs two flop copies of a block, about 2,048 more flip-flops a slice.
+     - minor
+     - The two copies are kept and their area accepted.
+     - workload (cycles per block)
+     - planned
+   * - An entry for a cancelled block held the head of the queue.
+     - minor
+     - Such entries wait in a 4-entry retry buffer.
+     - review_cases
+     - planned
+   * - The top needs 50,000 to 60,000 cells, not the 35,000 estimated.
+     - minor
+     - None in the plan. The first synthesis settles the count.
+     - top floorplan and global route
+     - planned
+   * - Lane stations gated by valid risk a port skew above 5% of the period.
+     - minor
+     - Lane stations are left ungated, or gated one clock gate a lane and
+       balanced.
+     - sign-off clock check, whole run
+     - planned
+   * - The chains were unbalanced, about 1,000 flip-flops in a slice chain
+       against 5,000 in a top chain.
+     - minor
+     - Each slice has 6 chains and the top 12.
+     - scan shift simulation
+     - planned
+   * - Lane counts other than 4 and 8 do not divide a block and a row
+       evenly.
+     - minor
+     - ``LANES`` takes 4 or 8 only.
+     - workload (``FIGURE lanes``)
+     - planned
+   * - The slice outline was taken as the 56% core without its margin.
+     - minor
+     - The outline is the core at 56% utilization plus the core margin.
+     - top floorplan and global route
+     - planned
+   * - Latency counts differ by one between conventions.
+     - minor
+     - The specification defines the count once.
+     - workload (latency figures)
+     - planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 18 10
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - A shader-storage write to a block during its rebuild is not snooped if
+       only render writes are, so the rebuild overwrites it.
+     - serious
+     - ``rb_snoop`` must carry shader-storage writes before their
+       invalidation, as an interface requirement.
+     - review_cases
+     - planned
+   * - A duplicate entry re-reads a block whose header write is still in the
+       combiner, sees header 0 and re-encodes the compressed data.
+     - serious
+     - A write-out counts as pending until its credit returns, and the
+       combiner returns a header credit only once L2 reads see the header.
+     - dup_inv, review_cases, ``make model`` (rebuild_messages)
+     - planned
+   * - While header credits are withheld, snoop hits could move more header
+       lines out than the write-out slots can hold.
+     - serious
+     - A reserve keeps valid lines plus occupied write-out slots at 32 or
+       fewer, so a hit always has a slot.
+     - review_cases, ``make model`` (snoop_pipeline)
+     - planned
+   * - A descriptor is reprogrammed while queued entries still depend on it.
+     - serious
+     - A busy count per surface keeps its fields locked until those entries
+       are looked up.
+     - descriptor
+     - planned
+   * - L2 returns for reads outstanding at a core reset arrive after the
+       walker leaves reset.
+     - serious
+     - As an interface requirement, the crossbar's end discards them and
+       holds ``l2_req_ready`` low until they have drained.
+     - core_reset
+     - planned
+   * - Credits returned before the walker leaves reset are lost, and the
+       channel then stalls.
+     - serious
+     - As an interface requirement, the first credit comes no earlier than
+       16 cycles after ``rst_n`` rises.
+     - credits_reset
+     - planned
