@@ -1,0 +1,35 @@
+include = "signoff/dcc_walker.limits.toml"
+design = "designs/dcc_walker.json"
+
+[files]
+synth = "build/flow/dcc_walker/synth/dcc_walker.v"
+def = "build/flow/dcc_walker/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dcc_walker.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcc_walker.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "dcc_slice"
+lef = "build/flow/dcc_slice/views/dcc_slice.lef"
+lib = { slow = "build/flow/dcc_slice/views/dcc_slice_slow.lib", typical = "build/flow/dcc_slice/views/dcc_slice_typical.lib", fast = "build/flow/dcc_slice/views/dcc_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
