@@ -342,6 +342,27 @@ snoop_match
 lane_stations
    One register stage on every lane that passes through the slice.
 
+Slice timing
+   The eighth beat of a slot written at edge W puts the slot in the ready
+   queue at W + 1, and with the read sequencer free the encoder samples the
+   block's first beat at W + 4. A block refused at its first beat is read
+   again from beat 0, so its beats always follow on consecutive cycles. A
+   slot is released at the edge that samples the read of its row 7, or, for a
+   block with a nonzero header code or a cancel, at the edge its report is
+   queued, and never before all eight beats are written. A block is sent to
+   the encoder only while the output queue has a slot for it and for every
+   block already inside, so the encoder's second pass never waits. At most
+   two blocks are tracked between acceptance and mode select, so the full
+   rate needs a decision within 7 cycles of a block's last beat at 8 lanes
+   (15 at 4 lanes). Row r of output queue slot q is at register file address
+   {0, q, r}. A credit sampled by the slice's credit register at edge K lets
+   a block commit at K + 2 at the earliest, and a block whose last row is
+   written at edge P can commit at P + 1. A cancelled block at the head is
+   dropped one edge after its cancel flag is set. Skip and drop reports wait
+   in a four-entry queue with one entry kept for mode select, and use the
+   port in cycles without a commit edge. A cancelled block is always
+   reported as a drop.
+
 Reports
    The slice reports each commit {rebuild id, ratio} in a report register
    loaded at the commit edge, and the tracker's receive register one edge

@@ -159,8 +159,8 @@ module block_table
     end
   end
 
-  // The head slot is kept in its own register, to take the queue read off
-  // the path to the intake read address.
+  // the head slot has its own register, to keep the queue read off the path
+  // to the intake read address
   wire [3:0] second_slot = ready_slots[ready_head + 4'd1];
   wire       bypass = complete & (ready_pop ? ready_count == 5'd1 : ready_count == 5'd0);
 

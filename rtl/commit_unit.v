@@ -57,9 +57,9 @@ module commit_unit
   reg [1:0] row;
   reg [1:0] last_row;
 
-  // A snoop that matches the head this cycle only has to stop the commit.
-  // The drop waits for the cancel flag, to keep the compare off the report
-  // queue controls.
+  // a snoop that matches the head in this cycle only has to stop the commit,
+  // and the drop waits for the cancel flag to keep the compare off the
+  // report queue controls
   wire push_room;
   wire commit_go = ~reading & head_ready & ~head_cancelled & ~head_match & credits >= head_rows;
   wire drop_go = ~reading & head_ready & head_cancelled & push_room & ~select_report_valid;
@@ -93,8 +93,8 @@ module commit_unit
   end
 
   // skip and drop queue
-  // One entry is kept free for mode select, which cannot wait. Its reports
-  // come at most one a block, and the port drains one every other cycle.
+  // one entry is kept free for mode select, which cannot wait and reports at
+  // most once a block, while the port drains a report every other cycle
   reg [ID_W:0] report_entries [0:REPORT_DEPTH-1];
   reg [1:0]    report_head;
   reg [1:0]    report_tail;
@@ -153,11 +153,12 @@ module commit_unit
   always @(posedge clk) begin
     if (commit_go) begin
       rpt_id <= head_id;
-      rpt_ratio <= head_ratio;
     end else if (report_waiting) begin
       rpt_id <= report_entry[ID_W-1:0];
-      rpt_ratio <= 1'b0;
+    end else begin
+      rpt_id <= {ID_W{1'b0}};
     end
+    rpt_ratio <= commit_go & head_ratio;
   end
 
   // assertions

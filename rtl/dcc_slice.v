@@ -56,7 +56,7 @@ module dcc_slice (
 
   import dcc_pkg::*;
 
-  localparam ENCODE_DEPTH = 4;
+  localparam ENCODE_DEPTH = 2;
 
   // slice reset, one stage behind the top
   reg rst_slice;
@@ -229,8 +229,8 @@ module dcc_slice (
   wire [1:0]   pk_row_index;
   wire         pk_last;
 
-  // Every block sent to the encoder already holds an output queue slot, so
-  // the second pass is never held back.
+  // every block sent to the encoder already holds an output queue slot, so
+  // the second pass is never held back
   encoder u_encoder (
     .clk(clk),
     .rst(rst_slice),

@@ -1,7 +1,7 @@
 module encode_queue
   import dcc_pkg::*;
 #(
-  parameter DEPTH = 4
+  parameter DEPTH = 2
 ) (
   input                        clk,
   input                        rst,
@@ -75,8 +75,8 @@ module encode_queue
   assign head_id = entry_id[head*ID_W +: ID_W];
   assign head_cancel = cancel[head] | entry_match[head];
 
-  // Every block in the encoder holds a slot in the output queue, so the
-  // packer never waits for one.
+  // a block is started only while the output queue has a slot for it and
+  // for every block already inside
   assign room = count != FULL && {1'b0, queue_used} + {{(5-POINTER_W){1'b0}}, count} < QUEUE_LIMIT;
 
   always @(posedge clk) begin

@@ -94,10 +94,10 @@ module intake_buffer
   reg              stage2_last;
   reg [255:0]      capture_data;
 
-  // A block refused at its first beat is read again from beat 0. The reads
-  // already issued behind it are discarded.
+  // a block refused at its first beat is read again from beat 0, and the
+  // reads already issued behind it are discarded
   wire abort = stage2_valid & stage2_first & ~enc_ready;
-  wire finish = read_active & read_beat == LAST_BEAT & ~abort;
+  wire finish = read_active & read_beat == LAST_BEAT;
 
   assign start_ready = ~read_active & room;
 
@@ -227,19 +227,21 @@ module intake_buffer
   assign accept_valid = stage2_valid & stage2_first & enc_ready;
   assign accept_slot = read_slot;
 
-  // slot release, one a cycle, the encoder's own first
-  assign release_ready = ~finish;
+  // slot release at the edge of the last row read, ahead of a skipped slot
+  wire read_done = read_active & row_read & row_now == 3'd7;
+
+  assign release_ready = ~read_done;
 
   always @(posedge clk) begin
     if (rst) begin
       slot_free_valid <= 1'b0;
     end else begin
-      slot_free_valid <= finish | release_valid;
+      slot_free_valid <= read_done | release_valid;
     end
   end
 
   always @(posedge clk) begin
-    slot_free_slot <= finish ? read_slot : release_slot;
+    slot_free_slot <= read_done ? read_slot : release_slot;
   end
 
 endmodule

@@ -131,8 +131,8 @@ module output_queue
     end
   end
 
-  // Rows may be packed before their block is allocated, so allocation
-  // leaves the written flag alone.
+  // rows may be packed before their block is allocated, so allocation
+  // leaves the written flag alone
   always @(posedge clk) begin
     if (rst) begin
       live <= {OQ_BLOCKS{1'b0}};

@@ -27,8 +27,8 @@ module snoop_match
   output [QUEUE_ENTRIES-1:0]           queue_match
 );
 
-  // The snoop register is kept three times, one copy for each group of
-  // compares, to split its fan-out of 36 compares.
+  // the snoop register is kept three times, one copy for each group of
+  // compares, to split its fan-out
   reg [2:0]        snoop_valid;
   reg [ADDR_W-1:0] snoop_table;
   reg [ADDR_W-1:0] snoop_encode;
