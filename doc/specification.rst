@@ -160,7 +160,12 @@ dirty_queue
    Otherwise it rises only for an invalidation already on the port and falls
    after each transfer, so the port takes at most one invalidation every two
    cycles. Invalidations that a disabled walker drops hold neither
-   STATUS.idle nor a flush. The SRAM holds at most 2,044 entries. A flush (``rb_inv_flush`` = 1) is never queued: ``rb_inv_ready`` stays
+   STATUS.idle nor a flush. An accepted invalidation is checked in three stages after
+   its port register (descriptor fetch, range carries, range decision), so it
+   is written to the SRAM or the head buffer at the fourth edge after its
+   acceptance. ``rb_inv_ready`` admits an entry only while the SRAM holds
+   2,041 entries or fewer, and at most three admitted entries can still be on
+   their way, so the SRAM holds at most 2,044. A flush (``rb_inv_flush`` = 1) is never queued: ``rb_inv_ready`` stays
    low for it until the queue, the retry buffer, the tracker and the header
    buffer are empty, every committed block's last beat has left the east port
    register, and every header write-out has its credit back. The flush is
@@ -172,7 +177,15 @@ dirty_queue
 
 walk_sequencer
    Pops one entry a cycle at most and looks its block up in the order tracker,
-   the header buffer and the write-out slots. The entry is
+   the header buffer and the write-out slots. A popped or retried entry
+   passes the select, prep and line stages and then the lookup register,
+   moving only into an empty stage, so an entry popped at edge P is looked
+   up at edge P + 4 at the earliest. The lookup request is registered and
+   holds until the tracker accepts it, and the tracker keeps its ready low
+   from an acceptance until the edge that loads its answer. The dispatch
+   register is held in two copies, one for slices 0 and 1 and one for
+   slices 2 and 3, and reads wait in the ``l2_req`` port register and a ring
+   of three entries behind it. The entry is
 
    * dropped and counted in DUPLICATES when the block is in flight, or
      committed with its header still pending in the tracker, the header

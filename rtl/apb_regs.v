@@ -81,21 +81,8 @@ module apb_regs (
   reg  [29:0] line_count_q [0:7];
   reg  [38:0] header_base_q [0:7];
 
-  reg  [2:0]  event_2to1;
-  reg  [2:0]  event_4to1;
-  reg  [2:0]  event_skipped;
-  reg  [2:0]  event_cancelled;
-  reg         event_header_hit;
-  reg         event_error;
-  reg         event_duplicate;
-
-  reg  [31:0] rebuilt_2to1;
-  reg  [31:0] rebuilt_4to1;
-  reg  [31:0] skipped;
-  reg  [31:0] cancelled;
-  reg  [31:0] header_hits;
-  reg  [31:0] errors;
-  reg  [31:0] duplicates;
+  wire [14:0] events;
+  wire [31:0] counts [0:6];
 
   reg  [31:0] descriptor_read;
   reg  [31:0] top_read;
@@ -211,13 +198,13 @@ module apb_regs (
         top_read = {16'd0, writeout_age_q};
         write_top = 1'b1;
       end
-      INDEX_REBUILT_2TO1: top_read = rebuilt_2to1;
-      INDEX_REBUILT_4TO1: top_read = rebuilt_4to1;
-      INDEX_SKIPPED: top_read = skipped;
-      INDEX_CANCELLED: top_read = cancelled;
-      INDEX_HEADER_HITS: top_read = header_hits;
-      INDEX_ERRORS: top_read = errors;
-      INDEX_DUPLICATES: top_read = duplicates;
+      INDEX_REBUILT_2TO1: top_read = counts[0];
+      INDEX_REBUILT_4TO1: top_read = counts[1];
+      INDEX_SKIPPED: top_read = counts[2];
+      INDEX_CANCELLED: top_read = counts[3];
+      INDEX_HEADER_HITS: top_read = counts[4];
+      INDEX_ERRORS: top_read = counts[5];
+      INDEX_DUPLICATES: top_read = counts[6];
       default: read_top = 1'b0;
     endcase
   end
@@ -309,38 +296,41 @@ module apb_regs (
   assign writeout_age = writeout_age_q;
 
   // counters
-  always @(posedge clk) begin
-    if (rst) begin
-      event_2to1 <= 3'd0;
-      event_4to1 <= 3'd0;
-      event_skipped <= 3'd0;
-      event_cancelled <= 3'd0;
-      event_header_hit <= 1'b0;
-      event_error <= 1'b0;
-      event_duplicate <= 1'b0;
-      rebuilt_2to1 <= 32'd0;
-      rebuilt_4to1 <= 32'd0;
-      skipped <= 32'd0;
-      cancelled <= 32'd0;
-      header_hits <= 32'd0;
-      errors <= 32'd0;
-      duplicates <= 32'd0;
-    end else begin
-      event_2to1 <= ev_rebuilt_2to1;
-      event_4to1 <= ev_rebuilt_4to1;
-      event_skipped <= ev_skipped;
-      event_cancelled <= ev_cancelled;
-      event_header_hit <= ev_header_hit;
-      event_error <= ev_error;
-      event_duplicate <= ev_duplicate;
-      rebuilt_2to1 <= rebuilt_2to1 + {29'd0, event_2to1};
-      rebuilt_4to1 <= rebuilt_4to1 + {29'd0, event_4to1};
-      skipped <= skipped + {29'd0, event_skipped};
-      cancelled <= cancelled + {29'd0, event_cancelled};
-      header_hits <= header_hits + {31'd0, event_header_hit};
-      errors <= errors + {31'd0, event_error};
-      duplicates <= duplicates + {31'd0, event_duplicate};
+  // A count steps its low byte by the event and each higher byte by one
+  // when every byte below is about to wrap. That is known from the bytes'
+  // ones and the carry out of the bottom three bits, so no carry runs
+  // through more than one byte.
+  assign events = {ev_duplicate, ev_error, ev_header_hit, ev_cancelled, ev_skipped, ev_rebuilt_4to1, ev_rebuilt_2to1};
+
+  genvar c;
+  generate
+    for (c = 0; c < 7; c = c + 1) begin : counter
+      localparam int WIDTH = (c < 4) ? 3 : 1;
+      localparam int FIRST = (c < 4) ? 3 * c : 12 + (c - 4);
+
+      reg  [WIDTH-1:0] step;
+      reg  [31:0]      value;
+      wire [2:0]       wrap;
+
+      assign wrap[0] = (&value[7:3]) & (({1'b0, value[2:0]} + {{(4 - WIDTH){1'b0}}, step}) > 4'd7);
+      assign wrap[1] = wrap[0] & (&value[15:8]);
+      assign wrap[2] = wrap[1] & (&value[23:16]);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          step <= {WIDTH{1'b0}};
+          value <= 32'd0;
+        end else begin
+          step <= events[FIRST +: WIDTH];
+          value[7:0] <= value[7:0] + {{(8 - WIDTH){1'b0}}, step};
+          value[15:8] <= value[15:8] + {7'd0, wrap[0]};
+          value[23:16] <= value[23:16] + {7'd0, wrap[1]};
+          value[31:24] <= value[31:24] + {7'd0, wrap[2]};
+        end
+      end
+
+      assign counts[c] = value;
     end
-  end
+  endgenerate
 
 endmodule

@@ -154,9 +154,9 @@ module dcc_walker (
   wire [3:0]    rpt_ratio;
 
   wire [3:0]    disp_valid;
-  wire [3:0]    disp_slot;
-  wire [10:0]   disp_id;
-  wire [35:0]   disp_addr;
+  wire [7:0]    disp_slot;
+  wire [21:0]   disp_id;
+  wire [71:0]   disp_addr;
   wire [3:0]    slot_free_valid;
   wire [15:0]   slot_free_slot;
 
@@ -366,9 +366,9 @@ module dcc_walker (
     .scan_in(scan_in[5:0]),
     .scan_out(scan_out[5:0]),
     .disp_valid(disp_valid[0]),
-    .disp_slot(disp_slot),
-    .disp_id(disp_id),
-    .disp_addr(disp_addr),
+    .disp_slot(disp_slot[3:0]),
+    .disp_id(disp_id[10:0]),
+    .disp_addr(disp_addr[35:0]),
     .slot_free_valid(slot_free_valid[0]),
     .slot_free_slot(slot_free_slot[3:0]),
     .snp_valid(snp_valid),
@@ -408,9 +408,9 @@ module dcc_walker (
     .scan_in(scan_in[11:6]),
     .scan_out(scan_out[11:6]),
     .disp_valid(disp_valid[1]),
-    .disp_slot(disp_slot),
-    .disp_id(disp_id),
-    .disp_addr(disp_addr),
+    .disp_slot(disp_slot[3:0]),
+    .disp_id(disp_id[10:0]),
+    .disp_addr(disp_addr[35:0]),
     .slot_free_valid(slot_free_valid[1]),
     .slot_free_slot(slot_free_slot[7:4]),
     .snp_valid(snp_valid),
@@ -450,9 +450,9 @@ module dcc_walker (
     .scan_in(scan_in[17:12]),
     .scan_out(scan_out[17:12]),
     .disp_valid(disp_valid[2]),
-    .disp_slot(disp_slot),
-    .disp_id(disp_id),
-    .disp_addr(disp_addr),
+    .disp_slot(disp_slot[7:4]),
+    .disp_id(disp_id[21:11]),
+    .disp_addr(disp_addr[71:36]),
     .slot_free_valid(slot_free_valid[2]),
     .slot_free_slot(slot_free_slot[11:8]),
     .snp_valid(snp_valid),
@@ -492,9 +492,9 @@ module dcc_walker (
     .scan_in(scan_in[23:18]),
     .scan_out(scan_out[23:18]),
     .disp_valid(disp_valid[3]),
-    .disp_slot(disp_slot),
-    .disp_id(disp_id),
-    .disp_addr(disp_addr),
+    .disp_slot(disp_slot[7:4]),
+    .disp_id(disp_id[21:11]),
+    .disp_addr(disp_addr[71:36]),
     .slot_free_valid(slot_free_valid[3]),
     .slot_free_slot(slot_free_slot[15:12]),
     .snp_valid(snp_valid),

@@ -27,11 +27,11 @@ module walk_sequencer
   input  [10:0]     lk_resp_id,
   input             resolve_event,
 
-  // slices
+  // slices, with the dispatch fields once for slices 0 and 1 and once for 2 and 3
   output [3:0]      disp_valid,
-  output [3:0]      disp_slot,
-  output [10:0]     disp_id,
-  output [35:0]     disp_addr,
+  output [7:0]      disp_slot,
+  output [21:0]     disp_id,
+  output [71:0]     disp_addr,
   input  [3:0]      slot_free_valid,
   input  [15:0]     slot_free_slot,
 
@@ -50,13 +50,28 @@ module walk_sequencer
   localparam [1:0] KIND_DROP = 2'd2;
   localparam [1:0] KIND_RETRY = 2'd3;
 
-  // entries in prep, lookup, outstanding and the retry buffer
+  // entries from the select stage up to their answer, and in the retry buffer
   reg  [3:0]  held;
+
+  reg         select_valid;
+  reg  [38:0] select_entry;
+  reg  [7:0]  select_surface;
 
   reg         prep_valid;
   reg  [38:0] prep_entry;
-  reg  [29:0] prep_offset;
-  reg  [38:0] prep_header_base;
+  reg  [38:0] prep_sum;
+  reg  [37:0] prep_carry;
+
+  reg         line_valid;
+  reg  [38:0] line_entry;
+  reg  [5:0]  line_low;
+  reg         line_low_carry;
+  reg  [5:0]  line_plain [1:5];
+  reg  [5:1]  line_plain_carry;
+  reg  [5:0]  line_plus [1:5];
+  reg  [5:1]  line_plus_carry;
+  reg  [2:0]  line_top_plain;
+  reg  [2:0]  line_top_plus;
 
   reg         lookup_valid;
   reg  [38:0] lookup_entry;
@@ -72,6 +87,7 @@ module walk_sequencer
 
   reg  [RETRY_ENTRIES-1:0] retry_valid;
   reg  [RETRY_ENTRIES-1:0] retry_eligible;
+  reg  [RETRY_ENTRIES-1:0] retry_pick;
   reg  [38:0] retry_entry [0:RETRY_ENTRIES-1];
 
   reg  [3:0]  freed_valid;
@@ -85,12 +101,16 @@ module walk_sequencer
 
   reg  [3:0]  disp_valid_q;
   reg  [1:0]  disp_slice_q;
-  reg  [3:0]  disp_slot_q;
-  reg  [10:0] disp_id_q;
-  reg  [35:0] disp_addr_q;
+  reg  [3:0]  disp_slot_q [0:1];
+  reg  [10:0] disp_id_q [0:1];
+  reg  [35:0] disp_addr_q [0:1];
 
-  reg  [3:0]  queue_occupied;
-  reg  [41:0] queue_entry [0:3];
+  reg         request_valid;
+  reg  [41:0] request_entry;
+  reg  [41:0] backlog_entry [0:2];
+  reg  [1:0]  backlog_write;
+  reg  [1:0]  backlog_read;
+  reg  [1:0]  backlog_count;
 
   reg         release_q;
   reg  [2:0]  release_surface_q;
@@ -99,50 +119,63 @@ module walk_sequencer
   wire        dispatch;
   wire        drop;
   wire        retry;
+  wire        handshake;
   wire        slots_ok;
   wire        queue_ok;
-  wire        handshake;
-  wire        prep_free;
-  wire        prep_advance;
-  wire [RETRY_ENTRIES-1:0] retry_ready;
+  wire [2:0]  queue_claimed;
+  wire        lookup_load;
+  wire        line_load;
+  wire        prep_load;
+  reg  [RETRY_ENTRIES-1:0] retry_valid_next;
+  reg  [RETRY_ENTRIES-1:0] retry_eligible_next;
+  reg  [RETRY_ENTRIES-1:0] retry_pick_next;
+  reg  [38:0] retry_source;
+  wire        retry_any;
   wire        take_retry;
   wire        take_pop;
   wire [38:0] source_entry;
-  wire [29:0] source_base;
-  wire [38:0] source_header_base;
+  wire [38:0] select_line;
+  reg  [38:0] select_header_base;
+  reg  [38:0] select_base;
+  wire [38:0] prep_addend;
+  reg  [38:0] line_total;
+  reg         line_chain;
   wire [2:0]  freed_total;
   wire        queue_push;
-  wire        queue_pop;
-  wire [3:2]  queue_claimed;
   wire [41:0] queue_new;
+  wire        head_open;
+  wire        backlog_any;
+  wire        backlog_push;
+  wire        backlog_pull;
 
-  integer     take_index;
   integer     insert_index;
   integer     i;
-  integer     j;
+  integer     r;
   integer     k;
   integer     m;
   integer     n;
+  integer     c;
+  integer     b;
+  integer     d;
+  integer     e;
+  reg  [3:0]  slice_any;
+  reg  [3:0]  slice_lowest [0:3];
+  reg  [3:0]  rotated_any;
+  reg  [1:0]  rotated_first;
   reg  [1:0]  candidate_slice;
-  reg  [1:0]  scan_slice;
-  reg  [15:0] candidate_map;
-  reg  [3:0]  candidate_slot;
 
   // lookup responses
   assign dispatch = lk_resp_valid & (lk_resp_kind == KIND_DISPATCH);
   assign drop = lk_resp_valid & (lk_resp_kind == KIND_DROP);
   assign retry = lk_resp_valid & (lk_resp_kind == KIND_RETRY);
 
-  // issue
-  // A lookup is sent only when its dispatch can follow at once. While the
-  // previous lookup is still open it may turn into a dispatch at this edge,
-  // so room for two is asked for then.
-  assign slots_ok = outstanding ? (free_count > 7'd1) : (free_count != 7'd0);
-  assign queue_claimed = queue_push ? queue_occupied[2:1] : queue_occupied[3:2];
-  assign queue_ok = outstanding ? ~queue_claimed[2] : ~queue_claimed[3];
-  assign lk_valid = lookup_valid & (~outstanding | lk_resp_valid) & slots_ok & queue_ok;
-  assign handshake = lk_valid & lk_ready;
+  // lookup port
+  // lk_valid and the lookup fields are registers. The tracker keeps lk_ready
+  // low from an acceptance until the edge that loads its answer, so the next
+  // lookup can wait on the port and be taken in the answer's cycle.
+  assign handshake = lookup_valid & lk_ready;
 
+  assign lk_valid = lookup_valid;
   assign lk_addr = lookup_entry[35:0];
   assign lk_surface = lookup_entry[38:36];
   assign lk_line_addr = lookup_line;
@@ -171,19 +204,57 @@ module walk_sequencer
     end
   end
 
+  // room for the dispatch
+  // An entry enters the lookup register only if its dispatch can follow at
+  // once. The lookup still open may turn into a dispatch first, so room for
+  // two is asked for then. Reads leaving the queue are not counted.
+  assign slots_ok = outstanding ? (free_count > 7'd1) : (free_count != 7'd0);
+  assign queue_claimed = {2'd0, request_valid} + {1'b0, backlog_count} + {2'd0, queue_push};
+  assign queue_ok = outstanding ? (queue_claimed < 3'd3) : (queue_claimed < 3'd4);
+
+  // stage moves
+  // An entry moves only into an empty stage. That keeps the moves off the
+  // lookup handshake and still passes one entry every two cycles, the most
+  // that the lookup port takes. An empty stage loads whatever is in front
+  // of it, so the data registers are enabled by their own valid bit alone.
+  assign lookup_load = line_valid & ~lookup_valid & slots_ok & queue_ok;
+  assign line_load = prep_valid & ~line_valid;
+  assign prep_load = select_valid & ~prep_valid;
+
   // retry buffer
-  assign retry_ready = retry_valid & retry_eligible;
+  // The entry to retry next is picked from the buffer's next state and
+  // registered, so that the select stage starts from a one-hot register.
+  assign retry_any = |retry_pick;
 
   always @(*) begin
-    take_index = 0;
     insert_index = 0;
-    for (i = RETRY_ENTRIES - 1; i >= 0; i = i - 1) begin
-      if (retry_ready[i]) begin
-        take_index = i;
+    for (r = RETRY_ENTRIES - 1; r >= 0; r = r - 1) begin
+      if (!retry_valid[r]) begin
+        insert_index = r;
       end
-      if (!retry_valid[i]) begin
-        insert_index = i;
+    end
+    for (r = 0; r < RETRY_ENTRIES; r = r + 1) begin
+      if (insert_valid && insert_index == r) begin
+        retry_valid_next[r] = 1'b1;
+        retry_eligible_next[r] = insert_eligible | resolve_event;
+      end else if (take_retry && retry_pick[r]) begin
+        retry_valid_next[r] = 1'b0;
+        retry_eligible_next[r] = 1'b0;
+      end else begin
+        retry_valid_next[r] = retry_valid[r];
+        retry_eligible_next[r] = resolve_event ? retry_valid[r] : retry_eligible[r];
       end
+    end
+    retry_pick_next = 0;
+    for (r = RETRY_ENTRIES - 1; r >= 0; r = r - 1) begin
+      if (retry_valid_next[r] && retry_eligible_next[r]) begin
+        retry_pick_next = 0;
+        retry_pick_next[r] = 1'b1;
+      end
+    end
+    retry_source = 39'd0;
+    for (r = 0; r < RETRY_ENTRIES; r = r + 1) begin
+      retry_source = retry_source | ({39{retry_pick[r]}} & retry_entry[r]);
     end
   end
 
@@ -205,19 +276,14 @@ module walk_sequencer
   end
 
   always @(posedge clk) begin
-    for (j = 0; j < RETRY_ENTRIES; j = j + 1) begin
-      if (rst) begin
-        retry_valid[j] <= 1'b0;
-        retry_eligible[j] <= 1'b0;
-      end else if (insert_valid && insert_index == j) begin
-        retry_valid[j] <= 1'b1;
-        retry_eligible[j] <= insert_eligible | resolve_event;
-      end else if (take_retry && take_index == j) begin
-        retry_valid[j] <= 1'b0;
-        retry_eligible[j] <= 1'b0;
-      end else if (resolve_event) begin
-        retry_eligible[j] <= retry_valid[j];
-      end
+    if (rst) begin
+      retry_valid <= {RETRY_ENTRIES{1'b0}};
+      retry_eligible <= {RETRY_ENTRIES{1'b0}};
+      retry_pick <= {RETRY_ENTRIES{1'b0}};
+    end else begin
+      retry_valid <= retry_valid_next;
+      retry_eligible <= retry_eligible_next;
+      retry_pick <= retry_pick_next;
     end
   end
 
@@ -229,23 +295,18 @@ module walk_sequencer
     end
   end
 
-  // prep stage
-  assign prep_free = ~prep_valid | ~lookup_valid;
-  assign prep_advance = prep_valid & ~lookup_valid;
-  assign take_retry = prep_free & (|retry_ready);
-  assign pop_ready = prep_free & ~(|retry_ready) & (held < RETRY_ENTRIES[3:0]);
+  // select stage, eligible retries before new pops
+  assign take_retry = ~select_valid & retry_any;
+  assign pop_ready = ~select_valid & ~retry_any & (held < RETRY_ENTRIES[3:0]);
   assign take_pop = pop_ready & pop_valid;
-
-  assign source_entry = take_retry ? retry_entry[take_index] : {pop_surface, pop_addr};
-  assign source_base = block_base[source_entry[38:36] * 30 +: 30];
-  assign source_header_base = header_base[source_entry[38:36] * 39 +: 39];
+  assign source_entry = retry_any ? retry_source : {pop_surface, pop_addr};
 
   always @(posedge clk) begin
     if (rst) begin
-      prep_valid <= 1'b0;
+      select_valid <= 1'b0;
       held <= 4'd0;
     end else begin
-      prep_valid <= take_retry | take_pop | (prep_valid & lookup_valid);
+      select_valid <= take_retry | take_pop | (select_valid & ~prep_load);
       if (take_pop & ~(lk_resp_valid & ~retry)) begin
         held <= held + 4'd1;
       end else if (~take_pop & lk_resp_valid & ~retry) begin
@@ -255,26 +316,93 @@ module walk_sequencer
   end
 
   always @(posedge clk) begin
-    if (take_retry | take_pop) begin
-      prep_entry <= source_entry;
-      prep_offset <= source_entry[35:6] - source_base;
-      prep_header_base <= source_header_base;
+    if (!select_valid) begin
+      select_entry <= source_entry;
+      select_surface <= 8'd1 << source_entry[38:36];
     end
   end
 
-  // lookup stage
+  // header line address
+  // header base + address[35:6] - block base is summed in carry-save form in
+  // the prep stage. The line stage adds 6-bit chunks, each above the lowest
+  // both without and with a carry in, and the lookup register only selects.
+  // Every stage is kept short because the registers between the descriptors
+  // and the tracker's end of lk_line_addr can be spread along that wire.
+  assign select_line = {9'd0, select_entry[35:6]};
+
+  always @(*) begin
+    select_header_base = 39'd0;
+    select_base = 39'd0;
+    for (d = 0; d < 8; d = d + 1) begin
+      select_header_base = select_header_base | ({39{select_surface[d]}} & header_base[39 * d +: 39]);
+      select_base = select_base | ({39{select_surface[d]}} & ~{9'd0, block_base[30 * d +: 30]});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      prep_valid <= 1'b0;
+    end else begin
+      prep_valid <= prep_load | (prep_valid & ~line_load);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!prep_valid) begin
+      prep_entry <= select_entry;
+      prep_sum <= select_header_base ^ select_line ^ select_base;
+      prep_carry <= (select_header_base[37:0] & select_line[37:0]) | (select_header_base[37:0] & select_base[37:0])
+                  | (select_line[37:0] & select_base[37:0]);
+    end
+  end
+
+  // the + 1 of the block base's two's complement fills the empty carry bit
+  assign prep_addend = {prep_carry, 1'b1};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      line_valid <= 1'b0;
+    end else begin
+      line_valid <= line_load | (line_valid & ~lookup_load);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!line_valid) begin
+      line_entry <= prep_entry;
+      {line_low_carry, line_low} <= {1'b0, prep_sum[5:0]} + {1'b0, prep_addend[5:0]};
+      for (b = 1; b < 6; b = b + 1) begin
+        {line_plain_carry[b], line_plain[b]} <= {1'b0, prep_sum[6 * b +: 6]} + {1'b0, prep_addend[6 * b +: 6]};
+        {line_plus_carry[b], line_plus[b]} <= {1'b0, prep_sum[6 * b +: 6]} + {1'b0, prep_addend[6 * b +: 6]} + 7'd1;
+      end
+      line_top_plain <= prep_sum[38:36] + prep_addend[38:36];
+      line_top_plus <= prep_sum[38:36] + prep_addend[38:36] + 3'd1;
+    end
+  end
+
+  // lookup register
+  always @(*) begin
+    line_chain = line_low_carry;
+    line_total[5:0] = line_low;
+    for (e = 1; e < 6; e = e + 1) begin
+      line_total[6 * e +: 6] = line_chain ? line_plus[e] : line_plain[e];
+      line_chain = line_chain ? line_plus_carry[e] : line_plain_carry[e];
+    end
+    line_total[38:36] = line_chain ? line_top_plus : line_top_plain;
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= prep_advance | (lookup_valid & ~handshake);
+      lookup_valid <= lookup_load | (lookup_valid & ~lk_ready);
     end
   end
 
   always @(posedge clk) begin
-    if (prep_advance) begin
-      lookup_entry <= prep_entry;
-      lookup_line <= prep_header_base + {9'd0, prep_offset};
+    if (!lookup_valid) begin
+      lookup_entry <= line_entry;
+      lookup_line <= line_total;
     end
   end
 
@@ -311,26 +439,33 @@ module walk_sequencer
     end
   end
 
-  // slice pick, round robin from next_slice, then the lowest free slot
+  // slice pick
+  // Each slice's lowest free slot is found alongside the round robin from
+  // next_slice, and the winner's slot is only selected at the end.
   always @(*) begin
-    candidate_slice = next_slice;
+    for (n = 0; n < 4; n = n + 1) begin
+      slice_any[n] = |free_map[n];
+      slice_lowest[n] = 4'd0;
+      for (i = 15; i >= 0; i = i - 1) begin
+        if (free_map[n][i]) begin
+          slice_lowest[n] = i[3:0];
+        end
+      end
+    end
+    for (n = 0; n < 4; n = n + 1) begin
+      rotated_any[n] = slice_any[next_slice + n[1:0]];
+    end
+    rotated_first = 2'd0;
     for (n = 3; n >= 0; n = n - 1) begin
-      scan_slice = next_slice + n[1:0];
-      if (|free_map[scan_slice]) begin
-        candidate_slice = scan_slice;
+      if (rotated_any[n]) begin
+        rotated_first = n[1:0];
       end
     end
-    candidate_map = free_map[candidate_slice];
-    candidate_slot = 4'd0;
-    for (n = 15; n >= 0; n = n - 1) begin
-      if (candidate_map[n]) begin
-        candidate_slot = n[3:0];
-      end
-    end
+    candidate_slice = next_slice + rotated_first;
   end
 
   // The pick is registered. It is stale only in the cycle after a dispatch,
-  // and no response can arrive then because a lookup takes at least one edge.
+  // and no answer can arrive then because a lookup takes at least one edge.
   always @(posedge clk) begin
     if (rst) begin
       next_slice <= 2'd0;
@@ -343,10 +478,12 @@ module walk_sequencer
 
   always @(posedge clk) begin
     pick_slice <= candidate_slice;
-    pick_slot <= candidate_slot;
+    pick_slot <= slice_lowest[candidate_slice];
   end
 
   // dispatch register
+  // The fields are held twice, so that each copy can sit near the pair of
+  // slices that it drives. The west copy also feeds the read requests.
   always @(posedge clk) begin
     if (rst) begin
       disp_valid_q <= 4'd0;
@@ -357,57 +494,73 @@ module walk_sequencer
 
   always @(posedge clk) begin
     disp_slice_q <= pick_slice;
-    disp_slot_q <= pick_slot;
-    disp_id_q <= lk_resp_id;
-    disp_addr_q <= outstanding_entry[35:0];
+    for (c = 0; c < 2; c = c + 1) begin
+      disp_slot_q[c] <= pick_slot;
+      disp_id_q[c] <= lk_resp_id;
+      disp_addr_q[c] <= outstanding_entry[35:0];
+    end
   end
 
   assign disp_valid = disp_valid_q;
-  assign disp_slot = disp_slot_q;
-  assign disp_id = disp_id_q;
-  assign disp_addr = disp_addr_q;
+  assign disp_slot = {disp_slot_q[1], disp_slot_q[0]};
+  assign disp_id = {disp_id_q[1], disp_id_q[0]};
+  assign disp_addr = {disp_addr_q[1], disp_addr_q[0]};
 
-  // read request queue, head first
-  // The queue is filled from the dispatch register, so the L2 accepts a read
-  // no earlier than the edge after the slice holds its dispatch.
+  // read requests
+  // The port register is filled from the dispatch register, so the L2
+  // accepts a read no earlier than the edge after the slice holds its
+  // dispatch. Up to three more wait behind it in a ring, so l2_req_ready
+  // only selects what the port register and the ring pointers load.
   assign queue_push = |disp_valid_q;
-  assign queue_pop = queue_occupied[0] & l2_req_ready;
-  assign queue_new = {disp_slice_q, disp_slot_q, disp_addr_q};
+  assign queue_new = {disp_slice_q, disp_slot_q[0], disp_addr_q[0]};
+  assign head_open = ~request_valid | l2_req_ready;
+  assign backlog_any = backlog_count != 2'd0;
+  assign backlog_push = queue_push & (~head_open | backlog_any);
+  assign backlog_pull = head_open & backlog_any;
 
   always @(posedge clk) begin
     if (rst) begin
-      queue_occupied <= 4'd0;
-    end else if (queue_push & ~queue_pop) begin
-      queue_occupied <= {queue_occupied[2:0], 1'b1};
-    end else if (queue_pop & ~queue_push) begin
-      queue_occupied <= {1'b0, queue_occupied[3:1]};
+      request_valid <= 1'b0;
+      backlog_write <= 2'd0;
+      backlog_read <= 2'd0;
+      backlog_count <= 2'd0;
+    end else begin
+      if (head_open) begin
+        request_valid <= backlog_any | queue_push;
+      end
+      if (backlog_push) begin
+        backlog_write <= (backlog_write == 2'd2) ? 2'd0 : backlog_write + 2'd1;
+      end
+      if (backlog_pull) begin
+        backlog_read <= (backlog_read == 2'd2) ? 2'd0 : backlog_read + 2'd1;
+      end
+      if (backlog_push & ~backlog_pull) begin
+        backlog_count <= backlog_count + 2'd1;
+      end else if (backlog_pull & ~backlog_push) begin
+        backlog_count <= backlog_count - 2'd1;
+      end
     end
   end
 
-  genvar q;
-  generate
-    for (q = 0; q < 4; q = q + 1) begin : queue
-      localparam int ABOVE = (q == 3) ? q : q + 1;
-      localparam int BELOW = (q == 0) ? q : q - 1;
+  always @(posedge clk) begin
+    if (head_open) begin
+      request_entry <= backlog_any ? backlog_entry[backlog_read] : queue_new;
+    end
+  end
 
-      wire above = (q != 3) & queue_occupied[ABOVE];
-      wire below = (q == 0) | queue_occupied[BELOW];
-      wire load = queue_push & (queue_pop ? (queue_occupied[q] & ~above) : (~queue_occupied[q] & below));
-
-      always @(posedge clk) begin
-        if (load) begin
-          queue_entry[q] <= queue_new;
-        end else if (queue_pop) begin
-          queue_entry[q] <= queue_entry[ABOVE];
-        end
+  // a push that goes straight to the port register leaves its ring slot free
+  always @(posedge clk) begin
+    for (k = 0; k < 3; k = k + 1) begin
+      if (queue_push && backlog_write == k[1:0]) begin
+        backlog_entry[k] <= queue_new;
       end
     end
-  endgenerate
+  end
 
-  assign l2_req_valid = queue_occupied[0];
-  assign l2_req_slice = queue_entry[0][41:40];
-  assign l2_req_slot = queue_entry[0][39:36];
-  assign l2_req_addr = queue_entry[0][35:0];
+  assign l2_req_valid = request_valid;
+  assign l2_req_slice = request_entry[41:40];
+  assign l2_req_slot = request_entry[39:36];
+  assign l2_req_addr = request_entry[35:0];
 
   // release and counters
   always @(posedge clk) begin
@@ -428,15 +581,18 @@ module walk_sequencer
   assign release_surface = release_surface_q;
   assign duplicate_event = duplicate_q;
 
-  assign empty = (held == 4'd0) & ~(|disp_valid_q) & ~queue_occupied[0];
+  assign empty = (held == 4'd0) & ~(|disp_valid_q) & ~request_valid;
 
   // checks
   always @(posedge clk) begin
     if (!rst && dispatch) begin
       assert (free_map[pick_slice][pick_slot]);
     end
+    if (!rst && handshake) begin
+      assert (!outstanding || lk_resp_valid);
+    end
     if (!rst && queue_push) begin
-      assert (!queue_occupied[3] || queue_pop);
+      assert (!(backlog_count == 2'd3 && backlog_push && !backlog_pull));
     end
     if (!rst && insert_valid) begin
       assert (!(&retry_valid));
