@@ -33,3 +33,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# scan ports in func mode: the APB chain keeps the APB budget, the core
+# chains get the wire from the south edge to the top strip
+[[timing.port]]
+name = ["scan_in[35]", "scan_out[35]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
