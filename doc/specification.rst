@@ -224,7 +224,14 @@ order_tracker
    the block. If the list is full the entry is marked instead, and a lookup
    of any block in flight in that entry is answered with retry until the
    entry has no block in flight. A lookup is answered one edge after it is
-   accepted, and waits while a snoop of its block is in the snoop pipeline.
+   accepted when nothing reaches its block. It waits while a snoop of its
+   block is in the snoop pipeline or left stage 3 at the last edge, while a
+   dispatch write is pending, and for a free entry. It takes one more edge
+   when, at the edge before its decision, a report or dispatch reached its
+   block in its entry, that entry retired, or a merge reached its header
+   line. A retire registers its candidates and pick, reads the entry's row
+   into a snapshot, and frees or merges the entry only if no snoop of its
+   line has entered the pipeline since the snapshot.
 
    An entry retires when it has no block in flight, no commit report for it
    has arrived in the last 8 cycles (the last beat of a commit leaves the
@@ -256,7 +263,11 @@ header_buffer
    write combiner does only once L2 reads see the header. Header writes
    begin once the four credits returned after reset have arrived. A record
    whose pending mask becomes empty is freed without a write. Snoops and
-   lookups search every record.
+   lookups search every record. A merge takes at least five cycles from its request
+   (link check, row read, data, write). A send takes four cycles from its
+   pick to ``wc_hdr_valid``, and gives way when a merge is writing its record
+   or a snoop clears one of its blocks in its last cycle. A buffered line is
+   written out for its age up to four cycles after it passes WRITEOUT_AGE.
 
    The plan's direct-mapped buffer of 512 lines (valid and tag flip-flops,
    bank by address bit 6) was replaced by these records, because the reserve
@@ -266,12 +277,13 @@ header_buffer
 snoop pipeline
    The snoop is answered exactly 4 cycles after the port, identically for
    every outcome. Edge 1 loads the port register, which also drives the
-   slices' snoop registers (loaded at edge 2). In stage 1 the tracker entries
-   and the buffer records are searched by line (edge 2). In stage 2 the
-   matched entry's block state and the matched record's pending bit are
-   read, the reports received at edge 2 are compared with the block's
-   rebuild id, and on a record hit the record's row is read for its ratio bit
-   (edge 3). In stage 3 the reports received at edge 3 are compared, and
+   slices' snoop registers (loaded at edge 2). In stage 1 the entries and
+   records are searched, and the block's state in every entry and its
+   pending bit in every record are read. A later snoop of the same block, or
+   a merge into the line at edge 2, is accounted for there (edge 2). In
+   stage 2 the matched entry's state is taken and compared with the reports
+   received at edge 2, and on a pending hit the record's row is read for its
+   ratio bit (edge 3). In stage 3 the reports received at edge 3 are compared, and
    edge 4 loads ``rb_snoop_hit`` and ``rb_snoop_hdr`` (0 without a hit). A
    snoop never stalls, and the bank is read only on a record hit.
 

@@ -59,11 +59,13 @@ module order_tracker
   integer i;
   integer k;
 
-  // receive registers
-  reg  [3:0]  report_valid;
-  reg  [7:0]  report_kind;
-  reg  [43:0] report_id;
-  reg  [3:0]  report_ratio;
+  // Receive registers. The entry of each report is also kept decoded,
+  // because it reaches every block of the entry in the state array.
+  reg  [3:0]   report_valid;
+  reg  [7:0]   report_kind;
+  reg  [43:0]  report_id;
+  reg  [3:0]   report_ratio;
+  reg  [127:0] report_rows;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -71,11 +73,15 @@ module order_tracker
       report_kind <= 8'd0;
       report_id <= 44'd0;
       report_ratio <= 4'd0;
+      report_rows <= 128'd0;
     end else begin
       report_valid <= rpt_valid;
       report_kind <= rpt_kind;
       report_id <= rpt_id;
       report_ratio <= rpt_ratio;
+      for (k = 0; k < 4; k = k + 1) begin
+        report_rows[32*k +: 32] <= {32{rpt_valid[k]}} & (32'd1 << rpt_id[11*k+6 +: 5]);
+      end
     end
   end
 
@@ -91,7 +97,7 @@ module order_tracker
       report_commit[k] = report_valid[k] & (report_kind[2*k +: 2] == RPT_COMMIT);
       report_skip[k] = report_valid[k] & (report_kind[2*k +: 2] == RPT_SKIP);
       report_drop[k] = report_valid[k] & (report_kind[2*k +: 2] == RPT_DROP);
-      report_entry[k] = {32{report_valid[k]}} & (32'd1 << report_id[11*k+6 +: 5]);
+      report_entry[k] = report_rows[32*k +: 32];
       commit_entries = commit_entries | ({32{report_commit[k]}} & report_entry[k]);
     end
   end
@@ -133,26 +139,44 @@ module order_tracker
   wire [31:0]  link_valid;
   wire [159:0] link_index;
 
-  // snoop port register, also the slices' snoop source
+  // Snoop port register. A second copy drives the slices' snoop registers,
+  // so that their long wires do not load the search, and the block is also
+  // kept decoded for the column reads, one copy for the tracker and one for
+  // the buffer.
   reg         snoop_valid_1;
   reg  [35:0] snoop_addr_1;
+  reg  [63:0] snoop_column_1;
+  reg  [63:0] buffer_snoop_column;
+  reg         slice_snoop_valid;
+  reg  [35:0] slice_snoop_addr;
 
   always @(posedge clk) begin
     if (rst) begin
       snoop_valid_1 <= 1'b0;
       snoop_addr_1 <= 36'd0;
+      snoop_column_1 <= 64'd0;
+      buffer_snoop_column <= 64'd0;
+      slice_snoop_valid <= 1'b0;
+      slice_snoop_addr <= 36'd0;
     end else begin
       snoop_valid_1 <= rb_snoop_valid;
       snoop_addr_1 <= rb_snoop_addr;
+      snoop_column_1 <= 64'd1 << rb_snoop_addr[5:0];
+      buffer_snoop_column <= 64'd1 << rb_snoop_addr[5:0];
+      slice_snoop_valid <= rb_snoop_valid;
+      slice_snoop_addr <= rb_snoop_addr;
     end
   end
 
-  assign snp_valid = snoop_valid_1;
-  assign snp_addr = snoop_addr_1;
+  assign snp_valid = slice_snoop_valid;
+  assign snp_addr = slice_snoop_addr;
 
-  // snoop stage 1: entry search
+  // snoop stage 1: entry search, and the block's state in every entry as it
+  // will be after the next edge
   wire [31:0] snoop_found;
   wire [31:0] snoop_entries_1 = snoop_found & {32{snoop_valid_1}};
+  wire [31:0] snoop_high;
+  wire [31:0] snoop_low;
   reg  [4:0]  snoop_index_1;
 
   line_match u_snoop_entries (
@@ -174,34 +198,41 @@ module order_tracker
   reg         snoop_valid_2;
   reg  [35:0] snoop_addr_2;
   reg  [31:0] snoop_entries_2;
-  reg         snoop_tracked_2;
   reg  [4:0]  snoop_index_2;
   reg         snoop_same_2;
+  reg  [31:0] snoop_high_2;
+  reg  [31:0] snoop_low_2;
+  reg         snoop_valid_3;
+  reg  [35:0] snoop_addr_3;
 
   // the snoop ahead acts on the tracker after this one reads it
   wire snoop_same_1 = snoop_valid_2 & (snoop_addr_1 == snoop_addr_2);
+  wire snoop_line_1 = snoop_valid_2 & (snoop_addr_1[35:6] == snoop_addr_2[35:6]);
+  wire snoop_same_two_1 = snoop_valid_3 & (snoop_addr_1 == snoop_addr_3);
 
   always @(posedge clk) begin
     if (rst) begin
       snoop_valid_2 <= 1'b0;
       snoop_entries_2 <= 32'd0;
-      snoop_tracked_2 <= 1'b0;
       snoop_same_2 <= 1'b0;
     end else begin
       snoop_valid_2 <= snoop_valid_1;
       snoop_entries_2 <= snoop_entries_1;
-      snoop_tracked_2 <= |snoop_entries_1;
       snoop_same_2 <= snoop_same_1;
     end
     snoop_addr_2 <= snoop_addr_1;
     snoop_index_2 <= snoop_index_1;
+    snoop_high_2 <= snoop_high;
+    snoop_low_2 <= snoop_low;
   end
 
   // snoop stage 2: block state and the reports received at the last edge
-  wire [1:0]  snoop_state;
+  wire [1:0]  snoop_state = {|(snoop_entries_2 & snoop_high_2), |(snoop_entries_2 & snoop_low_2)};
   wire [10:0] snoop_id_2 = {snoop_index_2, snoop_addr_2[5:0]};
   reg         dispatch_valid;
+  reg         dispatch_fresh;
   reg  [10:0] dispatch_id;
+  reg  [31:0] dispatch_row;
   reg  [3:0]  early_hit;
 
   always @(*) begin
@@ -210,8 +241,7 @@ module order_tracker
     end
   end
 
-  reg         snoop_valid_3;
-  reg  [35:0] snoop_addr_3;
+  reg  [31:0] snoop_entries_3;
   reg         snoop_tracked_3;
   reg  [4:0]  snoop_index_3;
   reg  [1:0]  snoop_state_3;
@@ -224,6 +254,7 @@ module order_tracker
   always @(posedge clk) begin
     if (rst) begin
       snoop_valid_3 <= 1'b0;
+      snoop_entries_3 <= 32'd0;
       snoop_tracked_3 <= 1'b0;
       snoop_state_3 <= 2'd0;
       early_commit_3 <= 1'b0;
@@ -233,7 +264,8 @@ module order_tracker
       dispatched_3 <= 1'b0;
     end else begin
       snoop_valid_3 <= snoop_valid_2;
-      snoop_tracked_3 <= snoop_tracked_2;
+      snoop_entries_3 <= snoop_entries_2;
+      snoop_tracked_3 <= |snoop_entries_2;
       snoop_state_3 <= snoop_state;
       early_commit_3 <= |(early_hit & report_commit);
       early_ratio_3 <= |(early_hit & report_commit & report_ratio);
@@ -261,6 +293,7 @@ module order_tracker
   wire tracker_hit = snoop_tracked_3 & ((~snoop_same_3 & (snoop_state_3[1] | early_commit_3)) | late_commit);
   wire tracker_ratio = late_commit ? late_ratio : (early_commit_3 ? early_ratio_3 : snoop_state_3[0]);
   wire block_busy = snoop_tracked_3 & ((snoop_state_3 == 2'b01) | dispatched_3) & ~early_report_3 & ~late_report;
+  wire snoop_clears = tracker_hit;
 
   wire buffer_hit;
   wire buffer_ratio;
@@ -290,7 +323,7 @@ module order_tracker
   wire cancel_removed;
   wire cancel_query_hit;
   reg  [35:0] lookup_addr;
-  reg  [4:0]  lookup_index;
+  reg  [4:0]  view_index;
 
   cancel_list u_cancel_list (
     .clk(clk),
@@ -302,97 +335,175 @@ module order_tracker
     .remove_valid(report_valid),
     .remove_id(report_id),
     .removed(cancel_removed),
-    .query_id({lookup_index, lookup_addr[5:0]}),
+    .query_id({view_index, lookup_addr[5:0]}),
     .query_hit(cancel_query_hit)
   );
 
   // a busy block that finds the list full marks its whole entry
   wire [31:0] overflow_set = {32{block_busy & cancel_full & ~cancel_present}} & (32'd1 << snoop_index_3);
 
-  // lookup; the entries are searched for the incoming line in the accept cycle
+  // Lookup. Every cycle the entries and records of the lookup's line are
+  // searched, and the block's state in every entry and record is read in four
+  // parts that the decision joins. An entry allocated at the next edge is
+  // found as well. A report or dispatch that reaches the block in the found
+  // entry at that edge, a retire of that entry or a merge into the line
+  // makes the reading stale, and the lookup reads again before it decides.
+  // The search spans the whole tracker, so two copies of the busy flag
+  // select its inputs.
   reg         lookup_busy;
+  reg         search_held;
+  reg         column_held;
   reg  [38:0] lookup_line_addr;
-  reg  [31:0] lookup_match;
+  reg  [63:0] lookup_column;
+  reg  [63:0] buffer_lookup_column;
   wire        lookup_accept = lk_valid & lk_ready;
-  wire        lookup_search;
-  wire [29:0] search_line = lookup_busy ? lookup_addr[35:6] : lk_addr[35:6];
-  wire [31:0] incoming_entries;
+  wire [35:0] search_addr = search_held ? lookup_addr : lk_addr;
+  wire [63:0] search_column = column_held ? lookup_column : (64'd1 << lk_addr[5:0]);
+  wire [63:0] buffer_search_column = column_held ? buffer_lookup_column : (64'd1 << lk_addr[5:0]);
   reg         allocating;
   reg  [4:0]  allocating_index;
   reg         allocating_linked;
   reg  [4:0]  allocating_link;
-  wire [31:0] allocating_onehot = {32{allocating}} & (32'd1 << allocating_index);
-  wire [31:0] incoming_found = incoming_entries
-                             | ({32{search_line == lookup_addr[35:6]}} & allocating_onehot);
-  wire [31:0] lookup_found = lookup_match & entry_valid & {32{lookup_busy}};
-  wire        lookup_tracked = |lookup_found;
-  wire [5:0]  lookup_block = lookup_addr[5:0];
+  reg  [31:0] allocating_onehot;
+  wire [31:0] retire_free;
+  wire [31:0] entries_kept = entry_valid & ~retire_free;
+  wire [31:0] search_hits;
+  wire [31:0] search_found = search_hits | ({32{search_addr[35:6] == lookup_addr[35:6]}} & allocating_onehot);
+  wire [31:0] free_entries = ~(entry_valid | allocating_onehot);
+  wire [31:0] free_onehot = free_entries & (~free_entries + 32'd1);
+  wire [127:0] lookup_high;
+  wire [127:0] lookup_low;
+  reg  [4:0]  search_index;
+  reg  [4:0]  free_index;
+  reg  [3:0]  search_reported;
 
   line_match u_lookup_entries (
     .lines(entry_lines),
     .enables(entry_valid),
-    .key(search_line),
-    .hits(incoming_entries)
+    .key(search_addr[35:6]),
+    .hits(search_hits)
   );
 
-  // an entry that retired after the search was merged into the buffer, so
-  // both searches are made again
-  assign lookup_search = lookup_accept | (lookup_busy & (|(lookup_match & ~entry_valid)));
-
   always @(*) begin
-    lookup_index = 5'd0;
-    for (i = 0; i < 32; i = i + 1) begin
-      if (lookup_found[i]) begin
-        lookup_index = lookup_index | i[4:0];
-      end
-    end
-  end
-
-  // the lookup has the row port before a retire
-  reg         retire_active;
-  reg  [4:0]  retire_index;
-  wire [31:0] retire_onehot = {32{retire_active}} & (32'd1 << retire_index);
-  wire        lookup_uses_row = lookup_busy & lookup_tracked;
-  wire [31:0] row_entry = lookup_found | (retire_onehot & {32{~lookup_uses_row}});
-  wire [63:0] row_high;
-  wire [63:0] row_low;
-  wire [1:0]  lookup_state = {row_high[lookup_block], row_low[lookup_block]};
-
-  wire buffer_lookup_ready;
-  wire buffer_lookup_pending;
-  wire buffer_lookup_linked;
-  wire [4:0] buffer_lookup_link;
-  wire entry_write_busy;
-
-  wire [31:0] free_entries = ~entry_valid;
-  wire [31:0] free_onehot = free_entries & (~free_entries + 32'd1);
-  reg  [4:0]  free_index;
-
-  always @(*) begin
+    search_index = 5'd0;
     free_index = 5'd0;
     for (i = 0; i < 32; i = i + 1) begin
+      if (search_found[i]) begin
+        search_index = search_index | i[4:0];
+      end
       if (free_onehot[i]) begin
         free_index = free_index | i[4:0];
       end
     end
+    for (k = 0; k < 4; k = k + 1) begin
+      search_reported[k] = report_valid[k] & (report_id[11*k +: 6] == search_addr[5:0]);
+    end
   end
 
-  // every snoop sampled before the decision has taken effect
-  wire lookup_snooped = (snoop_valid_1 & (snoop_addr_1 == lookup_addr))
-                      | (snoop_valid_2 & (snoop_addr_2 == lookup_addr))
-                      | (snoop_valid_3 & (snoop_addr_3 == lookup_addr));
-  wire lookup_committed = lookup_tracked & lookup_state[1];
-  wire lookup_in_flight = lookup_tracked & (lookup_state == 2'b01);
-  wire lookup_cancelled = lookup_in_flight & (cancel_query_hit | (|(lookup_found & entry_overflow)));
-  wire lookup_drop = lookup_committed | buffer_lookup_pending | (lookup_in_flight & ~lookup_cancelled);
-  wire lookup_dispatch = ~lookup_drop & ~lookup_cancelled;
-  wire lookup_allocate = lookup_dispatch & ~lookup_tracked;
-  wire lookup_room = lookup_tracked | ((|free_entries) & ~entry_write_busy & ~allocating);
-  wire lookup_decide = lookup_busy & ~lookup_search & ~lookup_snooped & ~dispatch_valid & buffer_lookup_ready
-                     & (~lookup_dispatch | lookup_room);
-  wire dispatch_fire = lookup_decide & lookup_dispatch;
-  wire allocate_fire = lookup_decide & lookup_allocate;
-  wire [4:0]  dispatch_index = lookup_tracked ? lookup_index : free_index;
+  reg  [19:0] report_entries;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      report_entries[5*k +: 5] = report_id[11*k+6 +: 5];
+    end
+  end
+
+  reg  [31:0] view_found;
+  reg         view_tracked;
+  reg [127:0] view_high;
+  reg [127:0] view_low;
+  reg  [3:0]  view_reported;
+  reg  [19:0] view_report_entries;
+  reg         view_dispatched;
+  reg  [4:0]  view_dispatch_entry;
+  reg         view_free;
+  reg  [4:0]  view_free_index;
+  reg         view_snooped;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      view_found <= 32'd0;
+      view_tracked <= 1'b0;
+      view_reported <= 4'd0;
+      view_dispatched <= 1'b0;
+      view_free <= 1'b0;
+      view_snooped <= 1'b0;
+    end else begin
+      view_found <= search_found;
+      view_tracked <= |search_found;
+      view_reported <= search_reported;
+      view_dispatched <= dispatch_valid & (dispatch_id[5:0] == search_addr[5:0]);
+      view_free <= |free_entries;
+      view_snooped <= (snoop_valid_1 & (snoop_addr_1 == search_addr)) | (snoop_valid_2 & (snoop_addr_2 == search_addr))
+                    | (snoop_valid_3 & (snoop_addr_3 == search_addr));
+    end
+    view_index <= search_index;
+    view_report_entries <= report_entries;
+    view_dispatch_entry <= dispatch_id[10:6];
+    view_high <= lookup_high;
+    view_low <= lookup_low;
+    view_free_index <= free_index;
+    if (lookup_accept) begin
+      lookup_column <= search_column;
+      buffer_lookup_column <= buffer_search_column;
+    end
+  end
+
+  // decision
+  wire [31:0] buffer_found;
+  wire [127:0] buffer_bits;
+  wire        buffer_merge;
+  wire        entry_write_busy;
+  reg  [4:0]  buffer_link;
+
+  always @(*) begin
+    buffer_link = 5'd0;
+    for (i = 0; i < 32; i = i + 1) begin
+      if (buffer_found[i]) begin
+        buffer_link = buffer_link | i[4:0];
+      end
+    end
+  end
+
+  // Every snoop sampled before the decision has taken effect, the one that
+  // left stage 3 at the last edge included, because its clear is not in the
+  // reading.
+  reg  [3:0]  stale_reports;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      stale_reports[k] = view_reported[k] & (view_report_entries[5*k +: 5] == view_index);
+    end
+  end
+
+  wire [31:0] lookup_found = view_found & {32{lookup_busy}};
+  wire [31:0] retired_found = view_found & ~entry_valid;
+  wire        lookup_snooped = (snoop_valid_1 & (snoop_addr_1 == lookup_addr)) | view_snooped;
+  wire        lookup_stale = (|stale_reports) | (view_dispatched & (view_dispatch_entry == view_index)) | (|retired_found)
+                           | buffer_merge;
+  reg  [127:0] view_parts;
+  reg  [127:0] buffer_parts;
+
+  always @(*) begin
+    for (i = 0; i < 32; i = i + 1) begin
+      view_parts[4*i +: 4] = {4{view_found[i]}};
+      buffer_parts[4*i +: 4] = {4{buffer_found[i]}};
+    end
+  end
+
+  wire        lookup_high_bit = |(view_parts & view_high);
+  wire        lookup_low_bit = |(view_parts & view_low);
+  wire        lookup_committed = view_tracked & lookup_high_bit;
+  wire        lookup_in_flight = view_tracked & ~lookup_high_bit & lookup_low_bit;
+  wire        lookup_cancelled = lookup_in_flight & (cancel_query_hit | (|(view_found & entry_overflow)));
+  wire        lookup_pending = |(buffer_parts & buffer_bits);
+  wire        lookup_drop = lookup_committed | lookup_pending | (lookup_in_flight & ~lookup_cancelled);
+  wire        lookup_dispatch = ~lookup_drop & ~lookup_cancelled;
+  wire        lookup_room = view_tracked | (view_free & ~entry_write_busy & ~allocating);
+  wire        lookup_decide = lookup_busy & ~lookup_snooped & ~lookup_stale & ~dispatch_valid & (~lookup_dispatch | lookup_room);
+  wire        dispatch_fire = lookup_decide & lookup_dispatch;
+  wire        allocate_fire = dispatch_fire & ~view_tracked;
+  wire [4:0]  dispatch_index = view_tracked ? view_index : view_free_index;
 
   reg         response_valid;
   reg  [1:0]  response_kind;
@@ -402,26 +513,39 @@ module order_tracker
   always @(posedge clk) begin
     if (rst) begin
       lookup_busy <= 1'b0;
-      lookup_match <= 32'd0;
+      search_held <= 1'b0;
+      column_held <= 1'b0;
       response_valid <= 1'b0;
       response_kind <= 2'd0;
       response_id <= 11'd0;
       hurry <= 1'b0;
       allocating <= 1'b0;
+      allocating_onehot <= 32'd0;
+      dispatch_valid <= 1'b0;
+      dispatch_fresh <= 1'b0;
+      dispatch_id <= 11'd0;
     end else begin
       lookup_busy <= lookup_accept | (lookup_busy & ~lookup_decide);
-      if (lookup_search) begin
-        lookup_match <= incoming_found;
-      end
+      search_held <= lookup_accept | (lookup_busy & ~lookup_decide);
+      column_held <= lookup_accept | (lookup_busy & ~lookup_decide);
       response_valid <= lookup_decide;
       response_kind <= lookup_dispatch ? KIND_DISPATCH : (lookup_drop ? KIND_DROP : KIND_RETRY);
-      response_id <= {dispatch_index, lookup_block};
-      hurry <= lookup_busy & ~lookup_tracked & ~(|free_entries);
+      response_id <= {dispatch_index, lookup_addr[5:0]};
+      hurry <= lookup_busy & ~view_tracked & ~view_free;
       allocating <= allocate_fire;
+      allocating_onehot <= {32{allocate_fire}} & (32'd1 << view_free_index);
+      dispatch_valid <= dispatch_fire | (dispatch_valid & snoop_clears);
+      dispatch_fresh <= dispatch_fire;
+      if (~dispatch_valid) begin
+        dispatch_id <= {dispatch_index, lookup_addr[5:0]};
+      end
     end
-    allocating_index <= free_index;
-    allocating_linked <= buffer_lookup_linked;
-    allocating_link <= buffer_lookup_link;
+    if (~dispatch_valid) begin
+      dispatch_row <= view_tracked ? view_found : (32'd1 << view_free_index);
+    end
+    allocating_index <= view_free_index;
+    allocating_linked <= |buffer_found;
+    allocating_link <= buffer_link;
     if (lookup_accept) begin
       lookup_addr <= lk_addr;
       lookup_line_addr <= lk_line_addr;
@@ -429,50 +553,50 @@ module order_tracker
   end
 
   // no lookup is taken while the tracker is in reset
-  reg lookup_open;
+  reg lookup_ready;
 
   always @(posedge clk) begin
     if (rst) begin
-      lookup_open <= 1'b0;
+      lookup_ready <= 1'b0;
     end else begin
-      lookup_open <= 1'b1;
+      lookup_ready <= ~lookup_accept & ~(lookup_busy & ~lookup_decide);
     end
   end
 
-  assign lk_ready = lookup_open & ~lookup_busy;
+  assign lk_ready = lookup_ready;
   assign lk_resp_valid = response_valid;
   assign lk_resp_kind = response_kind;
   assign lk_resp_id = response_id;
 
-  // a dispatch marks its block busy at the next free tracker write, and
-  // counts in its entry from then on
-  wire        snoop_clears = tracker_hit;
-  reg         dispatch_fresh;
-  wire [31:0] dispatch_entries = {32{dispatch_valid}} & (32'd1 << dispatch_id[10:6]);
+  // A dispatch marks its block busy at the next free tracker write, and
+  // counts in its entry from then on.
+  wire [31:0] dispatch_entries = {32{dispatch_valid}} & dispatch_row;
   wire [31:0] dispatch_counted = {32{dispatch_fresh}} & dispatch_entries;
-  wire        write_valid = snoop_clears | dispatch_valid;
-  wire [10:0] write_id = snoop_clears ? snoop_id_3 : dispatch_id;
+  wire [63:0] snoop_column_3 = 64'd1 << snoop_addr_3[5:0];
+  wire [31:0] write_row = snoop_clears ? snoop_entries_3 : dispatch_entries;
+  wire [63:0] write_column = snoop_clears ? snoop_column_3 : (64'd1 << dispatch_id[5:0]);
+  wire [5:0]  write_block = snoop_clears ? snoop_addr_3[5:0] : dispatch_id[5:0];
 
-  always @(posedge clk) begin
-    if (rst) begin
-      dispatch_valid <= 1'b0;
-      dispatch_fresh <= 1'b0;
-      dispatch_id <= 11'd0;
-    end else begin
-      dispatch_valid <= dispatch_fire | (dispatch_valid & snoop_clears);
-      dispatch_fresh <= dispatch_fire;
-      if (~dispatch_valid) begin
-        dispatch_id <= {dispatch_index, lookup_block};
-      end
-    end
-  end
+  // Retire. The pick goes round from the entry above the last one. The
+  // entry's row is read into a snapshot, and the entry is freed or merged
+  // only while no snoop of its line has entered the pipeline since. A snoop
+  // in stage 1 at the merge itself is let through, because its tracker read
+  // still sees the entry and the buffer hands it the merged record.
+  localparam [1:0] RETIRE_IDLE = 2'd0;
+  localparam [1:0] RETIRE_READ = 2'd1;
+  localparam [1:0] RETIRE_HOLD = 2'd2;
 
-  // retire
   reg  [31:0] candidate;
-  reg  [4:0]  retire_pointer;
+  reg  [31:0] candidates;
+  reg  [31:0] retire_mask;
+  reg  [31:0] retire_below;
+  reg  [1:0]  retire_state;
+  reg  [4:0]  retire_index;
+  reg  [31:0] retire_onehot;
+  reg  [127:0] retire_select;
   reg  [31:0] retire_clear;
-  wire [31:0] pick_above = candidate & ~((32'd1 << retire_pointer) - 32'd1);
-  wire [31:0] pick_from = (|pick_above) ? pick_above : candidate;
+  wire [31:0] pick_above = candidates & retire_mask;
+  wire [31:0] pick_from = (|pick_above) ? pick_above : candidates;
   wire [31:0] pick = pick_from & (~pick_from + 32'd1);
   reg  [4:0]  pick_index;
 
@@ -487,61 +611,86 @@ module order_tracker
         pick_index = pick_index | i[4:0];
       end
     end
+    retire_below = retire_onehot;
+    retire_below = retire_below | (retire_below >> 1);
+    retire_below = retire_below | (retire_below >> 2);
+    retire_below = retire_below | (retire_below >> 4);
+    retire_below = retire_below | (retire_below >> 8);
+    retire_below = retire_below | (retire_below >> 16);
   end
 
-  wire retire_still = |(retire_onehot & candidate);
-  wire retire_row = ~lookup_uses_row;
-  wire retire_conflict = (|(retire_onehot & (snoop_entries_1 | snoop_entries_2 | lookup_found)))
-                       | (snoop_tracked_3 & (snoop_index_3 == retire_index));
-  wire retire_clean = retire_still & ~retire_conflict & ~entry_write_busy & ~allocating;
-
-  // the entry's line, link and whether it holds committed blocks are taken
-  // once, in the cycle after the pick
-  reg         retire_prepared;
-  reg         retire_committed;
+  wire [63:0] row_high;
+  wire [63:0] row_low;
+  reg  [63:0] retire_high;
+  reg  [63:0] retire_low;
   reg  [29:0] retire_line;
   reg         retire_linked;
   reg  [4:0]  retire_link;
-  wire        retire_prepare = retire_active & ~retire_prepared & retire_row;
-  wire        free_only = retire_active & retire_prepared & ~retire_committed & retire_clean;
+  reg         retire_touched;
+  reg  [29:0] line_select;
+  reg         linked_select;
+  reg  [4:0]  link_select;
+  wire        retire_committed = |retire_high;
+  wire        retire_reading = (retire_state == RETIRE_READ);
+  wire        retire_holding = (retire_state == RETIRE_HOLD);
+  wire        retire_start = (retire_state == RETIRE_IDLE) & (|candidates) & ~entry_write_busy & ~allocating;
+  wire        retire_snooped = |(retire_onehot & (snoop_entries_1 | snoop_entries_2 | snoop_entries_3));
+  wire        retire_line_snooped = snoop_valid_1 & (snoop_addr_1[35:6] == retire_line);
+  wire        retire_clean = (|(retire_onehot & candidates & ~lookup_found & ~dispatch_entries)) & ~retire_touched;
   wire        merge_done;
   wire        merge_abort;
+  wire        free_only = retire_holding & retire_clean & ~retire_committed;
   wire        retire_done = free_only | merge_done;
-  wire        retire_end = retire_done | merge_abort | (retire_active & ~retire_still);
+  wire        retire_end = retire_holding & (retire_done | merge_abort | ~retire_clean);
+
+  assign retire_free = {32{retire_done}} & retire_onehot;
 
   always @(posedge clk) begin
     if (rst) begin
-      retire_active <= 1'b0;
-      retire_prepared <= 1'b0;
-      retire_committed <= 1'b0;
-      retire_index <= 5'd0;
-      retire_pointer <= 5'd0;
+      candidates <= 32'd0;
+      retire_state <= RETIRE_IDLE;
+      retire_mask <= 32'hffff_ffff;
       retire_clear <= 32'd0;
     end else begin
-      if (retire_end) begin
-        retire_active <= 1'b0;
-        retire_prepared <= 1'b0;
-        retire_pointer <= retire_index + 5'd1;
-      end else if (~retire_active & (|candidate) & ~entry_write_busy & ~allocating) begin
-        retire_active <= 1'b1;
-        retire_index <= pick_index;
-      end else if (retire_prepare) begin
-        retire_prepared <= 1'b1;
-        retire_committed <= |row_high;
+      candidates <= candidate;
+      if (retire_start) begin
+        retire_state <= RETIRE_READ;
+      end else if (retire_reading) begin
+        retire_state <= RETIRE_HOLD;
+      end else if (retire_end) begin
+        retire_state <= RETIRE_IDLE;
+        retire_mask <= ~retire_below;
       end
-      retire_clear <= {32{retire_done}} & retire_onehot;
+      retire_clear <= retire_free;
     end
   end
 
   always @(posedge clk) begin
-    if (retire_prepare) begin
-      for (i = 0; i < 32; i = i + 1) begin
-        if (retire_onehot[i]) begin
-          retire_line <= entry_lines[30*i +: 30];
-          retire_linked <= link_valid[i];
-          retire_link <= link_index[5*i +: 5];
-        end
-      end
+    if (retire_start) begin
+      retire_index <= pick_index;
+      retire_onehot <= pick;
+      retire_select <= {4{pick}};
+    end
+    if (retire_reading) begin
+      retire_high <= row_high;
+      retire_low <= row_low;
+      retire_touched <= retire_snooped;
+      retire_line <= line_select;
+      retire_linked <= linked_select;
+      retire_link <= link_select;
+    end else begin
+      retire_touched <= retire_touched | retire_line_snooped;
+    end
+  end
+
+  always @(*) begin
+    line_select = 30'd0;
+    linked_select = 1'b0;
+    link_select = 5'd0;
+    for (i = 0; i < 32; i = i + 1) begin
+      line_select = line_select | ({30{retire_onehot[i]}} & entry_lines[30*i +: 30]);
+      linked_select = linked_select | (retire_onehot[i] & link_valid[i]);
+      link_select = link_select | ({5{retire_onehot[i]}} & link_index[5*i +: 5]);
     end
   end
 
@@ -562,7 +711,7 @@ module order_tracker
       entry_valid <= 32'd0;
       entry_overflow <= 32'd0;
     end else begin
-      entry_valid <= (entry_valid & ~({32{retire_done}} & retire_onehot)) | allocating_onehot;
+      entry_valid <= entries_kept | allocating_onehot;
       entry_overflow <= ~allocating_onehot & ~entry_drained & (entry_overflow | overflow_set);
     end
   end
@@ -622,18 +771,23 @@ module order_tracker
   tracker_blocks u_blocks (
     .clk(clk),
     .rst(rst),
-    .report_valid(report_valid),
+    .report_rows(report_rows),
     .report_kind(report_kind),
     .report_id(report_id),
     .report_ratio(report_ratio),
-    .write_valid(write_valid),
-    .write_id(write_id),
+    .write_row(write_row),
+    .write_column(write_column),
+    .write_block(write_block),
     .write_busy(~snoop_clears),
     .entry_clear(retire_clear),
-    .snoop_entry(snoop_entries_2),
-    .snoop_block(snoop_addr_2[5:0]),
-    .snoop_state(snoop_state),
-    .row_entry(row_entry),
+    .snoop_select(snoop_column_1),
+    .snoop_block(snoop_addr_1[5:0]),
+    .snoop_high(snoop_high),
+    .snoop_low(snoop_low),
+    .lookup_select(search_column),
+    .lookup_high(lookup_high),
+    .lookup_low(lookup_low),
+    .row_entry(retire_select),
     .row_high(row_high),
     .row_low(row_low)
   );
@@ -647,28 +801,28 @@ module order_tracker
     .writeout_age(writeout_age),
     .flush(flush_req),
     .snoop_valid(snoop_valid_1),
-    .snoop_line(snoop_addr_1[35:6]),
-    .snoop_block(snoop_addr_1[5:0]),
+    .snoop_addr(snoop_addr_1),
+    .snoop_column(buffer_snoop_column),
+    .snoop_same_ahead(snoop_same_1),
+    .snoop_line_ahead(snoop_line_1),
+    .snoop_same_two_ahead(snoop_same_two_1),
     .snoop_hit(buffer_hit),
     .snoop_ratio(buffer_ratio),
-    .lookup_accept(lookup_search),
-    .lookup_line(search_line),
-    .lookup_valid(lookup_busy),
-    .lookup_block(lookup_block),
-    .lookup_ready(buffer_lookup_ready),
-    .lookup_pending(buffer_lookup_pending),
-    .lookup_linked(buffer_lookup_linked),
-    .lookup_link(buffer_lookup_link),
+    .search_line(search_addr[35:6]),
+    .search_select(buffer_search_column),
+    .view_found(buffer_found),
+    .view_bits(buffer_bits),
+    .view_merge(buffer_merge),
     .entry_write_valid(allocating),
     .entry_write_index(allocating_index),
     .entry_write_address(lookup_line_addr),
     .entry_write_busy(entry_write_busy),
-    .merge_valid(retire_active & retire_prepared & retire_committed),
-    .merge_allowed(retire_clean & retire_row),
+    .merge_valid(retire_holding & retire_committed),
+    .merge_allowed(retire_clean),
     .merge_entry(retire_index),
     .merge_line(retire_line),
-    .merge_committed(row_high),
-    .merge_low(row_low),
+    .merge_committed(retire_high),
+    .merge_ratio(retire_high & retire_low),
     .merge_linked(retire_linked),
     .merge_link(retire_link),
     .merge_done(merge_done),

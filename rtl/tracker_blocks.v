@@ -4,26 +4,35 @@ module tracker_blocks
   input          clk,
   input          rst,
 
-  // reports from the receive registers, slice k on index k
-  input  [3:0]   report_valid,
+  // reports from the receive registers, slice k on index k, with the entry
+  // of each decoded
+  input  [127:0] report_rows,
   input  [7:0]   report_kind,
   input  [43:0]  report_id,
   input  [3:0]   report_ratio,
 
   // one block written by the tracker: busy on a dispatch, idle on a snoop hit
-  input          write_valid,
-  input  [10:0]  write_id,
+  input  [31:0]  write_row,
+  input  [63:0]  write_column,
+  input  [5:0]   write_block,
   input          write_busy,
 
   input  [31:0]  entry_clear,
 
-  // snoop read, entry one-hot
-  input  [31:0]  snoop_entry,
+  // state of the snooped block in every entry as it will be after the next
+  // edge, and of the looked-up block as it is now, the latter in four parts
+  // for each entry, one for each quarter of the blocks
+  input  [63:0]  snoop_select,
   input  [5:0]   snoop_block,
-  output [1:0]   snoop_state,
+  output [31:0]  snoop_high,
+  output [31:0]  snoop_low,
+  input  [63:0]  lookup_select,
+  output [127:0] lookup_high,
+  output [127:0] lookup_low,
 
-  // both state bits of one entry, for a retire or a lookup
-  input  [31:0]  row_entry,
+  // both state bits of one entry, for a retire, with a select of its own
+  // for each quarter of the row
+  input  [127:0] row_entry,
   output [63:0]  row_high,
   output [63:0]  row_low
 );
@@ -33,35 +42,27 @@ module tracker_blocks
   // resolve covers skip, drop and a 4:1 commit, so every report raises
   // commit or resolve.
   reg  [31:0] report_row [0:3];
+  reg  [3:0]  report_commit;
+  reg  [3:0]  report_resolve;
   reg  [63:0] commit_column [0:3];
   reg  [63:0] resolve_column [0:3];
-  reg  [31:0] write_row;
-  reg  [63:0] write_column;
-  reg  [63:0] snoop_column;
 
   wire [2047:0] high_bits;
   wire [2047:0] low_bits;
-  wire [31:0]   snoop_high;
-  wire [31:0]   snoop_low;
 
   integer k;
 
   // port decode
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
-      report_row[k] = 32'd0;
+      report_commit[k] = (report_kind[2*k +: 2] == RPT_COMMIT);
+      report_resolve[k] = (report_kind[2*k +: 2] != RPT_COMMIT) | report_ratio[k];
+      report_row[k] = report_rows[32*k +: 32];
       commit_column[k] = 64'd0;
       resolve_column[k] = 64'd0;
-      report_row[k][report_id[11*k+6 +: 5]] = report_valid[k];
-      commit_column[k][report_id[11*k +: 6]] = (report_kind[2*k +: 2] == RPT_COMMIT);
-      resolve_column[k][report_id[11*k +: 6]] = (report_kind[2*k +: 2] != RPT_COMMIT) | report_ratio[k];
+      commit_column[k][report_id[11*k +: 6]] = report_commit[k];
+      resolve_column[k][report_id[11*k +: 6]] = report_resolve[k];
     end
-    write_row = 32'd0;
-    write_column = 64'd0;
-    snoop_column = 64'd0;
-    write_row[write_id[10:6]] = write_valid;
-    write_column[write_id[5:0]] = 1'b1;
-    snoop_column[snoop_block] = 1'b1;
   end
 
   genvar e;
@@ -97,24 +98,56 @@ module tracker_blocks
 
       assign high_bits[64*e +: 64] = high;
       assign low_bits[64*e +: 64] = low;
-      assign snoop_high[e] = |(high & snoop_column);
-      assign snoop_low[e] = |(low & snoop_column);
     end
   endgenerate
 
-  assign snoop_state = {|(snoop_high & snoop_entry), |(snoop_low & snoop_entry)};
+  // column reads
+  block_column u_snoop_column (
+    .high_bits(high_bits),
+    .low_bits(low_bits),
+    .select(snoop_select),
+    .block(snoop_block),
+    .report_rows(report_rows),
+    .report_commit(report_commit),
+    .report_resolve(report_resolve),
+    .report_id(report_id),
+    .write_row(write_row),
+    .write_block(write_block),
+    .write_busy(write_busy),
+    .entry_clear(entry_clear),
+    .next_high(snoop_high),
+    .next_low(snoop_low)
+  );
+
+  reg [127:0] lookup_high_bits;
+  reg [127:0] lookup_low_bits;
+  integer i;
+  integer g;
+
+  always @(*) begin
+    for (i = 0; i < 32; i = i + 1) begin
+      for (g = 0; g < 4; g = g + 1) begin
+        lookup_high_bits[4*i+g] = |(high_bits[64*i+16*g +: 16] & lookup_select[16*g +: 16]);
+        lookup_low_bits[4*i+g] = |(low_bits[64*i+16*g +: 16] & lookup_select[16*g +: 16]);
+      end
+    end
+  end
+
+  assign lookup_high = lookup_high_bits;
+  assign lookup_low = lookup_low_bits;
 
   // row read
   reg [63:0] high_mux;
   reg [63:0] low_mux;
-  integer i;
 
   always @(*) begin
     high_mux = 64'd0;
     low_mux = 64'd0;
     for (i = 0; i < 32; i = i + 1) begin
-      high_mux = high_mux | ({64{row_entry[i]}} & high_bits[64*i +: 64]);
-      low_mux = low_mux | ({64{row_entry[i]}} & low_bits[64*i +: 64]);
+      high_mux[31:0] = high_mux[31:0] | ({32{row_entry[i]}} & high_bits[64*i +: 32]);
+      high_mux[63:32] = high_mux[63:32] | ({32{row_entry[32+i]}} & high_bits[64*i+32 +: 32]);
+      low_mux[31:0] = low_mux[31:0] | ({32{row_entry[64+i]}} & low_bits[64*i +: 32]);
+      low_mux[63:32] = low_mux[63:32] | ({32{row_entry[96+i]}} & low_bits[64*i+32 +: 32]);
     end
   end
 
