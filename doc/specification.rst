@@ -142,6 +142,69 @@ blocks fall into runs within header lines (at most 32 header lines with work
 in flight), with no entry dropped at the pop, and with L2 read latency under
 about 100 cycles so that 16 intake slots cover it.
 
+Sizes
+-----
+
+The plan estimated 70,000 cells a slice at 8 lanes and 50,000 to 60,000 in
+the top. The first synthesis (run P0 in runs/) gave 35,336 cells a slice at 8
+lanes, the top of ``LANES``' range, and 88,670 in the top. ``LANES`` is
+therefore 8, the value nearest the estimate, and the planned sizes are
+corrected to these counts, because the function needs no more. The slice's
+cells are mostly the encoder (about 20,000, of which 4,096 flip-flops hold
+the two block copies) and its block table, snoop compares and lane stations.
+The top is dominated by the order tracker (about 73,000 cells after its
+timing fixes), whose 2,048 block states are each written from four report
+ports and the tracker's own port and read by snoops and lookups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flip-flops
+     - Run
+   * - ``dcc_slice``
+     - 34,690
+     - 11,913
+     - P1
+   * - ``dcc_walker`` (slices as black boxes)
+     - 94,362
+     - 20,776
+     - P1
+
+Floorplan
+---------
+
+The slice core is sized from its synthesized cells and macros at 56%
+utilization, counting each flip-flop as its scan twin and one buffer per
+port, with 822 rows (224.1 um) kept from the plan. This gives a slice of
+75.3 x 224.1 um (run P1), narrower than the plan's 106 um because the slice
+has half the planned cells. The intake register files are stacked up the
+west edge from the south-west corner, mirrored so that their pins face east,
+and the output-queue register files are stacked down the east edge from the
+north-east corner, facing west, each stack with a 2 um keep-out. Dispatch,
+snoop and report pins are on the north edge and scan pins on the south edge.
+Bit i of lane j occupies lane slot 4i + j on both the west and east edges.
+Slots alternate between M4 and M6, with the read group at the south, then the
+credits, then the write group, so a lane that shifts one place moves by one
+slot and wires across a channel run straight.
+
+In the top the four slices stand in a row 5.4 um above the core's south edge
+(a row band for the buffers of the scan ports that enter the slices) at a
+pitch of the slice width plus 10 um, all in R0, so every copy's stations and
+pins are identical. The west column is 45 um wide, with ``west_stations`` and
+the queue's logic along the die edge, the 2048x39 macro from the north edge
+down and the APB slave below it. The east column is 80 um wide: a 30 um lane
+for the header buffer's datapath, the two 256x256 SRAMs stacked from the
+north edge, then ``east_stations`` along the die edge. The top strip is 60 um
+tall. This gives a die of 458.7 x 293.8 um (run P1) in place of the plan's
+580 x 290 um. The plan's die outline joins the limits at RTL freeze.
+
+Each scan chain shifts its input through unchanged: ``scan_out[k]`` equals
+``scan_in[k]`` delayed by the chain's length. Chains 0 to 23 are the slices'
+(bits 6k to 6k + 5 for slice k), chains 24 to 34 the top's core chains and
+chain 35 the ``apb_pclk`` domain's.
+
 Top units
 ---------
 
@@ -289,7 +352,9 @@ snoop pipeline
 
    A tracker hit makes the block idle, and a record hit clears the block's
    pending bit. A buffered line hit this way is written out. A hit on a
-   record already sent is answered and changes nothing. A header write sent
+   record already sent clears the block's bit in it, so later snoops and
+   lookups no longer count the block, while the header write already sent
+   is unaffected. A header write sent
    up to edge E + 2 may still carry a block hit by a snoop sampled at E; it
    leaves the port by E + 9, inside the ordering window. A snoop sees the
    effect of every earlier snoop, so a committed block is answered with a
@@ -422,7 +487,7 @@ after one stage. The lane inputs with no neighbour are tied to 0 in the top.
      - 6
      - 7
    * - snoop
-     - 1 port register, 2 tag compare and bank read, 3 buffer answer, 4 response register
+     - 1 port register, 2 line search, 3 state and pending read, 4 response register
      - 4
      - 4
 
@@ -454,8 +519,86 @@ Core reset alone
 APB reset alone
    The slave returns to idle. An access in progress is abandoned. A write
    whose request had reached the core takes effect, one that had not is lost.
-   The core side completes its handshake and waits for the request to fall. After ``apb_presetn`` is released the slave
-   holds wait states for two ``apb_pclk`` cycles.
+   The core side completes its handshake and waits for the request to fall.
+   After ``apb_presetn`` is released the slave holds wait states for two
+   ``apb_pclk`` cycles.
+
+Model checking
+--------------
+
+The rebuild ordering rules are model-checked with two Murphi models in
+``model/``, run by ``make model`` with the rumur checker, outside CI. Each run
+must finish within 300 s. The target fails on a failed property, an
+unreached cover point or a time-out, and it also seeds each known fault back
+into the models and fails unless the checker finds it.
+
+``rebuild_messages.m`` models the render backend, the dirty queue, the
+sequencer's pop decisions, the tracker, one slice, the write combiner and the
+L2 as message exchanges, and takes a snoop at its ordering point in one step.
+It checks that a block has one rebuild at a time, that a header handed to
+the render backend by a hit is never written by the walker, that memory is
+always decoded with the header that describes it, that a header never
+reaches memory before its block's data and no walker beat lands after a
+later render write, that a duplicate is dropped only against a rebuild that
+read every snooped write, and that from every state the work can drain and a
+flush can complete. It has one slice with 2 intake slots and a 2-deep output
+queue, 3 blocks in 2 header lines, 2 write-out slots, 1 header credit and
+halved beat counts, a queue of 2 and a retry buffer of 1, and at most 3
+render writes a run. It has no time, no surfaces, counters, APB or resets,
+and one flush a run.
+
+``snoop_pipeline.m`` models the snoop, report, tracker, lookup, merge,
+write-out and send pipelines cycle by cycle, with two blocks of one line in
+two slices, one tracker entry, 2 write-out slots and 1 header credit. It
+checks that a snoop at E is answered hit exactly when its block was committed
+at or before E + 1 with its header pending and with the committed code, that
+every later commit is blocked, that no handed-over header is written and no
+header is lost or written twice, that the reserve holds, and that the
+pipeline drains within 40 cycles once inputs stop. It models the plan's
+direct-mapped buffer (tag flip-flops, one SRAM row and its flop copy), not the
+32 records that replaced it, so its findings on the row copy do not apply to
+the RTL and the records are checked by simulation only. It leaves out the
+8-cycle retire rule, the header-after-last-beat timing, the retry buffer,
+flushes, the dirty queue and reads, and is run in two configurations (with
+duplicate pops and skips, and with a foreign line) whose combination is not
+checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Check time
+   * - messages, 1 tracker entry
+     - 883,062
+     - 3.0 M
+     - 25 s
+   * - messages, 2 tracker entries
+     - 1,712,778
+     - 6.2 M
+     - 56 s
+   * - pipeline, pops and skips
+     - 1,991,504
+     - 18.6 M
+     - 142 s
+   * - pipeline, foreign line
+     - 2,619,647
+     - 23.5 M
+     - 179 s
+
+The models' counterexamples gave these rules, each now part of the units'
+sections above or of the RTL: a hit on a header write already sent clears
+the block's bit, so a second snoop before the credit returns answers no hit;
+a commit report that a snoop has already answered leaves the block idle; a
+snoop takes the two snoops ahead of it into account, so one committed block
+is handed over once; a hit wins over a commit report written at the same
+edge; a snoop that found a block in flight records the cancel only if the
+block is still in flight when the change is made; a merge, write-out or send
+of a header line waits while a snoop of that line is in the pipeline; a
+lookup waits while a snoop of its block is in the pipeline and until the pop
+ahead of it on the same block is dispatched or dropped; and a retire does not
+start while a pop of that line is in its dispatch stage.
 
 Interface assumptions
 ---------------------
@@ -474,3 +617,6 @@ Interface assumptions
   once L2 reads see the header.
 * The write combiner orders a block write and a later header write to the
   same block as they reach its ports.
+* A header write sent on ``wc_hdr`` before a snoop's port edge, and every block
+  beat that leaves the east port register by edge E + 9, reaches the L2 ahead
+  of the render write that the snoop announces.
