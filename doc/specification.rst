@@ -292,7 +292,9 @@ order_tracker
    dispatch write is pending, and for a free entry. It takes one more edge
    when, at the edge before its decision, a report or dispatch reached its
    block in its entry, that entry retired, or a merge reached its header
-   line. A retire registers its candidates and pick, reads the entry's row
+   line. A retire does not free an entry while a dispatch to that entry is
+   still waiting to be written. A retire registers its candidates and pick,
+   reads the entry's row
    into a snapshot, and frees or merges the entry only if no snoop of its
    line has entered the pipeline since the snapshot.
 
@@ -328,8 +330,9 @@ header_buffer
    whose pending mask becomes empty is freed without a write. Snoops and
    lookups search every record. A merge takes at least five cycles from its request
    (link check, row read, data, write). A send takes four cycles from its
-   pick to ``wc_hdr_valid``, and gives way when a merge is writing its record
-   or a snoop clears one of its blocks in its last cycle. A buffered line is
+   pick to ``wc_hdr_valid``. It gives way, and is picked again later, when a
+   merge is writing its record, a snoop of its line is in stage 1, or a snoop
+   hit on its record is in stage 2 or 3. A buffered line is
    written out for its age up to four cycles after it passes WRITEOUT_AGE.
 
    The plan's direct-mapped buffer of 512 lines (valid and tag flip-flops,
@@ -350,13 +353,16 @@ snoop pipeline
    edge 4 loads ``rb_snoop_hit`` and ``rb_snoop_hdr`` (0 without a hit). A
    snoop never stalls, and the bank is read only on a record hit.
 
-   A tracker hit makes the block idle, and a record hit clears the block's
-   pending bit. A buffered line hit this way is written out. A hit on a
-   record already sent clears the block's bit in it, so later snoops and
-   lookups no longer count the block, while the header write already sent
-   is unaffected. A header write sent
-   up to edge E + 2 may still carry a block hit by a snoop sampled at E; it
-   leaves the port by E + 9, inside the ordering window. A snoop sees the
+   A tracker hit makes the block idle. A record hit clears the block's
+   pending bit in every record state, a sent record included, so a later
+   snoop of the block misses and a lookup no longer finds it pending. A
+   buffered line hit this way is written out. A header write never carries a
+   block hit by a snoop sampled at edge E unless its valid was loaded at E or
+   earlier. A tracker hit and a commit report that reach the block at the
+   same edge leave it idle, because the snoop's write wins. A snoop that
+   finds its block in flight enters the cancel list only when no report of
+   the block was received at edges 2 or 3, and a report received later
+   removes the entry, so a report never leaves the id behind. A snoop sees the
    effect of every earlier snoop, so a committed block is answered with a
    hit by one snoop only. An entry accepted on ``rb_inv`` is looked up only
    after every snoop sampled before it has taken effect. A cancelled block is

@@ -557,7 +557,10 @@ module header_buffer
   wire         send_cleared = |(clear_onehot & send_onehot);
   wire         send_merged = merge_writing & (merge_record == send_record);
   wire         send_live = |(send_onehot & waiting);
-  wire         send_blocked = send_spoiled | send_cleared;
+  // A send gives way to a snoop of its line in stage 1 and to a hit in stage
+  // 2 or 3, because the render backend owns the block from its snoop's port edge.
+  wire         send_snooped = (|(snoop_found & send_onehot)) | (stage2_pending & (|(stage2_found & send_onehot)));
+  wire         send_blocked = send_spoiled | send_cleared | send_snooped;
   wire         send_write = (send_state == SEND_OUT) & send_live & ~send_blocked & (|header_mask);
   wire [102:0] send_row = send_record[0] ? bank_rdata[1][102:0] : bank_rdata[0][102:0];
 
