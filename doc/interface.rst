@@ -570,19 +570,21 @@ Where B has entries in more than one row, every row applies, and the answer is
        buffer
      - 1
      - B becomes idle in the tracker, and the walker writes no header for B.
-   * - Header pending in the header buffer
+   * - Header pending in a buffered record
      - 1
-     - The line moves to a write-out slot without B. It is dropped instead if
-       B was its only pending block.
-   * - In a write-out slot waiting for a credit
+     - B's pending bit is cleared and the line is written out without B. A
+       record left with no pending block is freed without a write.
+   * - In a record waiting for a header credit
      - 1
-     - B's mask bit is cleared, and the slot is freed if no bit is left. A
-       header write that was being sent as the snoop arrived may still carry
-       B, and it leaves the east port register by edge E + 9.
+     - B's pending bit is cleared, and the record is freed if no bit is left.
+       A send of the record in progress gives way, so no header write whose
+       valid is loaded after edge E carries B.
    * - Header write sent on ``wc_hdr``, credit not returned
      - 1
-     - None. The write left the east port register before edge E + 9, so the
-       combiner orders it first.
+     - B's bit is cleared in the sent record, so a later snoop of B answers 0
+       and a lookup no longer finds B pending. The write already sent left
+       the east port register before edge E + 9, so the combiner orders it
+       first.
    * - Credit of that header write sampled at or before edge E - 2
      - 0
      - None, because L2 reads see the header. A credit sampled at edge
