@@ -39,11 +39,13 @@
   "files": [
    "rtl/apb_regs.v",
    "rtl/apb_slave.v",
+   "rtl/block_column.v",
    "rtl/cancel_list.v",
    "rtl/dcc_walker.v",
    "rtl/dirty_queue.v",
    "rtl/east_stations.v",
    "rtl/header_buffer.v",
+   "rtl/header_order.v",
    "rtl/line_match.v",
    "rtl/order_tracker.v",
    "rtl/reset_sync.v",

@@ -6,6 +6,7 @@
   "rtl/apb_slave.v",
   "rtl/beat_history.v",
   "rtl/bit_packer.v",
+  "rtl/block_column.v",
   "rtl/block_copy.v",
   "rtl/block_table.v",
   "rtl/cancel_list.v",
@@ -19,6 +20,7 @@
   "rtl/encode_queue.v",
   "rtl/encoder.v",
   "rtl/header_buffer.v",
+  "rtl/header_order.v",
   "rtl/intake_buffer.v",
   "rtl/lane_stations.v",
   "rtl/line_match.v",
@@ -74,7 +76,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=scattered",
+   "+test=ordering",
+   "+test=commit_sweep",
+   "+test=bank_snoops",
+   "+test=flush_reset",
+   "+test=core_reset",
+   "+test=apb_reset",
+   "+test=descriptors",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ],
   "timescale": "1ns/1ps"
  },
