@@ -15,6 +15,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      dcc_probe_pkg::regfile_write($realtime, waddr_in, $sformatf("%m"));
     end
   end
 
@@ -22,6 +23,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      dcc_probe_pkg::regfile_read($realtime, raddr_in, $sformatf("%m"));
     end
   end
 
