@@ -27,6 +27,7 @@ step() {
 # sign-off checks on the sources
 step walker_bench signoff run signoff/dcc_walker.toml --only lock,design,bench --out build/signoff/walker-bench
 step slice_design signoff run signoff/dcc_slice.toml --only lock,design --out build/signoff/slice-design
+step walker_mutants signoff run signoff/dcc_walker.toml --only mutants -j 8 --out build/signoff/walker-mutants
 
 # flow at full size, as far as it goes
 step slice_flow make slice
