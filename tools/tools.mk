@@ -21,3 +21,11 @@ endef
 define pnr_script
 $(3) $(PNR_EXE) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 endef
+
+# $(call simulate,LIST,TOP,LOG,ARGUMENTS)
+# A run passes when the simulator exits 0 and the log has no error line.
+define simulate
+mkdir -p $(dir $(3))
+$(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(4) > $(3) 2>&1 || (tail -20 $(3); false)
+! grep -E "^(ERROR|FAIL)|failed with|Assertion failed" $(3)
+endef
