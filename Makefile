@@ -27,3 +27,21 @@ model:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# unit testbenches, outside CI
+UNIT_TRACKER_TESTS = offsets duplicate random bank credits flush cancel reserve reset sends stream hits sendsnoop lookups
+
+.PHONY: unit unit-encoder unit-slice unit-tracker
+
+unit: unit-encoder unit-slice unit-tracker
+
+unit-encoder:
+	$(call simulate,tb/unit/encoder.f,tb_encoder,build/unit/encoder.log,)
+
+unit-slice:
+	$(call simulate,tb/unit/slice.f,tb_slice,build/unit/slice.log,)
+
+unit-tracker: $(addprefix unit-tracker-,$(UNIT_TRACKER_TESTS))
+
+unit-tracker-%:
+	$(call simulate,tb/unit/order_tracker.f,order_tracker_tb,build/unit/tracker_$*.log,+test=$*)

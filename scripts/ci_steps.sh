@@ -29,6 +29,9 @@ step walker_bench signoff run signoff/dcc_walker.toml --only lock,design,bench -
 step slice_design signoff run signoff/dcc_slice.toml --only lock,design --out build/signoff/slice-design
 step walker_mutants signoff run signoff/dcc_walker.toml --only mutants -j 8 --out build/signoff/walker-mutants
 
+# unit testbenches of the encoder, the slice and the order tracker
+step unit make -j 4 unit
+
 # flow at full size, as far as it goes
 step slice_flow make slice
 step walker_flow make walker
