@@ -31,8 +31,8 @@ First review
      - serious
      - An entry whose block is in flight, or committed with its header
        pending anywhere, is dropped as a duplicate.
-     - dup_inv, ``make model`` (rebuild_messages)
-     - planned
+     - ordering, ``make model`` (rebuild_messages)
+     - bench runs pass (B1); models pass (MC1)
    * - A line retired at once puts a 2:1 header on ``wc_hdr`` about 6 cycles
        after the commit, ahead of the block's last beat at about 11. A flush
        can complete in that gap, and a reset then leaves the wrong header.
@@ -41,7 +41,7 @@ First review
        east port register, and a flush is accepted only once every header
        write has its credit back.
      - workload (header after last beat), flush_reset
-     - planned
+     - bench runs pass (B1)
    * - With the commit point at a tracker grant, a snoop in the grant cycle is
        answered as committed while the beats reach the east port 11 to 13
        cycles later, outside the combiner's window.
@@ -50,15 +50,15 @@ First review
        Snoops reach every slice one cycle after the port, and commit reports
        reach the tracker one cycle after the commit, within the 4-cycle
        answer.
-     - ``make model`` (snoop_pipeline), snoop_offsets
-     - planned
+     - ``make model`` (snoop_pipeline), commit_sweep
+     - bench runs pass (B1); models pass (MC1)
    * - Grants sent back to back for three queued 2:1 blocks delay the second
        and third blocks' beats by 3 and 6 cycles.
      - serious
      - With the commit at the output queue read and each block's rows read
        back to back, every beat takes the same time to the east port.
      - workload (east latency minimum equal to maximum)
-     - planned
+     - bench runs pass (B1)
    * - Snoops on every cycle to one header-buffer bank hold its single SRAM
        port, so a hit's pending-bit clear is lost or merges starve and the
        tracker fills.
@@ -69,15 +69,15 @@ First review
        stall instead of snoops, and waiting write-outs are searched.
        Register-file macros for the pending bits were not added, because they
        change the required SRAM count.
-     - snoop_bank, ``make model`` (snoop_pipeline)
-     - planned
+     - bank_snoops, ``make model`` (snoop_pipeline)
+     - bench runs pass (B1); models pass (MC1)
    * - With the valid bits in the SRAM, the first merge after power-up reads
        an unknown valid and tag, random rows could be written out into real
        surfaces, and a core reset would not discard pending headers.
      - serious
      - The valid bits are flip-flops reset by ``rst_n``.
      - reset simulation, core_reset
-     - planned
+     - bench runs pass (B1); not run yet
    * - After a core reset alone with reads outstanding, the old returns fill
        slot 0 and are encoded under the next block's address, and old credits
        overrun the restarted counts.
@@ -86,8 +86,8 @@ First review
        channels, the combiner returns its pools after reset, software waits
        for ``STATUS.idle`` before a planned reset, and the loss on an
        unplanned reset is specified.
-     - core_reset, credits_reset
-     - planned
+     - core_reset, flush_reset, core_reset
+     - bench runs pass (B1)
    * - A descriptor reprogrammed while its lines wait in the header buffer
        sends them to the new header base, and a lookup between two APB writes
        uses a half-written descriptor.
@@ -96,8 +96,8 @@ First review
        with the line, and descriptor fields are written only while the
        descriptor is disabled, else the write completes with
        ``apb_pslverr``.
-     - descriptor
-     - planned
+     - descriptors
+     - bench runs pass (B1)
    * - The end columns do not fit. 40 + 4 x 104 + 3 x 10 + 55 um exceeds the
        die, the queue macro's pins face slice 0 with no space, and the east
        column leaves under 10 um for 634 header-buffer wires running north.
@@ -106,7 +106,7 @@ First review
        east column is about 80 um wide with a 30 um lane on the SRAMs' pin
        side, and the die is about 580 x 290 um.
      - top floorplan and global route (congestion map)
-     - planned
+     - floorplan placed (P1); global route not run yet
    * - The three macro types have a typical view only, and the plan's 5%
        derate leaves SRAM paths 11 ps optimistic against the 10% that
        sign-off needs.
@@ -115,14 +115,14 @@ First review
        output and 55 ps setup and hold, and the figures are marked as
        estimates.
      - signoff ``--early`` (sdc), both levels
-     - planned
+     - passes (P1)
    * - The dirty queue's single SRAM port is fully used when the queue is
        backed up, so entries dropped at the pop cut the rate.
      - minor
      - Surfaces are checked before the write, and the specification states
        the condition for the full rate.
      - workload, scattered
-     - planned
+     - bench runs pass (B1)
    * - With one header line per tracker entry, a scattered stream has at most
        32 rebuilds in flight and falls below the full rate once a rebuild
        takes more than 64 cycles.
@@ -130,13 +130,13 @@ First review
      - The specification states which streams reach the rate. The workload
        has render-target locality, and a scattered run reports its own rate.
      - workload, scattered
-     - planned
+     - bench runs pass (B1)
    * - A snoop that arrives before the dispatch relies on the L2 returning
        data that includes the snooped write.
      - minor
      - Stated as an interface assumption.
-     - snoop_offsets
-     - planned
+     - commit_sweep
+     - bench runs pass (B1)
    * - After ``apb_presetn`` alone, an acknowledge still in the synchronizer
        could complete the next access with old data.
      - minor
@@ -144,65 +144,57 @@ First review
        low, and the specification says whether an abandoned write takes
        effect.
      - apb_reset
-     - planned
+     - bench runs pass (B1)
    * - The reset synchronizers' asynchronous-reset flip-flops cannot be scan
        flip-flops.
      - minor
      - None needed. They are the only flip-flops left out of the chains.
      - scan shift simulation
-     - planned
+     - not run yet
    * - Mode select decides one cycle after a block's last row, so the packer
        needs two flop copies of a block, about 2,048 more flip-flops a slice.
      - minor
      - The two copies are kept and their area accepted.
      - workload (cycles per block)
-     - planned
+     - bench runs pass (B1)
    * - An entry for a cancelled block held the head of the queue.
      - minor
      - Such entries wait in a 4-entry retry buffer.
-     - review_cases
-     - planned
+     - ordering, random
+     - bench runs pass (B1)
    * - The top needs 50,000 to 60,000 cells, not the 35,000 estimated.
      - minor
      - None in the plan. The first synthesis settles the count.
      - top floorplan and global route
-     - planned
+     - floorplan placed (P1); global route not run yet
    * - Lane stations gated by valid risk a port skew above 5% of the period.
      - minor
      - Lane stations are left ungated, or gated one clock gate a lane and
        balanced.
      - sign-off clock check, whole run
-     - planned
+     - not run yet
    * - The chains were unbalanced, about 1,000 flip-flops in a slice chain
        against 5,000 in a top chain.
      - minor
      - Each slice has 6 chains and the top 12.
      - scan shift simulation
-     - planned
+     - not run yet
    * - Lane counts other than 4 and 8 do not divide a block and a row
        evenly.
      - minor
      - ``LANES`` takes 4 or 8 only.
      - workload (``FIGURE lanes``)
-     - planned
+     - bench runs pass (B1)
    * - The slice outline was taken as the 56% core without its margin.
      - minor
      - The outline is the core at 56% utilization plus the core margin.
      - top floorplan and global route
-     - planned
+     - floorplan placed (P1); global route not run yet
    * - Latency counts differ by one between conventions.
      - minor
      - The specification defines the count once.
      - workload (latency figures)
-     - planned
-
-Second review
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 8 32 18 10
-
+     - bench runs pass (B1)
    * - Case
      - Severity
      - Fix or reason for none
@@ -213,39 +205,39 @@ Second review
      - serious
      - ``rb_snoop`` must carry shader-storage writes before their
        invalidation, as an interface requirement.
-     - review_cases
-     - planned
+     - ordering, random
+     - bench runs pass (B1)
    * - A duplicate entry re-reads a block whose header write is still in the
        combiner, sees header 0 and re-encodes the compressed data.
      - serious
      - A write-out counts as pending until its credit returns, and the
        combiner returns a header credit only once L2 reads see the header.
-     - dup_inv, review_cases, ``make model`` (rebuild_messages)
-     - planned
+     - ordering, random, ``make model`` (rebuild_messages)
+     - bench runs pass (B1); models pass (MC1)
    * - While header credits are withheld, snoop hits could move more header
        lines out than the write-out slots can hold.
      - serious
      - A reserve keeps valid lines plus occupied write-out slots at 32 or
        fewer, so a hit always has a slot.
-     - review_cases, ``make model`` (snoop_pipeline)
-     - planned
+     - ordering, random, ``make model`` (snoop_pipeline)
+     - bench runs pass (B1); models pass (MC1)
    * - A descriptor is reprogrammed while queued entries still depend on it.
      - serious
      - A busy count per surface keeps its fields locked until those entries
        are looked up.
-     - descriptor
-     - planned
+     - descriptors
+     - bench runs pass (B1)
    * - L2 returns for reads outstanding at a core reset arrive after the
        walker leaves reset.
      - serious
      - As an interface requirement, the crossbar's end discards them and
        holds ``l2_req_ready`` low until they have drained.
      - core_reset
-     - planned
+     - bench runs pass (B1)
    * - Credits returned before the walker leaves reset are lost, and the
        channel then stalls.
      - serious
      - As an interface requirement, the first credit comes no earlier than
        16 cycles after ``rst_n`` rises.
-     - credits_reset
-     - planned
+     - flush_reset, core_reset
+     - bench runs pass (B1)
