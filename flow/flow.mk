@@ -7,6 +7,12 @@ FLOW_PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 # list given to make replaces them.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
 
+# After placement, hold repair may use the delay cells (HB1xp67 to HB4xp67),
+# which the bar on *xp* takes. The bar is written out by first letter
+# without them.
+FLOW_DONT_USE_ROUTE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+
 FLOW_SLICE_LEFS = $(FLOW_PLATFORM_LEF)/asap7_tech_1x_201209.lef $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM_LEF)/fakeregfile_128x64.lef
 FLOW_WALKER_LEFS = $(filter-out %fakeregfile_128x64.lef,$(FLOW_SLICE_LEFS)) $(FLOW_PLATFORM_LEF)/fakeram7_2048x39.lef \
@@ -37,14 +43,32 @@ LEFS="$(2)" DEF=build/flow/$(1)/placed.def RULES=flow/$(1)/floorplan.rules CONFI
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 endef
 
+# $(call flow_stage,DESIGN,STEPS)
+# Each stage after placement starts from the database that the one before
+# saved. The rules below keep that order, so the stock flow is run through
+# its do- steps, which check nothing.
+define flow_stage
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/flow/$(1)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE_ROUTE)" $(2)
+endef
+
 # $(call slice_view,CORNER)
 define slice_view
 $(call pnr_script,flow/views.tcl,build/flow/dcc_slice/views/$(1).log,\
   DESIGN=dcc_slice CORNER=$(1) MEMORIES=fakeregfile_128x64 VIEW_SDC=constraints/dcc_slice.func.sdc \
-  RESULTS=build/flow/dcc_slice/results/asap7/dcc_slice/base VIEWS=build/flow/dcc_slice/views)
+  DATABASE=build/flow/dcc_slice/results/asap7/dcc_slice/base/3_place.odb VIEWS=build/flow/dcc_slice/views)
 endef
 
-.PHONY: slice-synth slice-place slice-views walker-synth walker-place check-floorplan-case
+# $(call slice_final_view,CORNER)
+define slice_final_view
+$(call pnr_script,flow/views.tcl,build/flow/dcc_slice/final/$(1).log,\
+  DESIGN=dcc_slice CORNER=$(1) MEMORIES=fakeregfile_128x64 VIEW_SDC=constraints/dcc_slice.func.sdc \
+  DATABASE=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef VIEWS=build/flow/dcc_slice/final)
+endef
+
+.PHONY: slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-gds slice-final-views \
+  walker-synth walker-place check-floorplan-case
 
 # slice
 slice-synth: build/flow/dcc_slice/synth/dcc_slice.v
@@ -65,6 +89,40 @@ build/flow/dcc_slice/views/dcc_slice.lef: build/flow/dcc_slice/placed.def constr
 	$(call slice_view,fast)
 	$(call slice_view,typical)
 	$(call slice_view,slow)
+
+SLICE_RESULTS = build/flow/dcc_slice/results/asap7/dcc_slice/base
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_RESULTS)/4_cts.odb: build/flow/dcc_slice/placed.def
+	$(call flow_stage,dcc_slice,do-cts)
+
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(call flow_stage,dcc_slice,do-5_1_grt)
+
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(call flow_stage,dcc_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+slice-gds: $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(call flow_stage,dcc_slice,do-finish do-gds)
+
+slice-final-views: build/flow/dcc_slice/final/dcc_slice.lef
+
+build/flow/dcc_slice/final/dcc_slice.lef: $(SLICE_RESULTS)/6_final.gds constraints/dcc_slice.func.sdc flow/views.tcl
+	mkdir -p build/flow/dcc_slice/final
+	$(call slice_final_view,fast)
+	$(call slice_final_view,typical)
+	$(call slice_final_view,slow)
+	cp $(SLICE_RESULTS)/6_final.v build/flow/dcc_slice/final/dcc_slice.v
+	cp $(SLICE_RESULTS)/6_final.def build/flow/dcc_slice/final/dcc_slice.def
+	cp $(SLICE_RESULTS)/6_final.spef build/flow/dcc_slice/final/dcc_slice.spef
+	cp $(SLICE_RESULTS)/6_final.gds build/flow/dcc_slice/final/dcc_slice.gds
 
 # top
 walker-synth: build/flow/dcc_walker/synth/dcc_walker.v

@@ -11,12 +11,17 @@ foreach vt {LVT SLVT} {
 foreach memory $::env(MEMORIES) {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(DATABASE)
 
 set timing_view 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view gets the slow clock to output.

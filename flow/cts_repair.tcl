@@ -1,0 +1,21 @@
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+
+# repair
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# report
+set timing_report $::env(REPORTS_DIR)/4_repaired.rpt
+report_worst_slack -max > $timing_report
+report_tns -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_tns -min >> $timing_report
+report_checks -path_delay max -group_path_count 10 -format end >> $timing_report
+report_checks -path_delay min -group_path_count 10 -format end >> $timing_report
