@@ -200,6 +200,17 @@ north edge, then ``east_stations`` along the die edge. The top strip is 60 um
 tall. This gives a die of 458.7 x 293.8 um (run P1) in place of the plan's
 580 x 290 um. The plan's die outline joins the limits at RTL freeze.
 
+The slice's clock enters at the middle of its north edge and reaches 11,921
+register clock pins through 577 buffers in 8 levels. Routed and extracted
+(run R1 in runs/), the mean insertion delay is 232 ps at SS and 144 ps at FF,
+the skew between registers is 27 ps, and every one of the 3,322 port
+registers is within 15 ps of the mean. Each lane input carries about 45 ps of
+hold delay inside the slice, because its minimum input delay is 0 against
+the mean clock arrival. This costs about 9,100 delay cells and raises
+utilization from 58% after the clock tree to 61.5%. The views that the top
+uses are written from the routed slice, one corner at a time, and their
+clock-to-output at SS is about 330 ps from the clock pin.
+
 Each scan chain shifts its input through unchanged: ``scan_out[k]`` equals
 ``scan_in[k]`` delayed by the chain's length. Chains 0 to 23 are the slices'
 (bits 6k to 6k + 5 for slice k), chains 24 to 34 the top's core chains and
