@@ -65,3 +65,14 @@ diagnosis and what followed.
      - not run
      - 458.68 x 293.76
      - ``top-timing.rst``
+   * - R1
+     - 143fe47
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +22.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 75.33 x 224.10
+     - ``slice-route.rst``
