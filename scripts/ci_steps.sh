@@ -35,6 +35,7 @@ step unit make -j 4 unit
 # flow at full size, as far as it goes
 step slice_flow make slice
 step walker_flow make walker
+step slice_route make slice-final-views
 
 # constraints and taps on each placed level
 step slice_early signoff run signoff/dcc_slice.toml --early build/flow/dcc_slice/placed.def --out build/signoff/slice-early
