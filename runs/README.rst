@@ -76,3 +76,24 @@ diagnosis and what followed.
      - 0
      - 75.33 x 224.10
      - ``slice-route.rst``
+
+Testbench and mutant runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - B1
+     - 49238d4
+     - ``signoff run --only lock,design,bench`` on ``dcc_walker``, eleven runs
+     - every run ends BENCH PASS; 2.018 cycles a block, west and east 6 to
+       6, snoop 4 to 4, scattered 11.917 cycles a block
+   * - M1
+     - 49238d4
+     - ``signoff run --only mutants`` on ``dcc_walker``, 8 cores, 697 s
+     - both bars met; survivors 6, 14, 15 and 17 (all modules) and 94, 101,
+       103, 106, 108 and 109 (control), listed in ``bench-and-mutants.rst``
