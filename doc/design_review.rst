@@ -241,3 +241,92 @@ First review
        16 cycles after ``rst_n`` rises.
      - flush_reset, core_reset
      - bench runs pass (B1)
+
+Later findings
+--------------
+
+These were found during the design work, by the model checker, the unit
+testbenches, placement and the mutants, and were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 18 10
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - The reserve rule holds valid buffer lines plus lines on their way out
+       at 32, so 480 of the plan's 512 direct-mapped lines and their tags
+       could never be used.
+     - minor
+     - The buffer became 32 fully associative records whose address and
+       pending bits are flip-flops and whose row data is in the two SRAMs.
+       The change was checked by working the snoop, merge, send and reset
+       cases of these tables through it.
+     - tracker unit bench (``make unit``), commit_sweep, bank_snoops,
+       ordering, random
+     - passes (B1, unit)
+   * - A snoop of a block whose header write was already sent, before its
+       credit returns, answered a hit each time, so a second render write
+       would have its raw data labelled compressed.
+     - serious
+     - A hit clears the block's bit in a sent record too. The RTL already
+       did so; the specification said otherwise and was corrected.
+     - ``make model`` (rebuild_messages), tracker unit test ``hits``
+     - passes (MC1, unit); no top-level case yet
+   * - A header send in progress while a snoop of its line was in stage 1
+       or 2 still carried the hit block one or two edges after the snoop.
+     - serious
+     - A send gives way to a snoop of its line in stage 1 and to a hit on
+       its record in stage 2 or 3.
+     - ``make model`` (snoop_pipeline), tracker unit test ``sendsnoop``
+     - passes (unit); no top-level case yet
+   * - A commit report that a snoop already answered, two snoops of one
+       block one or two cycles apart, a hit and a report at the same edge, a
+       cancel racing a skip, a lookup during a snoop of its block, two pops
+       of one block, and a retire at a join.
+     - serious
+     - Each was shown correct in the RTL by a directed test and is stated in
+       the specification.
+     - ``make model``, tracker unit tests ``hits`` and ``lookups``
+     - passes (MC1, unit)
+   * - The pipeline model describes the plan's direct-mapped buffer, not the
+       32 records, so its buffer findings are checked by simulation only.
+     - minor
+     - None yet. The model should be brought to the records.
+     - none
+     - open
+   * - A stream of snoops to blocks of one header line that are not pending
+       can hold that line's header send for as long as the stream lasts, and
+       snoops alternating between two records of one bank every cycle hold
+       merges and sends on that bank with no bound.
+     - minor
+     - None. The stalls end when the snoops stop and nothing is lost;
+       limiting the send hold to pending blocks would bound the first.
+     - tracker unit test ``sends``
+     - open
+   * - The dirty queue could hold 2,046 entries, not the 2,044 stated.
+     - minor
+     - Admission stops at 2,041 entries with at most three on their way.
+     - queue unit test (not in the repository)
+     - fixed
+   * - The first placement of the top missed the clock by 262 ps, through
+       33 to 37 gate levels in the tracker, sequencer and dirty queue.
+     - serious
+     - The RTL was pipelined with the specification's cycle counts kept.
+     - placement (P0, P1)
+     - passes (P1)
+   * - The slice synthesizes to about 35,000 cells, half the plan's 70,000,
+       even at 8 lanes.
+     - minor
+     - ``LANES`` is 8 and the specification's planned size was corrected.
+     - synthesis (P1)
+     - closed
+   * - Ten mutants survive the bench, among them ``LINE_COUNT``'s reset
+       value and a flush done while tracker entries are valid.
+     - minor
+     - The bench needs the tests listed in ``runs/bench-and-mutants.rst``.
+     - mutants (M1)
+     - open
