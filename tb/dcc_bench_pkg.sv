@@ -117,15 +117,15 @@ package dcc_bench_pkg;
   } snoop_request_t;
 
   // run state
-  int edge_count;
-  real first_stamp;
-  real period;
-  int errors;
+  int edge_count = 0;
+  real first_stamp = 0.0;
+  real period = 0.0;
+  int errors = 0;
   int error_limit = 25;
   int seed = 1;
   longint unsigned rng_state = 64'h9e3779b97f4a7c15;
   drive_t drive;
-  int epoch;
+  int epoch = 0;
   int reset_fall_edge = 2;
   int reset_rise_edge = -1000;
   bit in_reset = 1;
@@ -134,36 +134,35 @@ package dcc_bench_pkg;
   int l2_latency_min = 8;
   int l2_latency_max = 40;
   int l2_beat_spread = 8;
-  int l2_req_stall_pct;
-  int l2_ret_idle_pct;
-  bit l2_in_order;
-  bit [35:0] l2_hold_addr = '1;
+  int l2_req_stall_pct = 0;
+  int l2_ret_idle_pct = 0;
+  bit l2_in_order = 0;
   int blk_credit_delay_min = 1;
   int blk_credit_delay_max = 6;
   int hdr_credit_delay_min = 2;
   int hdr_credit_delay_max = 12;
-  bit hdr_credit_hold;
+  bit hdr_credit_hold = 0;
   int blk_pool_delay [4] = '{16, 16, 16, 16};
   int hdr_pool_delay = 16;
   bit reset_garbage = 1;
-  int inv_idle_pct;
+  int inv_idle_pct = 0;
   int shader_inv_delay_max = 4;
   int pct_flat = 10;
   int pct_4to1 = 40;
   int pct_2to1 = 30;
-  int pct_precompressed;
+  int pct_precompressed = 0;
 
   // memory and rebuild records
   block_t blocks [bit [35:0]];
   read_t reads [int];
-  int read_count;
-  int slot_read [4][16];
+  int read_count = 0;
+  int slot_read [4][16] = '{default: '{default: 0}};
 
   // crossbar
   beat_t return_queue [4][$];
-  bit presenting [4];
+  bit presenting [4] = '{default: 0};
   beat_t presented [4];
-  int drain_until;
+  int drain_until = 0;
   int accepted_reads [$];
 
   // latency bookkeeping
@@ -171,31 +170,30 @@ package dcc_bench_pkg;
   int east_reads [4][$];
   int west_min = 1 << 30;
   int west_max = -1;
-  int west_count;
-  int west_slices [4];
-  int west_histogram [4][16];
+  int west_count = 0;
+  int west_slices [4] = '{default: 0};
+  int west_histogram [4][16] = '{default: '{default: 0}};
   int east_min = 1 << 30;
   int east_max = -1;
-  int east_count;
-  int east_slices [4];
-  int east_histogram [4][16];
+  int east_count = 0;
+  int east_slices [4] = '{default: 0};
+  int east_histogram [4][16] = '{default: '{default: 0}};
   int snoop_min = 1 << 30;
   int snoop_max = -1;
-  int snoop_latency_count;
+  int snoop_latency_count = 0;
 
   // combiner
   assembly_t assembly [4];
   int blk_credit_due [4][$];
-  int blk_balance [4];
+  int blk_balance [4] = '{default: 0};
   int blk_credit_edges [4][$];
-  int blk_credits_by_commit [4];
-  int blk_beats_total [4];
+  int blk_credits_by_commit [4] = '{default: 0};
+  int blk_beats_total [4] = '{default: 0};
   int hdr_credit_due [$];
   int hdr_credit_write [$];
-  int hdr_balance;
-  int header_writes;
+  int hdr_balance = 0;
+  int header_writes = 0;
   int header_write_reads [int][$];
-  bit [38:0] line_map_key [$];
   bit [29:0] line_map [bit [38:0]];
 
   // render backend
@@ -203,33 +201,57 @@ package dcc_bench_pkg;
   invalidation_t inv_queue [$];
   bit [35:0] snoops [int];
   int snoop_epochs [int];
-  int snoops_since_reset;
+  int snoops_since_reset = 0;
   bit [3:0] hits [int];
-  int flush_count;
+  int flush_count = 0;
 
   // configuration mirror
-  bit ctrl_enable;
+  bit ctrl_enable = 0;
   int retire_time = 16;
   int writeout_age = 1024;
   surface_t surfaces [8];
 
   // expected and observed counts
-  int expected_rebuilt [3];
-  int expected_hits;
-  int total_hits;
-  int expected_errors;
-  int expected_skips_max;
-  int checked_beats;
-  int checked_blocks;
-  int checked_nibbles;
-  int checked_snoops;
-  int checked_headers;
-  int checked_memory;
-  int skipped_inconsistent;
-  int accepted_invalidations;
-  int counted_invalidations;
-  int port_checks;
-  int latency_faults;
+  int expected_rebuilt [3] = '{default: 0};
+  int expected_hits = 0;
+  int total_hits = 0;
+  int expected_errors = 0;
+  int expected_skips_max = 0;
+  int checked_beats = 0;
+  int checked_blocks = 0;
+  int checked_nibbles = 0;
+  int checked_snoops = 0;
+  int checked_headers = 0;
+  int checked_memory = 0;
+  int skipped_inconsistent = 0;
+  int accepted_invalidations = 0;
+  int counted_invalidations = 0;
+  int port_checks = 0;
+
+  // every piece of state gets a value here, because a random start fills whatever has none
+  function automatic void initialize();
+    drive.l2_req_ready = 0;
+    drive.l2_ret_valid = 0;
+    for (int k = 0; k < 4; k++) begin
+      drive.l2_ret_data[k] = 0;
+      drive.l2_ret_slot[k] = 0;
+      drive.l2_ret_beat[k] = 0;
+      drive.l2_ret_hdr[k] = 0;
+      assembly[k].active = 0;
+      for (int i = 0; i < 16; i++) begin
+        slot_read[k][i] = -1;
+      end
+    end
+    drive.wc_blk_credit = 0;
+    drive.wc_hdr_credit = 0;
+    drive.rb_snoop_valid = 0;
+    drive.rb_snoop_addr = 0;
+    drive.rb_inv_valid = 0;
+    drive.rb_inv_flush = 0;
+    drive.rb_inv_slot = 0;
+    drive.rb_inv_addr = 0;
+    core_reset_mirror();
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -545,11 +567,10 @@ package dcc_bench_pkg;
   endfunction
 
   // a block committed a few edges ago whose header the walker still holds
-  function automatic bit [35:0] pending_block(int skip_lines_of, bit [35:0] avoid);
+  function automatic bit [35:0] pending_block();
     for (int id = read_count - 1; id >= 0 && id >= read_count - 400; id--) begin
       if (reads[id].committed && reads[id].epoch == epoch && blocks[reads[id].addr].pending_header == id &&
-          reads[id].last_port_edge >= 0 && reads[id].last_port_edge < edge_count - 2 && reads[id].hit_edge < 0 && reads[id].overwrite_edge < 0 &&
-          !(skip_lines_of != 0 && reads[id].addr[35:6] == avoid[35:6])) begin
+          reads[id].last_port_edge >= 0 && reads[id].last_port_edge < edge_count - 2 && reads[id].hit_edge < 0 && reads[id].overwrite_edge < 0) begin
         return reads[id].addr;
       end
     end
@@ -627,7 +648,7 @@ package dcc_bench_pkg;
   // outputs sampled at the edge where rst_n is first seen low were loaded before the reset, and the
   // crossbar and combiner drop them with their own reset
   function automatic bit reset_edge();
-    return edge_count == reset_fall_edge;
+    return edge_count <= 2 || edge_count == reset_fall_edge;
   endfunction
 
   function automatic bit dut_counts_inputs();
@@ -653,6 +674,9 @@ package dcc_bench_pkg;
     while (dcc_probe_pkg::accesses.size() > 0 && dcc_probe_pkg::accesses[0].stamp <= now) begin
       access = dcc_probe_pkg::accesses.pop_front();
       at = edge_of(access.stamp);
+      if (at <= 2) begin
+        continue;
+      end
       if (access.output_queue && !access.is_write) begin
         if (!near_reset(at)) begin
           east_reads[access.slice].push_back(at);
@@ -670,9 +694,8 @@ package dcc_bench_pkg;
           if (latency < west_min) west_min = latency;
           if (latency > west_max) west_max = latency;
         end else if (!near_reset(at)) begin
-          fail($sformatf("slice %0d intake write at row %0d with no beat taken for it", access.slice, access.address));
-          latency_faults++;
-        end
+          fail($sformatf("slice %0d intake write at row %0d at edge %0d with no beat taken for it", access.slice, access.address, at));
+            end
       end
     end
   endfunction
@@ -808,8 +831,7 @@ package dcc_bench_pkg;
       end
     end
 
-    drive.l2_req_ready = !in_reset && edge_count + 1 >= drain_until && !chance(l2_req_stall_pct) &&
-                         !(s.l2_req_valid && s.l2_req_addr == l2_hold_addr);
+    drive.l2_req_ready = !in_reset && edge_count + 1 >= drain_until && !chance(l2_req_stall_pct);
   endfunction
 
   // write combiner
@@ -894,7 +916,6 @@ package dcc_bench_pkg;
       if (latency > east_max) east_max = latency;
     end else begin
       fail($sformatf("wc_blk%0d beat with no output queue read seen for it", k));
-      latency_faults++;
     end
 
     if (blk_balance[k] <= 0) begin
@@ -1185,22 +1206,20 @@ package dcc_bench_pkg;
       end
     end
 
-    if (!s.rb_snoop_hit && s.rb_snoop_hdr != 0) begin
+    if (!s.rb_snoop_hit && s.rb_snoop_hdr != 0 && !reset_edge()) begin
       fail($sformatf("rb_snoop_hdr is %0d without a hit", s.rb_snoop_hdr));
     end
-    if (s.rb_snoop_hit) begin
+    if (s.rb_snoop_hit && !reset_edge()) begin
       if (port_blocked()) begin
         fail("rb_snoop_hit while the walker is in reset");
       end
       hits[edge_count] = s.rb_snoop_hdr;
-      if (!reset_edge()) begin
-        expected_hits++;
-        total_hits++;
-      end
+      expected_hits++;
+      total_hits++;
       take_hit_latency();
     end
 
-    if (drive.rb_inv_valid && s.rb_inv_ready) begin
+    if (drive.rb_inv_valid && s.rb_inv_ready && !reset_edge()) begin
       if (port_blocked()) begin
         fail("invalidation taken while the walker is in reset");
       end else begin
@@ -1224,7 +1243,7 @@ package dcc_bench_pkg;
     end
   endfunction
 
-  // snoop checks, made once every commit that could precede the snoop has been seen
+  // snoops are checked late, once every commit that could precede them has been seen
 
   function automatic void take_hit_latency();
     int found;
@@ -1326,7 +1345,7 @@ package dcc_bench_pkg;
     end
   endfunction
 
-  // one clock edge: sample what the walker drove, then update every model
+  // one clock edge
 
   function automatic void step(sample_t s, real now);
     edge_count++;
@@ -1336,7 +1355,7 @@ package dcc_bench_pkg;
       period = now - first_stamp;
     end
 
-    if (edge_count > 2) begin
+    if (edge_count > 1) begin
       take_probe_events(now);
     end
 

@@ -194,6 +194,13 @@ module dcc_tb;
     apb_pwrite = 1'b0;
     apb_paddr = '0;
     apb_pwdata = '0;
+    apb_request = 1'b0;
+    apb_done = 1'b0;
+    core_reset_fell_at = 0.0;
+    core_reset_rose_at = 0.0;
+    snooper_stop = 1'b0;
+    apb_abandoned = 1'b0;
+    apb_phase = 0;
     for (int k = 0; k < 4; k++) begin
       l2_ret_data[k] = '0;
       l2_ret_slot[k] = '0;
@@ -283,6 +290,7 @@ module dcc_tb;
   // APB master
 
   bit apb_abandoned;
+  realtime apb_started;
   realtime core_reset_fell_at;
   realtime core_reset_rose_at;
 
@@ -308,51 +316,83 @@ module dcc_tb;
     return 0;
   endfunction
 
-  realtime apb_started;
+  // apb_pclk edges can fall on the same picosecond as clk edges, so requests, results and resets
+  // change by nonblocking assignment and a process woken at a shared edge always sees the old values
+  bit apb_request;
+  bit apb_request_write;
+  bit [11:0] apb_request_addr;
+  bit [31:0] apb_request_data;
+  bit apb_done;
+  bit [31:0] apb_result_data;
+  bit apb_result_error;
+  int apb_phase;
+  int apb_waited;
 
-  // the master drives with nonblocking assignments from the test sequence, on purpose
-  /* verilator lint_off INITIALDLY */
-  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
-    int waited;
-
-    apb_abandoned = 0;
-    rdata = 0;
-    error = 0;
-    @(posedge apb_pclk);
-    while (!apb_presetn) begin
-      @(posedge apb_pclk);
-    end
-    apb_started = $realtime;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= wdata;
-    @(posedge apb_pclk);
+  always @(posedge apb_pclk) begin
     if (!apb_presetn) begin
-      apb_abandoned = 1;
-    end
-    apb_penable <= 1'b1;
-    waited = 0;
-    while (!apb_abandoned) begin
-      @(posedge apb_pclk);
-      if (!apb_presetn) begin
-        apb_abandoned = 1;
-      end else if (apb_pready) begin
-        rdata = apb_prdata;
-        error = apb_pslverr;
-        break;
+      if (apb_phase != 0) begin
+        apb_abandoned <= 1'b1;
+        apb_done <= 1'b1;
       end
-      waited++;
-      if (waited > 200) begin
-        fail($sformatf("APB access to %h never completed", addr));
-        break;
-      end
+      apb_phase <= 0;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end else begin
+      case (apb_phase)
+        0: begin
+          if (apb_request && !apb_done) begin
+            apb_started <= $realtime;
+            apb_abandoned <= 1'b0;
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= apb_request_write;
+            apb_paddr <= apb_request_addr;
+            apb_pwdata <= apb_request_data;
+            apb_waited <= 0;
+            apb_phase <= 1;
+          end
+        end
+        1: begin
+          apb_penable <= 1'b1;
+          apb_phase <= 2;
+        end
+        default: begin
+          apb_waited <= apb_waited + 1;
+          if (apb_pready || apb_waited > 200) begin
+            if (!apb_pready) begin
+              fail($sformatf("APB access to %h never completed", apb_paddr));
+            end
+            apb_result_data <= apb_prdata;
+            apb_result_error <= apb_pslverr;
+            apb_done <= 1'b1;
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_phase <= 0;
+          end
+        end
+      endcase
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+  end
+
+  // test sequences drive with nonblocking assignments on purpose
+  /* verilator lint_off INITIALDLY */
+
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
+    @(negedge clk);
+    apb_request_write <= write;
+    apb_request_addr <= addr;
+    apb_request_data <= wdata;
+    apb_request <= 1'b1;
+    @(negedge clk);
+    while (!apb_done) begin
+      @(negedge clk);
+    end
+    rdata = apb_abandoned ? 32'd0 : apb_result_data;
+    error = apb_abandoned ? 1'b0 : apb_result_error;
+    apb_request <= 1'b0;
+    apb_done <= 1'b0;
+    @(negedge clk);
   endtask
-  /* verilator lint_on INITIALDLY */
 
   task automatic apb_write(bit [11:0] addr, bit [31:0] data);
     bit [31:0] read_data;
@@ -461,6 +501,16 @@ module dcc_tb;
 
   function automatic bit [35:0] block_at(int slot, int line, int nibble);
     return surface_block(slot, line, nibble);
+  endfunction
+
+  // one draw per statement, because the order in which arguments are evaluated is not defined
+  function automatic bit [35:0] random_block_at(int slot, int first_line, int line_count, int nibble_step);
+    int line;
+    int nibble;
+
+    line = first_line + uniform(0, line_count - 1);
+    nibble = nibble_step * uniform(0, 63 / nibble_step);
+    return block_at(slot, line, nibble);
   endfunction
 
   function automatic bit compressible(bit [35:0] addr);
@@ -596,7 +646,7 @@ module dcc_tb;
     $finish;
   endfunction
 
-  // reference model self-check, run at the start of every test
+  // reference model self-check
 
   task automatic check_reference();
     dcc_ref_pkg::encoding_t encoding;
@@ -604,13 +654,13 @@ module dcc_tb;
     logic [2047:0] block;
     logic [255:0] row;
 
-    // zero block: predictor 0 wins the tie with 2, 50 bits, all zero
+    // zero block, where predictor 0 wins the tie with 2
     encoding = dcc_ref_pkg::encode('0);
     if (encoding.predictor != 0 || encoding.size != 50 || encoding.code != 2 || encoding.stream != '0) begin
       fail("reference: zero block");
     end
 
-    // constant pixel 0x11223344: anchor at stream bit 18
+    // constant pixel, anchor at stream bit 18
     for (int i = 0; i < 64; i++) begin
       block[32 * i +: 32] = 32'h11223344;
     end
@@ -621,7 +671,7 @@ module dcc_tb;
       fail("reference: constant block");
     end
 
-    // red ramp r = x: gradient needs 2 bits for R, 178 bits in all
+    // red ramp, where the gradient needs 2 bits for R
     block = '0;
     for (int i = 0; i < 64; i++) begin
       block[32 * i +: 8] = 8'(i % 8);
@@ -632,7 +682,7 @@ module dcc_tb;
       fail($sformatf("reference: ramp block, predictor %0d size %0d", encoding.predictor, encoding.size));
     end
 
-    // noise is skipped; 2098 bits
+    // noise block, skipped at 2098 bits
     block = random_block();
     block[7:0] = 8'h00;
     block[39:32] = 8'h80;
@@ -656,7 +706,7 @@ module dcc_tb;
     end
   endtask
 
-  // sustained stream of runs within header lines, with isolated snoops that hit
+  // sustained workload
 
   bit snooper_stop;
 
@@ -667,7 +717,7 @@ module dcc_tb;
     previous = '1;
     while (!snooper_stop) begin
       cycles(uniform(interval / 2, interval));
-      addr = pending_block(0, '0);
+      addr = pending_block();
       if (addr != '1 && addr != previous && snoop_queue.size() == 0) begin
         render_write(addr);
         previous = addr;
@@ -732,7 +782,7 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // one block in each of many header lines
+  // scattered stream
 
   task automatic test_scattered();
     int total;
@@ -761,7 +811,7 @@ module dcc_tb;
     finish_run(1);
   endtask
 
-  // two entries of one block queued before dispatch, and a second write at each stage of a rebuild
+  // duplicates and second writes
 
   task automatic wait_request(bit [35:0] addr);
     int start;
@@ -932,7 +982,7 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // a snoop at every edge around the commit of one block
+  // snoops around a commit
 
   task automatic sweep_commit(int first_offset, int last_offset, int line, ref int cancelled, ref int hit);
     bit [35:0] addr;
@@ -1003,11 +1053,12 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // snoops every cycle into one header bank, then hits while header credits are withheld
+  // one header bank, then withheld header credits
 
   task automatic test_bank_snoops();
     bit [35:0] addr;
     bit [35:0] targets [$];
+    int line;
 
     pct_flat = 20;
     pct_4to1 = 50;
@@ -1025,9 +1076,11 @@ module dcc_tb;
     cycles(800);
 
     for (int i = 0; i < 300; i++) begin
-      render_write(block_at(0, 2 * uniform(0, 15), 9 * uniform(0, 6)));
+      line = 2 * uniform(0, 15);
+      render_write(block_at(0, line, 9 * uniform(0, 6)));
       if (i % 3 == 0) begin
-        invalidate(0, block_at(0, 2 * uniform(0, 15), uniform(0, 63)));
+        line = 2 * uniform(0, 15);
+        invalidate(0, block_at(0, line, uniform(0, 63)));
       end
     end
     wait_queues(3000);
@@ -1046,7 +1099,7 @@ module dcc_tb;
     end
     cycles(600);
     for (int i = 0; i < 40; i++) begin
-      addr = pending_block(0, '0);
+      addr = pending_block();
       if (addr != '1) begin
         render_write(addr);
         targets.push_back(addr);
@@ -1059,12 +1112,12 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // a flush, then a core reset; combiner credits return at the minimum delay
+  // flush, then core reset
 
   task automatic traffic(int lines_from, int count, int shader_every);
     queue_runs(2, lines_from, 16, count);
     for (int i = 0; i < count / shader_every; i++) begin
-      shader_write(3'(i % 2), block_at(i % 2, lines_from + uniform(0, 7), uniform(0, 63)));
+      shader_write(3'(i % 2), random_block_at(i % 2, lines_from, 8, 1));
     end
   endtask
 
@@ -1093,14 +1146,14 @@ module dcc_tb;
     wait_idle();
     check_counters(0);
 
-    rst_n = 1'b0;
+    rst_n <= 1'b0;
     cycles(12);
     foreach (blocks[a]) begin
       if (blocks[a].inconsistent) begin
         fail($sformatf("block %h was left inconsistent by a reset after a flush", a));
       end
     end
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     cycles(120);
     check_reset_values();
     start_walker(2, 32);
@@ -1108,7 +1161,7 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // a core reset alone in mid-traffic, with accesses in the first cycle after it
+  // core reset in mid-traffic
 
   task automatic test_core_reset();
     bit [31:0] data;
@@ -1125,7 +1178,7 @@ module dcc_tb;
       cycles(8);
     end
 
-    rst_n = 1'b0;
+    rst_n <= 1'b0;
     fork
       begin
         apb_read(CTRL, data);
@@ -1141,7 +1194,7 @@ module dcc_tb;
     render_write(addr);
     invalidate(0, block_at(0, 4, 9));
     @(negedge clk);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     apb_access(0, CTRL, 0, data, error);
     if (!error && data != 0) begin
       fail($sformatf("CTRL read in the first APB cycle after a core reset returned %h", data));
@@ -1156,7 +1209,7 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // an APB reset alone in mid-traffic, with the register map
+  // APB reset in mid-traffic
 
   task automatic test_apb_reset();
     bit [31:0] data;
@@ -1216,9 +1269,9 @@ module dcc_tb;
         end
         begin
           #(delay_ps * 1ps);
-          apb_presetn = 1'b0;
+          apb_presetn <= 1'b0;
           #(uniform(3000, 30000) * 1ps);
-          apb_presetn = 1'b1;
+          apb_presetn <= 1'b1;
         end
       join
       if (!apb_abandoned && !error && i % 2 == 0) begin
@@ -1241,7 +1294,7 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // a descriptor disabled with lines pending, then reused
+  // descriptor reuse
 
   task automatic test_descriptors();
     bit [31:0] data;
@@ -1302,7 +1355,7 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // random traffic over small surfaces, with collisions on every path
+  // random traffic
 
   task automatic test_random();
     int slot;
@@ -1327,13 +1380,13 @@ module dcc_tb;
       slot = uniform(0, 2);
       pick = uniform(0, 999);
       if (pick < 300) begin
-        invalidate(3'(slot), block_at(slot, uniform(0, 5), uniform(0, 63)));
+        invalidate(3'(slot), random_block_at(slot, 0, 6, 1));
       end else if (pick < 340) begin
-        shader_write(3'(slot), block_at(slot, uniform(0, 5), uniform(0, 63)));
+        shader_write(3'(slot), random_block_at(slot, 0, 6, 1));
       end else if (pick < 360) begin
-        render_write(block_at(slot, uniform(0, 5), uniform(0, 63)));
+        render_write(random_block_at(slot, 0, 6, 1));
       end else if (pick < 380) begin
-        addr = pending_block(0, '0);
+        addr = pending_block();
         if (addr != '1) begin
           if (uniform(0, 1) == 0) begin
             render_write(addr);
@@ -1354,12 +1407,12 @@ module dcc_tb;
   endtask
 
   task automatic run_test(string name);
-    apb_presetn = 1'b0;
-    rst_n = 1'b0;
+    apb_presetn <= 1'b0;
+    rst_n <= 1'b0;
     cycles(24);
-    apb_presetn = 1'b1;
+    apb_presetn <= 1'b1;
     cycles(4);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     cycles(100);
     case (name)
       "workload": test_workload();
@@ -1389,11 +1442,7 @@ module dcc_tb;
     if ($value$plusargs("max_edges=%d", value)) begin
       max_edges = value;
     end
-    for (int k = 0; k < 4; k++) begin
-      for (int s = 0; s < 16; s++) begin
-        slot_read[k][s] = -1;
-      end
-    end
+    initialize();
     $display("test %s, seed %0d, clock %0.3f ns, %0d lanes", test, seed, period_ns, LANES);
     check_reference();
     run_test(test);
