@@ -139,8 +139,10 @@ block every 64/LANES cycles. At 8 lanes the four slices take a block every 2
 cycles, which is also the rate at which the dirty queue's single-ported SRAM
 can write and read one entry each. The full rate is reached by streams whose
 blocks fall into runs within header lines (at most 32 header lines with work
-in flight), with no entry dropped at the pop, and with L2 read latency under
-about 100 cycles so that 16 intake slots cover it.
+in flight), with no entry dropped at the pop, and with L2 read latency of
+at most about 55 cycles. The bench measured 2.018 cycles a block with L2
+latencies of 16 to 54 cycles (run B1), and about 2.15 with latencies of 60 to
+90 cycles.
 
 Sizes
 -----
@@ -332,7 +334,8 @@ header_buffer
    written and waiting for a credit.
 
    Buffered lines are written out in creation order when older than
-   WRITEOUT_AGE cycles, during a flush, and when a retire finds no free
+   WRITEOUT_AGE cycles, counted from the record's creation, so a block merged
+   into an older record can leave sooner, during a flush, and when a retire finds no free
    record and no record waiting or written. A waiting record is sent on
    ``wc_hdr`` (data nibble 1 or 2 where the mask is set, 0 elsewhere) once a
    header credit is held, and is freed when that credit returns, which the
@@ -616,6 +619,19 @@ of a header line waits while a snoop of that line is in the pipeline; a
 lookup waits while a snoop of its block is in the pipeline and until the pop
 ahead of it on the same block is dispatched or dropped; and a retire does not
 start while a pop of that line is in its dispatch stage.
+
+Verification
+------------
+
+The top-level testbench measures latency at the intake and output-queue
+register files through a probe package that their simulation model calls on
+every access, so it needs no reference into the design. A west transfer's
+latency is the intake-write edge minus the sampling edge plus one. An east
+transfer's latency is the edge at which the write combiner samples the beat
+minus the output-queue read edge. Snoop latency is taken only from hits with
+no other snoop in the eight preceding edges. The workload rate is the spacing
+of accepted L2 reads over the middle three quarters of a 1,600-block stream
+fed at the full rate, with L2 latency between 16 and 54 cycles.
 
 Interface assumptions
 ---------------------
