@@ -330,3 +330,19 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - The bench needs the tests listed in ``runs/bench-and-mutants.rst``.
      - mutants (M1)
      - open
+   * - Two RTL assertions (credit count in ``commit_unit``, queue depth in
+       ``dirty_queue``) fire at time 0 from a random start, before reset has
+       acted, so gate-level runs from random starts will fail on them.
+     - minor
+     - None yet. They need a guard that holds until reset has been seen.
+     - bench from random starts (Verilator, outside sign-off)
+     - open
+   * - The workload's rate is 2.013 to 2.019 cycles a block against the
+       limit of 2.02, and falls to about 2.15 with L2 latencies of 60 to 90
+       cycles.
+     - minor
+     - The specification now states the L2 latency that the full rate
+       needs. The margin at the limit is small.
+     - workload
+     - open
+
