@@ -709,8 +709,14 @@ module header_buffer
   end
 
   // pending masks and lines, each record on its own gated clock
+  // The gates open on registered conditions that cover every capture, and
+  // the exact capture selects the data. The exact conditions come from this
+  // cycle's snoop and lookup searches, too late for a clock gate's setup.
   wire [31:0] capture_onehot = clearing ? clear_onehot : merge_onehot;
   wire [63:0] capture_data = clearing ? stage3_remaining : merge_pending;
+  wire [31:0] merge_open = {32{merge_writing & merge_valid}} & merge_target;
+  wire [31:0] pending_open = ({32{stage3_hit}} & stage3_found & occupied) | merge_open;
+  wire [31:0] line_open = {32{merge_new}} & merge_open;
 
   genvar r;
   generate
@@ -722,24 +728,28 @@ module header_buffer
 
       clock_gate u_pending_gate (
         .clk(clk),
-        .enable(capture_onehot[r]),
+        .enable(pending_open[r]),
         .test_enable(scan_en),
         .gclk(pending_clock)
       );
 
       clock_gate u_line_gate (
         .clk(clk),
-        .enable(create_onehot[r]),
+        .enable(line_open[r]),
         .test_enable(scan_en),
         .gclk(line_clock)
       );
 
       always @(posedge pending_clock) begin
-        pending <= capture_data;
+        if (capture_onehot[r]) begin
+          pending <= capture_data;
+        end
       end
 
       always @(posedge line_clock) begin
-        line <= merge_line;
+        if (create_onehot[r]) begin
+          line <= merge_line;
+        end
       end
 
       assign record_pending[64*r +: 64] = pending;
