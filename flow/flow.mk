@@ -16,7 +16,7 @@ FLOW_DONT_USE_ROUTE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*
 FLOW_SLICE_LEFS = $(FLOW_PLATFORM_LEF)/asap7_tech_1x_201209.lef $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM_LEF)/fakeregfile_128x64.lef
 FLOW_WALKER_LEFS = $(filter-out %fakeregfile_128x64.lef,$(FLOW_SLICE_LEFS)) $(FLOW_PLATFORM_LEF)/fakeram7_2048x39.lef \
-  $(FLOW_PLATFORM_LEF)/fakeram7_256x256.lef build/flow/dcc_slice/views/dcc_slice.lef
+  $(FLOW_PLATFORM_LEF)/fakeram7_256x256.lef build/flow/dcc_slice/final/dcc_slice.lef
 
 # $(call run_flow,DESIGN,LEFS)
 # The stock flow starts from our netlist, so make is told with -o that its
@@ -68,7 +68,7 @@ $(call pnr_script,flow/views.tcl,build/flow/dcc_slice/final/$(1).log,\
 endef
 
 .PHONY: slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-gds slice-final-views \
-  walker-synth walker-place check-floorplan-case
+  walker-synth walker-place walker-cts walker-grt walker-route walker-gds check-floorplan-case
 
 # slice
 slice-synth: build/flow/dcc_slice/synth/dcc_slice.v
@@ -128,16 +128,38 @@ build/flow/dcc_slice/final/dcc_slice.lef: $(SLICE_RESULTS)/6_final.gds constrain
 walker-synth: build/flow/dcc_walker/synth/dcc_walker.v
 
 build/flow/dcc_walker/synth/dcc_walker.v: $(FLOW_RTL_FILES) constraints/dcc_walker.sdc constraints/dcc_walker.func.sdc \
-  tools/synth.tcl build/flow/dcc_slice/views/dcc_slice.lef
+  tools/synth.tcl build/flow/dcc_slice/final/dcc_slice.lef
 	$(call synthesize,dcc_walker,constraints/dcc_walker.func.sdc,$@,build/flow/dcc_walker/synth,$(FLOW_RTL_FILES),\
-	  dcc_slice $(abspath build/flow/dcc_slice/views))
+	  dcc_slice $(abspath build/flow/dcc_slice/final))
 
 walker-place: build/flow/dcc_walker/placed.def
 
-build/flow/dcc_walker/placed.def: build/flow/dcc_walker/synth/dcc_walker.v build/flow/dcc_slice/views/dcc_slice.lef \
+build/flow/dcc_walker/placed.def: build/flow/dcc_walker/synth/dcc_walker.v build/flow/dcc_slice/final/dcc_slice.lef \
   $(wildcard flow/dcc_walker/*) $(wildcard flow/*.tcl) constraints/dcc_walker.sdc constraints/dcc_walker.flow.sdc \
   scripts/check_floorplan.tcl
 	$(call run_flow,dcc_walker,$(FLOW_WALKER_LEFS))
+
+WALKER_RESULTS = build/flow/dcc_walker/results/asap7/dcc_walker/base
+
+walker-cts: $(WALKER_RESULTS)/4_cts.odb
+
+$(WALKER_RESULTS)/4_cts.odb: build/flow/dcc_walker/placed.def
+	$(call flow_stage,dcc_walker,do-cts)
+
+walker-grt: $(WALKER_RESULTS)/5_1_grt.odb
+
+$(WALKER_RESULTS)/5_1_grt.odb: $(WALKER_RESULTS)/4_cts.odb
+	$(call flow_stage,dcc_walker,do-5_1_grt)
+
+walker-route: $(WALKER_RESULTS)/5_route.odb
+
+$(WALKER_RESULTS)/5_route.odb: $(WALKER_RESULTS)/5_1_grt.odb
+	$(call flow_stage,dcc_walker,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+walker-gds: $(WALKER_RESULTS)/6_final.gds
+
+$(WALKER_RESULTS)/6_final.gds: $(WALKER_RESULTS)/5_route.odb
+	$(call flow_stage,dcc_walker,do-finish do-gds)
 
 # The floorplan check must fail on a placement that breaks each of its rules.
 check-floorplan-case:

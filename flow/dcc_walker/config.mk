@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = dcc_walker
 
 project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 here := $(project)/flow/dcc_walker
-slice_views := $(project)/build/flow/dcc_slice/views
+slice_views := $(project)/build/flow/dcc_slice/final
 
 # synthesis
 export SYNTH_NETLIST_FILES = $(project)/build/flow/dcc_walker/synth/dcc_walker.v
@@ -12,8 +12,8 @@ export SDC_FILE = $(project)/constraints/dcc_walker.flow.sdc
 export DESIGN_SDC = $(SDC_FILE)
 
 # libraries
-# The slices are placed blocks, timed by the views written from their own
-# placement.
+# The slices are hardened blocks, timed by the views written from their
+# routed layout.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -23,6 +23,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFOR
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(slice_views)/dcc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(slice_views)/dcc_slice_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(slice_views)/dcc_slice.gds
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(here)/outline.tcl
@@ -39,6 +40,12 @@ export PDN_TCL = $(here)/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(project)/flow/place_repair.tcl
 export SCAN_CHAINS = clk 24 34 apb_pclk 35 35
+
+# clock tree
+export PRE_CTS_TCL = $(project)/flow/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(project)/flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

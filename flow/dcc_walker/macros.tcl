@@ -35,3 +35,5 @@ foreach inst [instances_of fakeram7_256x256] {
   fix $inst [expr {$slices_right + $header_lane}] $y R0
   set y [expr {$y - $halo}]
 }
+
+source [file join [file dirname [info script]] lanes.tcl]
