@@ -3,7 +3,8 @@ design = "designs/dcc_slice.json"
 
 [files]
 synth = "build/flow/dcc_slice/synth/dcc_slice.v"
-def = "build/flow/dcc_slice/placed.def"
+def = "build/flow/dcc_slice/final/dcc_slice.def"
+gds = "build/flow/dcc_slice/final/dcc_slice.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +17,13 @@ sdc = ["constraints/dcc_slice.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# the top's memories, which the slice's bench runs in the whole walker
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
 
 # port budgets from the floorplan's distances, until the placed top gives its own
 [[timing.port]]
