@@ -3,6 +3,7 @@
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include $(sort $(wildcard mk/*.mk))
 
 .PHONY: ci bench-check early-check slice walker model signoff clean
 

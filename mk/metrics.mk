@@ -1,0 +1,172 @@
+include tools/metrics.mk
+
+.PHONY: metrics-slice metrics-walker metrics-cases flat-timing slice-budgets \
+  metrics-slice-utilization metrics-slice-slvt metrics-slice-clock metrics-walker-slvt metrics-walker-clock \
+  metrics-utilization-case metrics-slvt-case metrics-clock-case flat-timing-case slice-budgets-case
+
+METRICS_SLICE_RESULTS ?= build/flow/dcc_slice/results/asap7/dcc_slice/base
+METRICS_WALKER_RESULTS ?= build/flow/dcc_walker/results/asap7/dcc_walker/base
+METRICS_SLICE_VIEWS ?= build/flow/dcc_slice/final
+METRICS_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+METRICS_LEF = $(FLOW_HOME)/platforms/asap7/lef
+METRICS_SLICE_MACROS = $(METRICS_LIB)/fakeregfile_128x64.lib
+METRICS_WALKER_MACROS = $(METRICS_LIB)/fakeram7_2048x39.lib $(METRICS_LIB)/fakeram7_256x256.lib
+METRICS_CASE_LEFS = $(METRICS_LEF)/asap7_tech_1x_201209.lef $(METRICS_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(METRICS_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# limits, in percent
+# The slice core is sized at 56% utilization, and the port registers may sit
+# 5% of the period from the mean clock arrival. The bound on all registers
+# is twice that window.
+METRICS_UTILIZATION_LIMIT = 56
+METRICS_SLVT_LIMIT = 25
+METRICS_PORT_SKEW_PCT = 5
+METRICS_REGISTER_SKEW_PCT = 10
+
+# slice
+METRICS_SLICE_PLACED ?= $(METRICS_SLICE_RESULTS)/3_place.odb
+METRICS_SLICE_DB ?= $(METRICS_SLICE_RESULTS)/6_final.odb
+METRICS_SLICE_SPEF ?= $(METRICS_SLICE_RESULTS)/6_final.spef
+
+metrics-slice: metrics-slice-utilization metrics-slice-slvt metrics-slice-clock
+
+metrics-slice-utilization:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/metrics_utilization.tcl,build/metrics/slice_utilization.log,\
+	  DESIGN_DATA=$(METRICS_SLICE_PLACED) UTILIZATION_LIMIT=$(METRICS_UTILIZATION_LIMIT))
+
+metrics-slice-slvt:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/metrics_slvt.tcl,build/metrics/slice_slvt.log,\
+	  DESIGN_DATA=$(METRICS_SLICE_DB) SLVT_LIMIT=$(METRICS_SLVT_LIMIT))
+
+metrics-slice-clock:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/metrics_clock.tcl,build/metrics/slice_clock.log,\
+	  DESIGN_DATA=$(METRICS_SLICE_DB) SPEF=$(METRICS_SLICE_SPEF) SDC=constraints/dcc_slice.func.sdc CLOCK=clk \
+	  LIBERTY="$(METRICS_SLICE_MACROS)" PORT_SKEW_PCT=$(METRICS_PORT_SKEW_PCT) \
+	  REGISTER_SKEW_PCT=$(METRICS_REGISTER_SKEW_PCT))
+
+# top, at its latest stage after the clock tree
+# Before routing, the parasitics are estimated from the placement.
+METRICS_WALKER_DB ?= $(lastword $(wildcard $(addprefix $(METRICS_WALKER_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))
+METRICS_WALKER_SPEF ?= $(if $(filter %6_final.odb,$(METRICS_WALKER_DB)),$(METRICS_WALKER_RESULTS)/6_final.spef)
+
+metrics-walker: metrics-walker-slvt metrics-walker-clock
+
+metrics-walker-slvt:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/metrics_slvt.tcl,build/metrics/walker_slvt.log,\
+	  DESIGN_DATA=$(METRICS_WALKER_DB) SLVT_LIMIT=$(METRICS_SLVT_LIMIT))
+
+metrics-walker-clock:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/metrics_clock.tcl,build/metrics/walker_clock.log,\
+	  DESIGN_DATA=$(METRICS_WALKER_DB) SPEF=$(METRICS_WALKER_SPEF) SDC=constraints/dcc_walker.func.sdc CLOCK=clk \
+	  LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib" \
+	  PORT_SKEW_PCT=$(METRICS_PORT_SKEW_PCT) REGISTER_SKEW_PCT=$(METRICS_REGISTER_SKEW_PCT))
+
+# flat timing across the levels
+# Until the top is routed, its netlist and estimated parasitics are written
+# from its placement, and before its clock tree the clocks stay ideal.
+FLAT_TOP_STAGE ?= $(if $(wildcard $(METRICS_WALKER_RESULTS)/6_final.spef),routed,placed)
+FLAT_SLICE_NETLIST ?= $(METRICS_SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF ?= $(METRICS_SLICE_SPEF)
+FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_SDC ?= constraints/dcc_walker.func.sdc
+ifeq ($(FLAT_TOP_STAGE),routed)
+FLAT_TOP_NETLIST ?= $(METRICS_WALKER_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(METRICS_WALKER_RESULTS)/6_final.spef
+FLAT_TOP_PARASITICS = extracted
+FLAT_CLOCKS ?= propagated
+else
+FLAT_TOP_DB ?= $(METRICS_WALKER_RESULTS)/3_place.odb
+FLAT_TOP_PLACED = build/metrics/flat/dcc_walker_$(basename $(notdir $(FLAT_TOP_DB)))
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_PLACED).v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_PLACED).spef
+FLAT_TOP_PARASITICS = estimated from the placement in $(FLAT_TOP_DB) (top not routed, no extracted SPEF)
+FLAT_CLOCKS ?= $(if $(findstring 3_place,$(FLAT_TOP_DB)),ideal,propagated)
+
+$(FLAT_TOP_PLACED).spef: $(FLAT_TOP_DB) scripts/flat_placed_top.tcl scripts/metrics_common.tcl
+	mkdir -p build/metrics/flat
+	$(call metrics_script,scripts/flat_placed_top.tcl,$(FLAT_TOP_PLACED).log,\
+	  DESIGN_DATA=$(FLAT_TOP_DB) NETLIST=$(FLAT_TOP_PLACED).v SPEF_OUT=$@ \
+	  LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib")
+
+$(FLAT_TOP_PLACED).v: $(FLAT_TOP_PLACED).spef
+endif
+
+# $(call flat_timing,CORNER,SDC,LOG)
+flat_timing = CORNER=$(1) TOP=dcc_walker TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+  TOP_PARASITICS="$(FLAT_TOP_PARASITICS)" BLOCK_NETLIST=$(FLAT_SLICE_NETLIST) BLOCK_SPEF=$(FLAT_SLICE_SPEF) \
+  BLOCK_INSTANCES="$(FLAT_SLICES)" SDC=$(2) CLOCKS=$(FLAT_CLOCKS) REPORT=$(3:.log=.rpt) \
+  LIBERTY="$(METRICS_SLICE_MACROS) $(METRICS_WALKER_MACROS)"
+
+# setup at SS and hold at FF, one corner a session, both run before a miss fails
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+	mkdir -p build/metrics/flat
+	$(call metrics_script,scripts/flat_timing.tcl,build/metrics/flat/setup_slow.log,\
+	  $(call flat_timing,slow,$(FLAT_SDC),build/metrics/flat/setup_slow.log)); setup=$$?; \
+	  $(call metrics_script,scripts/flat_timing.tcl,build/metrics/flat/hold_fast.log,\
+	  $(call flat_timing,fast,$(FLAT_SDC),build/metrics/flat/hold_fast.log)); hold=$$?; \
+	  test $$setup -eq 0 -a $$hold -eq 0
+
+# port budgets of the slice in the top's placement, at SS
+BUDGET_TOP_DB ?= $(METRICS_WALKER_RESULTS)/3_place.odb
+BUDGET_CLOCKS ?= $(if $(findstring 3_place,$(BUDGET_TOP_DB)),ideal,propagated)
+BUDGET_GROUPS = rd_* wr_* cr_* snp_* rpt_* rst disp_* slot_free_* scan_*
+
+slice-budgets:
+	mkdir -p build/metrics/budgets
+	$(call metrics_script,scripts/slice_ports.tcl,build/metrics/budgets/ports.log,\
+	  DESIGN_DATA=$(BUDGET_TOP_DB) SDC=constraints/dcc_walker.func.sdc CLOCK=clk CLOCKS=$(BUDGET_CLOCKS) \
+	  BLOCK=dcc_slice PORT_GROUPS="$(BUDGET_GROUPS)" TABLE=build/metrics/budgets/ports.tsv \
+	  PATHS=build/metrics/budgets/paths.rpt LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib")
+	python3 scripts/slice_budgets.py --table build/metrics/budgets/ports.tsv --groups "$(BUDGET_GROUPS)" \
+	  --config signoff/dcc_slice.toml --source "$(BUDGET_TOP_DB) at SS" --clocks $(BUDGET_CLOCKS) \
+	  --text build/metrics/slice_budgets.txt --toml build/metrics/slice_budgets.toml
+
+# Each check must fail on its bad input in tests/cases.
+metrics-cases: metrics-utilization-case metrics-slvt-case metrics-clock-case flat-timing-case slice-budgets-case
+
+metrics-utilization-case:
+	mkdir -p build/metrics/cases
+	$(call metrics_case,scripts/metrics_utilization.tcl,build/metrics/cases/utilization.log,\
+	  LEFS="$(METRICS_CASE_LEFS)" DESIGN_DATA=tests/cases/metrics_utilization_bad/placed.def \
+	  UTILIZATION_LIMIT=$(METRICS_UTILIZATION_LIMIT))
+	grep "^FAIL" build/metrics/cases/utilization.log | diff tests/cases/metrics_utilization_bad/expected.txt -
+	@echo "metrics_utilization fails on tests/cases/metrics_utilization_bad as expected"
+
+metrics-slvt-case:
+	mkdir -p build/metrics/cases
+	$(call metrics_case,scripts/metrics_slvt.tcl,build/metrics/cases/slvt.log,\
+	  LEFS="$(METRICS_CASE_LEFS)" DESIGN_DATA=tests/cases/metrics_slvt_bad/placed.def SLVT_LIMIT=$(METRICS_SLVT_LIMIT))
+	grep "^FAIL" build/metrics/cases/slvt.log | diff tests/cases/metrics_slvt_bad/expected.txt -
+	@echo "metrics_slvt fails on tests/cases/metrics_slvt_bad as expected"
+
+metrics-clock-case:
+	mkdir -p build/metrics/cases
+	$(call metrics_case,scripts/metrics_clock.tcl,build/metrics/cases/clock.log,\
+	  LEFS="$(METRICS_CASE_LEFS)" DESIGN_DATA=tests/cases/metrics_clock_bad/placed.def \
+	  SDC=tests/cases/metrics_clock_bad/case.sdc CLOCK=clk PORT_SKEW_PCT=$(METRICS_PORT_SKEW_PCT) \
+	  REGISTER_SKEW_PCT=$(METRICS_REGISTER_SKEW_PCT))
+	grep "^FAIL" build/metrics/cases/clock.log | diff tests/cases/metrics_clock_bad/expected.txt -
+	@echo "metrics_clock fails on tests/cases/metrics_clock_bad as expected"
+
+# The bad input is a setup uncertainty that no path can meet, on the same
+# netlists and parasitics as flat-timing.
+flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+	mkdir -p build/metrics/cases
+	$(call metrics_case,scripts/flat_timing.tcl,build/metrics/cases/flat.log,\
+	  $(call flat_timing,slow,tests/cases/metrics_flat_bad/func.sdc,build/metrics/cases/flat.log))
+	grep "^FAIL" build/metrics/cases/flat.log | sed 's/-[0-9.]* ps/NEGATIVE ps/' \
+	  | diff tests/cases/metrics_flat_bad/expected.txt -
+	@echo "flat_timing fails on tests/cases/metrics_flat_bad as expected"
+
+slice-budgets-case:
+	mkdir -p build/metrics/cases
+	python3 scripts/slice_budgets.py --table tests/cases/metrics_budgets_bad/ports.tsv --groups "$(BUDGET_GROUPS)" \
+	  --config signoff/dcc_slice.toml --source tests/cases/metrics_budgets_bad --clocks ideal --text build/metrics/cases/budgets.txt \
+	  --toml build/metrics/cases/budgets.toml > build/metrics/cases/budgets.log 2>&1; test $$? -eq 1
+	grep "^FAIL" build/metrics/cases/budgets.log | diff tests/cases/metrics_budgets_bad/expected.txt -
+	@echo "slice_budgets fails on tests/cases/metrics_budgets_bad as expected"
