@@ -68,7 +68,7 @@ $(call pnr_script,flow/views.tcl,build/flow/dcc_slice/final/$(1).log,\
 endef
 
 .PHONY: slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-gds slice-final-views \
-  walker-synth walker-place walker-cts walker-grt walker-route walker-gds check-floorplan-case
+  walker-synth walker-place walker-cts walker-grt walker-route walker-gds walker-final check-floorplan-case
 
 # slice
 slice-synth: build/flow/dcc_slice/synth/dcc_slice.v
@@ -160,6 +160,15 @@ walker-gds: $(WALKER_RESULTS)/6_final.gds
 
 $(WALKER_RESULTS)/6_final.gds: $(WALKER_RESULTS)/5_route.odb
 	$(call flow_stage,dcc_walker,do-finish do-gds)
+
+walker-final: build/flow/dcc_walker/final/dcc_walker.def
+
+build/flow/dcc_walker/final/dcc_walker.def: $(WALKER_RESULTS)/6_final.gds
+	mkdir -p build/flow/dcc_walker/final
+	cp $(WALKER_RESULTS)/6_final.v build/flow/dcc_walker/final/dcc_walker.v
+	cp $(WALKER_RESULTS)/6_final.spef build/flow/dcc_walker/final/dcc_walker.spef
+	cp $(WALKER_RESULTS)/6_final.gds build/flow/dcc_walker/final/dcc_walker.gds
+	cp $(WALKER_RESULTS)/6_final.def $@
 
 # The floorplan check must fail on a placement that breaks each of its rules.
 check-floorplan-case:

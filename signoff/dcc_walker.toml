@@ -3,7 +3,8 @@ design = "designs/dcc_walker.json"
 
 [files]
 synth = "build/flow/dcc_walker/synth/dcc_walker.v"
-def = "build/flow/dcc_walker/placed.def"
+def = "build/flow/dcc_walker/final/dcc_walker.def"
+gds = "build/flow/dcc_walker/final/dcc_walker.gds"
 
 [[mode]]
 name = "func"
@@ -25,8 +26,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "dcc_slice"
-lef = "build/flow/dcc_slice/views/dcc_slice.lef"
-lib = { slow = "build/flow/dcc_slice/views/dcc_slice_slow.lib", typical = "build/flow/dcc_slice/views/dcc_slice_typical.lib", fast = "build/flow/dcc_slice/views/dcc_slice_fast.lib" }
+lef = "build/flow/dcc_slice/final/dcc_slice.lef"
+gds = "build/flow/dcc_slice/final/dcc_slice.gds"
+lib = { slow = "build/flow/dcc_slice/final/dcc_slice_slow.lib", typical = "build/flow/dcc_slice/final/dcc_slice_typical.lib", fast = "build/flow/dcc_slice/final/dcc_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -3,8 +3,9 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The slice height is fixed by the top floorplan and by its lane pins, and
-# its width follows from the netlist at 56% utilization.
-set utilization 0.56
+# its width follows from the netlist. Taps and the repair at placement add
+# about 1.2 points, so the netlist is sized at 54.5% to start at 56% or less.
+set utilization 0.545
 set core_rows 822
 set margin 1.08
 

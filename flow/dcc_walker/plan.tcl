@@ -4,7 +4,11 @@ set west_column 45.0
 set channel 10.0
 set east_column 80.0
 set header_lane 30.0
-set strip 60.0
+
+# The tracker, the header buffer and the sequencer fill the strip. At 60 um
+# global route left the strip 6% over capacity and -183 ps of slack, and at
+# 90 um it routed with +21 ps.
+set strip 90.0
 set halo 2.0
 
 # The slices stand this far above the core's south edge, so that the scan
