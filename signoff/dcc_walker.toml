@@ -49,3 +49,8 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.10]
 output_ns = [0.0, 0.10]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte address bits are not decoded"
