@@ -46,6 +46,10 @@ export PRE_CTS_TCL = $(project)/flow/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(project)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair after the tree and after global route aims 25 ps past the period:
+# without it, routing left one path of the order tracker's snoop compare at
+# -9.67 ps, the router's detours on a long AND4x1 net (runs/top-route.rst).
+export SETUP_SLACK_MARGIN = 25
 
 # routing
 export MIN_ROUTING_LAYER = M2
