@@ -54,6 +54,8 @@ package dcc_bench_pkg;
     int pending_header;
     bit inconsistent;
     bit needs_rebuild;
+    int last_snoop_edge;
+    int first_inv_edge;
   } block_t;
 
   typedef struct {
@@ -77,6 +79,7 @@ package dcc_bench_pkg;
     int credit_edge;
     int hit_edge;
     int late_snoop_edge;
+    bit may_cancel;
     bit committed;
   } read_t;
 
@@ -142,6 +145,7 @@ package dcc_bench_pkg;
   int hdr_credit_delay_min = 2;
   int hdr_credit_delay_max = 12;
   bit hdr_credit_hold = 0;
+  bit blk_credit_hold = 0;
   int blk_pool_delay [4] = '{16, 16, 16, 16};
   int hdr_pool_delay = 16;
   bit reset_garbage = 1;
@@ -181,6 +185,10 @@ package dcc_bench_pkg;
   int snoop_min = 1 << 30;
   int snoop_max = -1;
   int snoop_latency_count = 0;
+  int isolated_hits [int];
+  int slice_min [4][3] = '{default: '{default: 1 << 30}};
+  int slice_max [4][3] = '{default: '{default: -1}};
+  int slice_count [4][3] = '{default: '{default: 0}};
 
   // combiner
   assembly_t assembly [4];
@@ -364,6 +372,8 @@ package dcc_bench_pkg;
     block.pending_header = -1;
     block.inconsistent = 0;
     block.needs_rebuild = 0;
+    block.last_snoop_edge = -1;
+    block.first_inv_edge = -1;
     if (chance(pct_precompressed)) begin
       encoding = encode(block.shadow);
       if (encoding.code != 0) begin
@@ -567,9 +577,10 @@ package dcc_bench_pkg;
   endfunction
 
   // a block committed a few edges ago whose header the walker still holds
-  function automatic bit [35:0] pending_block();
+  function automatic bit [35:0] pending_block(int slice = -1);
     for (int id = read_count - 1; id >= 0 && id >= read_count - 400; id--) begin
       if (reads[id].committed && reads[id].epoch == epoch && blocks[reads[id].addr].pending_header == id &&
+          (slice < 0 || reads[id].slice == slice) &&
           reads[id].last_port_edge >= 0 && reads[id].last_port_edge < edge_count - 2 && reads[id].hit_edge < 0 && reads[id].overwrite_edge < 0) begin
         return reads[id].addr;
       end
@@ -657,6 +668,13 @@ package dcc_bench_pkg;
 
   // probe events
 
+  // channel 0 west, 1 east, 2 snoop
+  function automatic void note_latency(int slice, int channel, int latency);
+    slice_count[slice][channel]++;
+    if (latency < slice_min[slice][channel]) slice_min[slice][channel] = latency;
+    if (latency > slice_max[slice][channel]) slice_max[slice][channel] = latency;
+  endfunction
+
   function automatic int edge_of(real stamp);
     return int'((stamp - first_stamp) / period) + 1;
   endfunction
@@ -690,6 +708,7 @@ package dcc_bench_pkg;
           end
           west_count++;
           west_slices[access.slice]++;
+          note_latency(access.slice, 0, latency);
           west_histogram[access.slice][latency < 0 ? 0 : latency > 15 ? 15 : latency]++;
           if (latency < west_min) west_min = latency;
           if (latency > west_max) west_max = latency;
@@ -749,6 +768,10 @@ package dcc_bench_pkg;
     if (snoops.exists(edge_count - 1) && snoops[edge_count - 1] == r.addr) begin
       r.late_snoop_edge = edge_count - 1;
     end
+    // a snoop after the first invalidation since the last read may have met the dispatch before
+    // this read was taken
+    r.may_cancel = blocks[r.addr].last_snoop_edge > blocks[r.addr].first_inv_edge;
+    blocks[r.addr].first_inv_edge = -1;
     r.committed = 0;
     id = read_count;
     read_count++;
@@ -899,6 +922,7 @@ package dcc_bench_pkg;
     int latency;
     int id;
     int beat;
+    int available;
     logic [255:0] expected;
 
     port_edge = edge_count - 1;
@@ -911,6 +935,7 @@ package dcc_bench_pkg;
       end
       east_count++;
       east_slices[k]++;
+      note_latency(k, 1, latency);
       east_histogram[k][latency < 0 ? 0 : latency > 15 ? 15 : latency]++;
       if (latency < east_min) east_min = latency;
       if (latency > east_max) east_max = latency;
@@ -956,15 +981,17 @@ package dcc_bench_pkg;
     end
     reads[id].beats++;
 
-    // credits sampled up to the commit edge, less every earlier beat, must cover the whole block
+    // credits sampled up to the commit edge, less the beats of earlier blocks, must cover the whole
+    // block; the total already counts this beat
     if (beat == 0) begin
       while (blk_credit_edges[k].size() > 0 && blk_credit_edges[k][0] <= reads[id].commit_edge) begin
         void'(blk_credit_edges[k].pop_front());
         blk_credits_by_commit[k]++;
       end
-      if (blk_credits_by_commit[k] - blk_beats_total[k] < reads[id].rows) begin
+      available = blk_credits_by_commit[k] - (blk_beats_total[k] - assembly[k].beats);
+      if (available < reads[id].rows) begin
         fail($sformatf("wc_blk%0d block %h of %0d rows committed at edge %0d with %0d credits received",
-                       k, reads[id].addr, reads[id].rows, reads[id].commit_edge, blk_credits_by_commit[k] - blk_beats_total[k]));
+                       k, reads[id].addr, reads[id].rows, reads[id].commit_edge, available));
       end
     end
     expected = reads[id].stream[256 * (beat % 4) +: 256];
@@ -1121,7 +1148,7 @@ package dcc_bench_pkg;
       drive.wc_blk_credit[k] = 0;
       if (in_reset) begin
         drive.wc_blk_credit[k] = reset_garbage && chance(30);
-      end else begin
+      end else if (!blk_credit_hold) begin
         index = take_due(blk_credit_due[k], edge_count + 1);
         if (index >= 0) begin
           blk_credit_due[k].delete(index);
@@ -1157,6 +1184,7 @@ package dcc_bench_pkg;
     blocks[addr].rows = blocks[addr].shadow;
     blocks[addr].hdr = 0;
     blocks[addr].inconsistent = 0;
+    blocks[addr].last_snoop_edge = edge_count;
     if (!shader) begin
       blocks[addr].needs_rebuild = 0;
     end
@@ -1168,10 +1196,44 @@ package dcc_bench_pkg;
     end
   endfunction
 
+  // at a flush every earlier rebuild has ended: data read, beats sent, header written and credited
+  function automatic void check_flush(int at);
+    foreach (reads[id]) begin
+      // a read of a missing key adds it in some simulators, so keys outside the issued ids are skipped
+      if (id < 0 || id >= read_count || reads[id].epoch != epoch) begin
+        continue;
+      end
+      if (reads[id].returned < 8) begin
+        fail($sformatf("flush accepted while the read of block %h from edge %0d waits for %0d beats",
+                       reads[id].addr, reads[id].accept_edge, 8 - reads[id].returned));
+      end else if (reads[id].committed && reads[id].last_port_edge < 0) begin
+        fail($sformatf("flush accepted before the last beat of block %h, committed at edge %0d",
+                       reads[id].addr, reads[id].commit_edge));
+      end else if (reads[id].rows > 0 && reads[id].overwrite_edge < 0 && reads[id].late_snoop_edge < 0) begin
+        if (!reads[id].committed && !reads[id].may_cancel) begin
+          fail($sformatf("flush accepted before block %h, read at edge %0d, was committed",
+                         reads[id].addr, reads[id].accept_edge));
+        end else if (reads[id].committed && reads[id].header_edge < 0) begin
+          fail($sformatf("flush accepted before the header of block %h, committed at edge %0d, was written",
+                         reads[id].addr, reads[id].commit_edge));
+        end else if (reads[id].committed && (reads[id].credit_edge < 0 || reads[id].credit_edge > at)) begin
+          fail($sformatf("flush accepted before the credit of the header write of block %h at edge %0d",
+                         reads[id].addr, reads[id].header_edge));
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (assembly[k].active) begin
+        fail($sformatf("flush accepted inside a block on wc_blk%0d", k));
+      end
+    end
+  endfunction
+
   function automatic void accept_invalidation(invalidation_t entry);
     accepted_invalidations++;
     if (entry.flush) begin
       flush_count++;
+      check_flush(edge_count);
       return;
     end
     if (!ctrl_enable) begin
@@ -1184,6 +1246,9 @@ package dcc_bench_pkg;
     end
     touch(entry.addr);
     blocks[entry.addr].needs_rebuild = 1;
+    if (blocks[entry.addr].first_inv_edge < 0) begin
+      blocks[entry.addr].first_inv_edge = edge_count;
+    end
   endfunction
 
   function automatic void step_render(sample_t s);
@@ -1258,6 +1323,7 @@ package dcc_bench_pkg;
       end
     end
     if (found == 1) begin
+      isolated_hits[at] = edge_count - at;
       snoop_latency_count++;
       if (edge_count - at < snoop_min) snoop_min = edge_count - at;
       if (edge_count - at > snoop_max) snoop_max = edge_count - at;
@@ -1327,12 +1393,16 @@ package dcc_bench_pkg;
       if (reads[id].hit_edge < 0) begin
         reads[id].hit_edge = at;
       end
+      if (isolated_hits.exists(at)) begin
+        note_latency(reads[id].slice, 2, isolated_hits[at]);
+      end
       if (blocks[addr].pending_header == id) begin
         blocks[addr].pending_header = -1;
       end
     end
     snoops.delete(at);
     snoop_epochs.delete(at);
+    isolated_hits.delete(at);
     hits.delete(at + SNOOP_LATENCY);
   endfunction
 

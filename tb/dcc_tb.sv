@@ -596,18 +596,16 @@ module dcc_tb;
     end
   endtask
 
+  // the flush waited for everything that idle and busy cover, so both must show at the first read
   task automatic wait_idle();
     bit [31:0] data;
-    int tries;
 
-    tries = 0;
-    data = 0;
-    while (!data[0] && tries < 20) begin
-      apb_read(STATUS, data);
-      tries++;
+    apb_read(STATUS, data);
+    if (data != 32'h1) begin
+      fail($sformatf("STATUS reads %h after the flush with no invalidation since, expected 001", data));
     end
-    if (!data[0]) begin
-      fail("STATUS.idle did not rise after the flush");
+    for (int slot = 0; slot < 8; slot++) begin
+      apb_expect(12'h100 + 12'h20 * 12'(slot), {31'd0, surfaces[slot].enable});
     end
     @(negedge clk);
   endtask
@@ -710,20 +708,35 @@ module dcc_tb;
 
   bit snooper_stop;
 
+  // the target slice turns after every hit so that each slice's snoop latency is measured
   task automatic snoop_pending_blocks(int interval);
     bit [35:0] addr;
     bit [35:0] previous;
+    int slice;
 
     previous = '1;
+    slice = 0;
     while (!snooper_stop) begin
       cycles(uniform(interval / 2, interval));
-      addr = pending_block();
+      addr = pending_block(slice);
       if (addr != '1 && addr != previous && snoop_queue.size() == 0) begin
         render_write(addr);
         previous = addr;
+        slice = (slice + 1) % 4;
       end
     end
   endtask
+
+  function automatic void print_slice_latencies();
+    string channels [3] = '{"west", "east", "snoop"};
+
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 3; c++) begin
+        $display("LATENCY slice=%0d channel=%s min=%0d max=%0d transfers=%0d", k, channels[c],
+                 slice_count[k][c] > 0 ? slice_min[k][c] : -1, slice_max[k][c], slice_count[k][c]);
+      end
+    end
+  endfunction
 
   task automatic test_workload();
     int total;
@@ -779,6 +792,7 @@ module dcc_tb;
     $display("FIGURE east_latency_max %0d", east_max);
     $display("FIGURE snoop_latency_min %0d", snoop_min);
     $display("FIGURE snoop_latency_max %0d", snoop_max);
+    print_slice_latencies();
     finish_run(0);
   endtask
 
@@ -979,19 +993,80 @@ module dcc_tb;
       end
     end
     l2_beat_spread = 8;
+    cancel_burst();
     finish_run(0);
+  endtask
+
+  // reads held long enough for one cancel, then for more cancels than the cancel list holds
+  task automatic cancel_burst();
+    bit [35:0] held [$];
+    bit [31:0] duplicates;
+    bit [31:0] cancelled;
+    bit [31:0] data;
+    int start;
+    int landed;
+    int id;
+
+    apb_read(DUPLICATES, duplicates);
+    apb_read(CANCELLED, cancelled);
+    l2_latency_min = 700;
+    l2_latency_max = 720;
+    start = edge_count;
+    for (int line = 24; line < 27; line++) begin
+      for (int n = 0; n < 13; n++) begin
+        invalidate(0, block_at(0, line, 4 * n + line % 4));
+        held.push_back(block_at(0, line, 4 * n + line % 4));
+      end
+    end
+    wait_queues(2000);
+    foreach (held[i]) begin
+      wait_read(held[i], start, id);
+    end
+
+    // a block in flight beside a cancelled block of its line is still a duplicate at once
+    render_write(held[1]);
+    wait_landed();
+    cycles(8);
+    invalidate(0, held[0]);
+    wait_queues(200);
+    cycles(40);
+    apb_read(DUPLICATES, data);
+    if (data != duplicates + 1) begin
+      fail($sformatf("DUPLICATES rose by %0d, not 1, for a second invalidation of block %h in flight",
+                     data - duplicates, held[0]));
+    end
+    apb_expect(12'h100, 32'h1);
+
+    // 22 cancels in flight at once, so the list fills and entries are marked
+    for (int i = 2; i < 23; i++) begin
+      shader_write(0, held[i]);
+    end
+    wait_landed();
+    landed = edge_count;
+    l2_latency_min = 8;
+    l2_latency_max = 40;
+    wait_queues(2000);
+    for (int i = 2; i < 23; i++) begin
+      wait_read(held[i], landed, id);
+    end
+    cycles(100);
+    apb_read(CANCELLED, data);
+    if (data != cancelled + 22) begin
+      fail($sformatf("CANCELLED rose by %0d, not 22, for 22 snoops of blocks in flight", data - cancelled));
+    end
+    $display("cancel burst: %0d reads held, CANCELLED %0d to %0d", held.size(), cancelled, data);
   endtask
 
   // snoops around a commit
 
-  task automatic sweep_commit(int first_offset, int last_offset, int line, ref int cancelled, ref int hit);
+  task automatic sweep_commit(int first_offset, int last_offset, int step, int line, ref int cancelled, ref int hit);
     bit [35:0] addr;
     int nibble;
     int id;
     int start;
 
     nibble = 0;
-    for (int offset = first_offset; offset <= last_offset; offset++) begin
+    for (int offset = first_offset; offset <= last_offset; offset += step) begin
       addr = fresh_block(0, line, nibble);
       start = edge_count;
       invalidate(0, addr);
@@ -1044,13 +1119,78 @@ module dcc_tb;
       $display("sweep: %0d rows, commit %0d edges after the read", reads[id].rows, offset);
       cancelled = 0;
       hit = 0;
-      sweep_commit(offset - 6, offset + 6, 10 * ratio + 1, cancelled, hit);
+      sweep_commit(offset - 6, offset + 6, 1, 10 * ratio + 1, cancelled, hit);
       $display("sweep: %0d cancelled, %0d hit", cancelled, hit);
       if (cancelled == 0 || hit == 0) begin
         fail("the commit sweep did not reach both outcomes");
       end
+
+      // snoops while the block waits in the intake buffer, is encoded or waits in the output queue
+      cancelled = 0;
+      hit = 0;
+      sweep_commit(offset - 33, offset - 9, 3, 10 * ratio + 2, cancelled, hit);
+      $display("sweep before the commit: %0d cancelled, %0d hit", cancelled, hit);
+      if (cancelled != 9) begin
+        fail($sformatf("%0d of 9 snoops well before the commit cancelled it", cancelled));
+      end
     end
     finish_run(0);
+  endtask
+
+  // even lines have buffered records without these blocks, so each is rebuilt and not dropped; odd
+  // lines have none, and their entries retire beside entries that merge into a record
+  task automatic buffered_lookups();
+    bit [35:0] targets [$];
+    bit [31:0] duplicates;
+    bit [31:0] data;
+    int start;
+    int id;
+
+    apb_read(DUPLICATES, duplicates);
+    start = edge_count;
+    for (int line = 0; line < 28; line++) begin
+      for (int n = 14 + 16 * ((line / 2) % 2); n < 64; n += 32) begin
+        invalidate(0, block_at(0, line, n));
+        targets.push_back(block_at(0, line, n));
+      end
+    end
+    wait_queues(3000);
+    foreach (targets[i]) begin
+      wait_read(targets[i], start, id);
+    end
+    apb_read(DUPLICATES, data);
+    if (data != duplicates) begin
+      fail($sformatf("DUPLICATES rose by %0d for blocks of buffered lines with no header pending", data - duplicates));
+    end
+    cycles(200);
+  endtask
+
+  // every pending block is snooped, line by line and mostly on consecutive cycles, while retires of
+  // new blocks merge into the same records
+  task automatic merges_under_snoops();
+    bit [35:0] targets [$];
+
+    for (int line = 0; line < 28; line++) begin
+      invalidate(0, block_at(0, line, 2 + line % 5));
+      invalidate(0, block_at(0, line, 59 + line % 3));
+    end
+    cycles(90);
+    foreach (blocks[a]) begin
+      if (blocks[a].pending_header >= 0 && reads[blocks[a].pending_header].epoch == epoch &&
+          reads[blocks[a].pending_header].hit_edge < 0 && reads[blocks[a].pending_header].overwrite_edge < 0) begin
+        targets.push_back(a);
+      end
+    end
+    foreach (targets[i]) begin
+      render_write(targets[i]);
+      if (uniform(0, 9) == 0) begin
+        wait_landed();
+        cycles(uniform(1, 6));
+      end
+    end
+    wait_queues(3000);
+    cycles(300);
+    $display("merges under snoops: %0d pending blocks snooped", targets.size());
   endtask
 
   // one header bank, then withheld header credits
@@ -1074,6 +1214,7 @@ module dcc_tb;
     end
     wait_queues(3000);
     cycles(800);
+    buffered_lookups();
 
     for (int i = 0; i < 300; i++) begin
       line = 2 * uniform(0, 15);
@@ -1085,6 +1226,7 @@ module dcc_tb;
     end
     wait_queues(3000);
     cycles(300);
+    merges_under_snoops();
 
     // many lines pending while no header credit returns
     hdr_credit_hold = 1;
@@ -1146,6 +1288,18 @@ module dcc_tb;
     wait_idle();
     check_counters(0);
 
+    // every writable bit set, so the reset has each one to clear
+    apb_write(RETIRE_TIME, 32'hff);
+    apb_write(WRITEOUT_AGE, 32'hffff);
+    for (int slot = 0; slot < 8; slot++) begin
+      if (surfaces[slot].enable) begin
+        apb_write(12'h100 + 12'h20 * 12'(slot), 32'd0);
+      end
+      for (bit [11:0] offset = 12'h04; offset <= 12'h10; offset += 4) begin
+        apb_write(12'h100 + 12'h20 * 12'(slot) + offset, 32'hffff_ffff);
+      end
+    end
+
     rst_n <= 1'b0;
     cycles(12);
     foreach (blocks[a]) begin
@@ -1156,7 +1310,16 @@ module dcc_tb;
     rst_n <= 1'b1;
     cycles(120);
     check_reset_values();
+
+    // LINE_COUNT left at its reset value makes an empty surface, so its invalidations are errors
+    apb_write(12'h144, {2'b00, surface_base(2)});
+    apb_write(12'h14c, surface_header(2)[31:0]);
+    apb_write(12'h150, {25'd0, surface_header(2)[38:32]});
+    apb_write(12'h140, 32'd1);
     start_walker(2, 32);
+    for (int n = 0; n < 8; n++) begin
+      invalidate(2, block_at(2, n, 3 * n));
+    end
     traffic(16, 300, 20);
     finish_run(0);
   endtask
@@ -1212,6 +1375,7 @@ module dcc_tb;
   // APB reset in mid-traffic
 
   task automatic test_apb_reset();
+    bit [31:0] line_patterns [3] = '{32'hffff_ffff, 32'h2aaa_aaaa, 32'h1555_5555};
     bit [31:0] data;
     bit [31:0] old_value;
     bit [31:0] new_value;
@@ -1250,9 +1414,21 @@ module dcc_tb;
     apb_write(12'h1ac, 32'hdead_beef);
     apb_write(12'h1b0, 32'hffff_ffff);
     apb_expect(12'h1a4, 32'h3fff_ffff);
+    apb_expect(12'h1a8, 32'h4321);
+    apb_expect(12'h1ac, 32'hdead_beef);
     apb_expect(12'h1b0, 32'h7f);
     apb_write(12'h103, 32'h1);
     apb_expect(12'h100, 32'h1);
+
+    // every LINE_COUNT bit of the free descriptors, set and cleared
+    foreach (line_patterns[p]) begin
+      for (int slot = 2; slot < 8; slot++) begin
+        apb_write(12'h108 + 12'h20 * 12'(slot), line_patterns[p]);
+      end
+      for (int slot = 2; slot < 8; slot++) begin
+        apb_read(12'h108 + 12'h20 * 12'(slot), data);
+      end
+    end
 
     // resets at random points of an access, each followed at once by another
     for (int i = 0; i < 8; i++) begin
@@ -1352,7 +1528,63 @@ module dcc_tb;
     for (int n = 0; n < 64; n += 3) begin
       invalidate(1, block_at(1, 5, n));
     end
+    wait_queues(3000);
+    busy_order();
     finish_run(0);
+  endtask
+
+  // slots 4 to 7 queue interleaved, each with four entries more than the one before, so their busy
+  // bits must fall in slot order while reads are taken slowly; every entry has a line of its own and
+  // joins none for 255 cycles, so lookups also wait for a free tracker entry
+  task automatic busy_order();
+    bit [31:0] data;
+    bit [3:0] cleared;
+    int polls;
+
+    for (int slot = 4; slot < 8; slot++) begin
+      setup_surface(slot, surface_base(slot + 8), 20, surface_header(slot + 8));
+    end
+    apb_write(RETIRE_TIME, 32'd255);
+    l2_req_stall_pct = 100;
+    cycles(4);
+    for (int i = 0; i < 20; i++) begin
+      for (int slot = 4; slot < 8; slot++) begin
+        if (i < 4 * (slot - 2)) begin
+          invalidate(3'(slot), block_at(slot, i, 3 * i));
+        end
+      end
+    end
+    wait_queues(2000);
+    cycles(40);
+    apb_read(STATUS, data);
+    if (data[15:12] != 4'hf) begin
+      fail($sformatf("STATUS busy reads %h with entries of slots 4 to 7 queued behind a stalled read", data[15:8]));
+    end
+
+    l2_req_stall_pct = 90;
+    cleared = 0;
+    polls = 0;
+    while (cleared != 4'hf && polls < 80) begin
+      apb_read(STATUS, data);
+      polls++;
+      for (int slot = 4; slot < 8; slot++) begin
+        if (cleared[slot - 4] && data[8 + slot]) begin
+          fail($sformatf("busy of slot %0d rose again with no invalidation for it", slot));
+        end
+        if (!data[8 + slot]) begin
+          cleared[slot - 4] = 1;
+        end
+        if (!data[8 + slot] && slot > 4 && data[8 + slot - 1]) begin
+          fail($sformatf("busy of slot %0d fell before that of slot %0d, whose last entry was queued earlier", slot, slot - 1));
+        end
+      end
+    end
+    if (cleared != 4'hf) begin
+      fail($sformatf("busy of slots 4 to 7 did not fall (STATUS %h)", data));
+    end
+    $display("busy order: slots 4 to 7 clear after %0d reads of STATUS", polls);
+    l2_req_stall_pct = 0;
+    apb_write(RETIRE_TIME, 32'd16);
   endtask
 
   // random traffic
@@ -1402,6 +1634,7 @@ module dcc_tb;
         wait_queues(10000);
         wait_flush();
       end
+      blk_credit_hold = cycle >= 1000 && cycle < 1400;
     end
     finish_run(0);
   endtask
