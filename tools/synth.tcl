@@ -1,4 +1,4 @@
-set options [dict create blocks {} threads 4 {*}$argv]
+set options [dict create blocks {} threads 4 stages {} {*}$argv]
 set top [dict get $options top]
 set reports [dict get $options reports]
 file mkdir $reports
@@ -50,7 +50,13 @@ foreach block [dict keys [dict get $options blocks]] {
 }
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stages [dict get $options stages]
+if {$stages ne ""} {
+  synthesize -stages $stages
+} else {
+  synthesize
+}
 
 # reports
 report_results > $reports/results.txt
