@@ -224,7 +224,8 @@ def cell_kind(cell):
         return "block"
     if re.match(r"(BUF|HB)", base):
         return "buffer"
-    if base.startswith("INV"):
+    # the repair also uses the clock inverters (CKINVDC) as plain inverters
+    if re.match(r"(INV|CKINVDC)", base):
         return "inverter"
     if base.startswith("SDF"):
         return "scan"
