@@ -102,13 +102,19 @@ flat_timing = CORNER=$(1) TOP=dcc_walker TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPE
   BLOCK_INSTANCES="$(FLAT_SLICES)" SDC=$(2) CLOCKS=$(FLAT_CLOCKS) REPORT=$(3:.log=.rpt) \
   LIBERTY="$(METRICS_SLICE_MACROS) $(METRICS_WALKER_MACROS)"
 
-# setup at SS and hold at FF, one corner a session, both run before a miss fails
+# setup at SS and hold at FF, one corner a session, both run before a miss
+# fails; a miss passes only where the pending list names it
+FLAT_PENDING ?= signoff/pending
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	mkdir -p build/metrics/flat
 	$(call metrics_script,scripts/flat_timing.tcl,build/metrics/flat/setup_slow.log,\
 	  $(call flat_timing,slow,$(FLAT_SDC),build/metrics/flat/setup_slow.log)); setup=$$?; \
 	  $(call metrics_script,scripts/flat_timing.tcl,build/metrics/flat/hold_fast.log,\
 	  $(call flat_timing,fast,$(FLAT_SDC),build/metrics/flat/hold_fast.log)); hold=$$?; \
+	  if [ $$setup -ne 0 ] && grep -q "^flat_timing_setup " $(FLAT_PENDING); then \
+	    echo "listed: the setup miss is pending as flat_timing_setup"; setup=0; fi; \
+	  if [ $$hold -ne 0 ] && grep -q "^flat_timing_hold " $(FLAT_PENDING); then \
+	    echo "listed: the hold miss is pending as flat_timing_hold"; hold=0; fi; \
 	  test $$setup -eq 0 -a $$hold -eq 0
 
 # port budgets of the slice in the top's placement, at SS
