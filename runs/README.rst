@@ -76,6 +76,76 @@ diagnosis and what followed.
      - 0
      - 75.33 x 224.10
      - ``slice-route.rst``
+   * - R2
+     - e4678f7
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +23.21
+     - 0
+     - +6.49 (FF)
+     - 0
+     - 0
+     - 77.38 x 224.10
+     - ``top-route.rst``
+   * - T1
+     - before 65ecf8f
+     - ``dcc_walker``
+     - detailed route, failed
+     - -124 (GRT)
+     - -13,500 (GRT)
+     - not run
+     - channel mouths
+     - 4,099
+     - strip 60 um
+     - ``top-route.rst``
+   * - T2
+     - c266a4b
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - -9.67
+     - -9.67
+     - +14.77 (FF)
+     - 0.4% of die over 100% at GRT
+     - 0
+     - 466.88 x 323.73
+     - ``top-route.rst``
+   * - T3
+     - e4678f7
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +21.50
+     - 0
+     - +11.48 (FF)
+     - 0.9% of die over 100% at GRT
+     - 0
+     - 466.88 x 323.73
+     - ``top-route.rst``
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+   * - S1
+     - c266a4b
+     - ``signoff run`` in full on the routed slice
+     - layout checks pass, slack +27.89 / +6.48 ps; bench-based checks
+       failed (bench did not compile then); ``runs/signoff.csv``
+   * - S3
+     - e4678f7
+     - ``signoff run --only slack,electrical,clocks`` on routed top T3
+     - slack passes (+3.76 / +6.4 ps); electrical fails (slice input slew,
+       ``apb_presetn`` buffer); clocks unfinished after 60 minutes
+   * - M2
+     - f34c6fd
+     - ``signoff run --only coverage,mutants`` on ``dcc_walker``, 4 cores
+     - coverage 3 of 3, mutants 2 of 2 (801 s); survivors 103 and 106
+       (control)
 
 Testbench and mutant runs
 -------------------------
