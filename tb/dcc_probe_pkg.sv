@@ -25,18 +25,19 @@ package dcc_probe_pkg;
     int position;
     int slice;
 
-    position = find(path, ".u_slice");
-    if (position < 0 || position + 8 >= path.len()) begin
+    // a flattened netlist prefixes and escapes the instance names
+    position = find(path, "u_slice");
+    if (position < 0 || position + 7 >= path.len()) begin
       return -1;
     end
-    slice = int'(path.getc(position + 8)) - 48;
+    slice = int'(path.getc(position + 7)) - 48;
     if (slice < 0 || slice > 3) begin
       return -1;
     end
-    if (find(path, ".u_output_queue.") >= 0) begin
+    if (find(path, "u_output_queue") >= 0) begin
       return 2 * slice + 1;
     end
-    if (find(path, ".u_intake.") >= 0) begin
+    if (find(path, "u_intake") >= 0) begin
       return 2 * slice;
     end
     return -1;
