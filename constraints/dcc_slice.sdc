@@ -40,7 +40,12 @@ if {$timing_mode eq "func"} {
 if {![info exists timing_view] || !$timing_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+# Each output drives a lane across the channel into the next slice, or
+# across an end column to its station, or the top's port buffers in the
+# strip. 8 fF covers the slice to slice lanes (about 1.4 fF of wire and a
+# buffer behind the next pin) and nine in ten of the nets to the top (run T4).
+set_load 8 [all_outputs]
+set_max_transition 250 [all_outputs]
 
 # port budgets
 source /opt/signoff/sdc.tcl
@@ -49,9 +54,11 @@ set outside [at_mean_arrival clk]
 if {$timing_mode eq "shift"} {
   set lane_budget 4000
   set snoop_budget 4000
-  set dispatch_budget 4000
+  set dispatch_in_budget 4000
+  set dispatch_out_budget 4000
   set reset_budget 4000
-  set scan_budget 4000
+  set scan_in_budget 4000
+  set scan_out_budget 4000
 } else {
   # Lanes run register to register from one slice, across a 10 um channel,
   # into the next slice, and at the row ends across the end columns to their
@@ -68,19 +75,22 @@ if {$timing_mode eq "shift"} {
   set snoop_budget 420
 
   # Dispatch and slot release go to the sequencer in the top strip above.
-  # From the middle of the strip to the farthest slice is about 250 um
-  # (125 ps), plus 60 ps clock to output and about 115 ps of logic at the
-  # top's end.
-  set dispatch_budget 300
+  # The routed top (run T4) brings dispatch to the pins 351 ps after the
+  # mean clock arrival and takes slot release 225 ps before the next edge,
+  # so the inputs get 355 ps and the outputs keep 300.
+  set dispatch_in_budget 355
+  set dispatch_out_budget 300
 
   # The reset comes from the core reset synchronizer in the top strip over a
   # tree that spans the die.
   set reset_budget 420
 
-  # The slice's scan pins join the top's scan ports through the top's port
-  # buffers. The top budgets those ports at 100 ps in func mode, and the
-  # buffer and wire add up to 40 ps.
-  set scan_budget 140
+  # The slice's scan pins join the top's scan ports and the other chains
+  # through the top's port buffers and the bottom row band. In the routed
+  # top (run T4) scan inputs arrive 175 ps after the mean clock arrival and
+  # scan outputs are needed 288 ps before the next edge.
+  set scan_in_budget 175
+  set scan_out_budget 290
 }
 
 set lanes_in [get_ports {rd_in_* wr_in_* cr_in*}]
@@ -95,15 +105,15 @@ set_input_delay {*}$outside -min 0 [get_ports snp_*]
 set_output_delay {*}$outside -max $snoop_budget [get_ports rpt_*]
 set_output_delay {*}$outside -min 0 [get_ports rpt_*]
 
-set_input_delay {*}$outside -max $dispatch_budget [get_ports disp_*]
+set_input_delay {*}$outside -max $dispatch_in_budget [get_ports disp_*]
 set_input_delay {*}$outside -min 0 [get_ports disp_*]
-set_output_delay {*}$outside -max $dispatch_budget [get_ports slot_free_*]
+set_output_delay {*}$outside -max $dispatch_out_budget [get_ports slot_free_*]
 set_output_delay {*}$outside -min 0 [get_ports slot_free_*]
 
 set_input_delay {*}$outside -max $reset_budget [get_ports rst]
 set_input_delay {*}$outside -min 0 [get_ports rst]
 
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -25,30 +25,57 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram7_256x256"
 
-# port budgets from the floorplan's distances, until the placed top gives its own
+# Port budgets measured at the slice pins of the routed top at SS, clocks
+# propagated (make slice-budgets on run T4), rounded up to 5 ps. The SDC
+# gives each group at least these.
 [[timing.port]]
-name = ["rd_*", "wr_*", "cr_*"]
+name = ["rd_*"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns = [0.0, 0.260]
+output_ns = [0.0, 0.210]
 
 [[timing.port]]
-name = ["snp_*", "rpt_*", "rst"]
+name = ["wr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.265]
+output_ns = [0.0, 0.195]
 
 [[timing.port]]
-name = ["disp_*", "slot_free_*"]
+name = ["cr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.185]
+output_ns = [0.0, 0.165]
+
+[[timing.port]]
+name = ["snp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["func"]
+input_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["disp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["slot_free_*"]
+modes = ["func"]
+output_ns = [0.0, 0.225]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.140]
-output_ns = [0.0, 0.140]
+input_ns = [0.0, 0.175]
+output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name = ["*"]
@@ -59,7 +86,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
+load_ff = 8.0
 
 [[inserted]]
 hold = { scan_en = 0 }
