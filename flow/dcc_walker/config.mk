@@ -38,7 +38,7 @@ export PDN_TCL = $(here)/pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(project)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(here)/place_ports.tcl
 export SCAN_CHAINS = clk 24 34 apb_pclk 35 35
 
 # clock tree
