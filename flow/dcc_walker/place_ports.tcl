@@ -42,7 +42,9 @@ puts "place_ports: $inserted port buffers inserted"
 # slice, up to 500 um of wire from their pin and far over the slew limit.
 # The buffers are taken out, and each tie is set down and held in the
 # nearest rows that its wire reaches straight: beside the pin where the
-# slice faces an end column, else under or over the channel.
+# slice faces an end column, else under or over the channel. A tie has no
+# timing arc, but repair buffered the longest of these wires again and put
+# the pair back in the end column (run T6), so the nets are left untouched.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -246,6 +248,7 @@ foreach inst $ties {
   $inst setOrient [lindex $segment 4]
   $inst setLocation $x [lindex $segment 0]
   $inst setPlacementStatus FIRM
+  [output_net $inst] setDoNotTouch 1
 }
 puts "place_ports: ties held beside $beside slice pins and under or over the channels for $channel_ties,\
   $removed buffers behind them taken out, $unplaced left to legalization"
