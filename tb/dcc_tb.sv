@@ -15,8 +15,10 @@ module dcc_tb;
 
   reg clk = 1'b0;
   reg apb_pclk = 1'b0;
-  reg rst_n = 1'b0;
-  reg apb_presetn = 1'b0;
+  // Both resets start high and fall at time 0, so that the asynchronous
+  // reset pins see an edge from any start state.
+  reg rst_n = 1'b1;
+  reg apb_presetn = 1'b1;
 
   reg l2_req_ready;
   reg [3:0] l2_ret_valid;
