@@ -65,7 +65,17 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=scattered",
+   "+test=ordering",
+   "+test=commit_sweep",
+   "+test=bank_snoops",
+   "+test=flush_reset",
+   "+test=core_reset",
+   "+test=apb_reset",
+   "+test=descriptors",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ],
   "timescale": "1ns/1ps"
  },

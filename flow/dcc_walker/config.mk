@@ -45,7 +45,10 @@ export SCAN_CHAINS = clk 24 34 apb_pclk 35 35
 export PRE_CTS_TCL = $(project)/flow/clock_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(project)/flow/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# With 10 ps, sign-off read hold 17 ps worse than the flow at SS on the
+# long wire from scan_in[30] to its first flop in the strip (-6.7 ps, run
+# T7), so hold is repaired to 20 ps.
+export HOLD_SLACK_MARGIN = 20
 # Repair after the tree and after global route aims 25 ps past the period:
 # without it, routing left one path of the order tracker's snoop compare at
 # -9.67 ps, the router's detours on a long AND4x1 net (runs/top-route.rst).

@@ -28,8 +28,12 @@ foreach port [all_inputs -no_clocks] {
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
-  insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -location [list $x $y] \
-    -buffer_name [string map {[ _ ] _} [$bterm getName]]_port_buffer
+  set name [string map {[ _ ] _} [$bterm getName]]_port_buffer
+  insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -location [list $x $y] -buffer_name $name
+  # repair after the tree took the buffer on apb_presetn out again (run T7)
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
   puts "place_ports: port buffer inserted on [$bterm getName]"
   incr inserted
 }
