@@ -1,5 +1,5 @@
 EQUIV_THREADS ?= 2
-EQUIV_WALL ?= 3600
+EQUIV_WALL ?= 1200
 
 EQUIV_LIBRARIES = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -34,21 +34,38 @@ mkdir -p $(dir $(3))
 python3 tools/drop_ports.py $(2) $(3) --top $(1) $(addprefix --port ,$(4))
 endef
 
+# $(call equiv_boxed_stages,FOLDER)
+# The stages name the hardened blocks but do not define them, and the check
+# drops a ladder with a stage that it can't read. So each stage is copied to
+# FOLDER/synth/boxed with the reference's box stubs after it.
+define equiv_boxed_stages
+rm -rf $(1)/synth/boxed
+mkdir -p $(1)/synth/boxed
+for stage in $(1)/synth/stages/*; do \
+  case $$stage in \
+    *.v) { cat $$stage; sed '1{/generated-by/d}' $(1)/ref/ref.v.boxes; } > $(1)/synth/boxed/$${stage##*/} ;; \
+    *) cp $$stage $(1)/synth/boxed/ ;; \
+  esac; \
+done
+endef
+
 # $(call netlist_from_database,DATABASE,NETLIST)
 define netlist_from_database
 mkdir -p $(dir $(2))
 $(call pnr_script,tools/write_netlist.tcl,$(basename $(2)).log,DATABASE=$(1) NETLIST=$(2))
 endef
 
-# $(call equiv_job,FOLDER,NAME,TOP,NETLIST,MEMORIES,CLOCKS,LOW)
-# NETLIST is given from FOLDER, and LOW names the inputs held at 0. With
-# several clocks the control rule is off, so crossings are left to their own
-# check.
+# $(call equiv_job,FOLDER,NAME,TOP,NETLIST,MEMORIES,CLOCKS,LOW,HINTS,X)
+# NETLIST and HINTS are given from FOLDER, and LOW names the inputs held at
+# 0. HINTS defaults to the stages of synthesis, and X, how the reference's x
+# is read, to free. With several clocks the control rule is off, so
+# crossings are left to their own check.
 define equiv_job
 sed -e "s|@netlist@|$(4)|" -e "s|@top@|$(3)|g" -e "s|@name@|$(2)|" \
   -e "s|@liberty@|$(call equiv_quote,$(EQUIV_LIBERTY) $(patsubst %,$(EQUIV_LIBRARIES)/%.lib,$(5)))|" \
   -e "s|@clocks@|$(call equiv_quote,$(6))|" -e "s|@control_rule@|$(if $(word 2,$(6)),off,on)|" \
   -e "s|@constants@|$(subst ~, ,$(call equiv_join,$(addsuffix :~0,$(7))))|" \
+  -e "s|@hints@|$(or $(8),synth/stages)|" -e "s|@golden_x@|$(or $(9),free)|" \
   -e "s|@threads@|$(EQUIV_THREADS)|" -e "s|@wall@|$(EQUIV_WALL)|" tools/equiv_job.yaml > $(1)/$(2).yaml
 endef
 
