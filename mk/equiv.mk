@@ -4,13 +4,13 @@ EQUIV_BUILD = build/equiv
 
 # netlists under proof
 EQUIV_SLICE_NETLIST ?= build/flow/dcc_slice/results/asap7/dcc_slice/base/6_final.v
-EQUIV_WALKER_DATABASE ?= build/flow/dcc_walker/results/asap7/dcc_walker/base/3_place.odb
+EQUIV_WALKER_DATABASE ?= build/flow/dcc_walker/results/asap7/dcc_walker/base/6_final.odb
 EQUIV_WALKER_NETLIST ?= $(EQUIV_BUILD)/dcc_walker/placed/dcc_walker.v
 
 EQUIV_SLICE = $(EQUIV_BUILD)/dcc_slice
 EQUIV_WALKER = $(EQUIV_BUILD)/dcc_walker
 
-.PHONY: equiv-slice equiv-walker equiv-case
+.PHONY: equiv-slice equiv-walker equiv-case equiv-walker-case
 
 # slice
 $(EQUIV_SLICE)/synth/dcc_slice.v: $(FLOW_RTL_FILES) constraints/dcc_slice.sdc constraints/dcc_slice.func.sdc tools/synth.tcl
@@ -28,11 +28,12 @@ equiv-slice: $(EQUIV_SLICE)/synth/dcc_slice.v $(EQUIV_SLICE)/ref/ref.v
 
 # top
 # The slices are black boxes here, compared at their pins.
-EQUIV_WALKER_BLOCKS = dcc_slice $(abspath build/flow/dcc_slice/views)
+EQUIV_SLICE_VIEWS ?= build/flow/dcc_slice/final
+EQUIV_WALKER_BLOCKS = dcc_slice $(abspath $(EQUIV_SLICE_VIEWS))
 EQUIV_WALKER_MEMORIES = fakeram7_2048x39 fakeram7_256x256
 
 $(EQUIV_WALKER)/synth/dcc_walker.v: $(FLOW_RTL_FILES) constraints/dcc_walker.sdc constraints/dcc_walker.func.sdc \
-  tools/synth.tcl build/flow/dcc_slice/views/dcc_slice.lef
+  tools/synth.tcl $(EQUIV_SLICE_VIEWS)/dcc_slice.lef
 	$(call equiv_synthesize,dcc_walker,constraints/dcc_walker.func.sdc,$(EQUIV_WALKER),$(FLOW_RTL_FILES),\
 	  $(EQUIV_WALKER_BLOCKS))
 
@@ -42,10 +43,16 @@ $(EQUIV_WALKER)/ref/ref.v: $(FLOW_RTL_FILES)
 $(EQUIV_BUILD)/dcc_walker/placed/dcc_walker.v: $(EQUIV_WALKER_DATABASE)
 	$(call netlist_from_database,$<,$@)
 
-equiv-walker: $(EQUIV_WALKER)/synth/dcc_walker.v $(EQUIV_WALKER)/ref/ref.v $(EQUIV_WALKER_NETLIST)
+$(EQUIV_WALKER)/synth/boxed/ladder.txt: $(EQUIV_WALKER)/synth/dcc_walker.v $(EQUIV_WALKER)/ref/ref.v
+	$(call equiv_boxed_stages,$(EQUIV_WALKER))
+
+# The reference holds x, from a read of the sequencer's backlog past its end
+# among others, and synthesis fills it with any value. The proof takes the
+# reference's x as don't-care, or no relation between the registers is found.
+equiv-walker: $(EQUIV_WALKER)/synth/boxed/ladder.txt $(EQUIV_WALKER)/ref/ref.v $(EQUIV_WALKER_NETLIST)
 	$(call equiv_netlist,dcc_walker,$(EQUIV_WALKER_NETLIST),$(EQUIV_WALKER)/netlist/dcc_walker.v,scan_out)
 	$(call equiv_job,$(EQUIV_WALKER),walker,dcc_walker,netlist/dcc_walker.v,$(EQUIV_WALKER_MEMORIES),clk apb_pclk,\
-	  scan_en scan_mode)
+	  scan_en scan_mode,synth/boxed,dont_care)
 	$(call equiv_run,$(EQUIV_WALKER),walker,0)
 
 # The proof must find the slice's netlist with one gate changed unequal.
@@ -55,3 +62,12 @@ equiv-case: $(EQUIV_SLICE)/synth/dcc_slice.v $(EQUIV_SLICE)/ref/ref.v
 	$(call equiv_job,$(EQUIV_SLICE),case,dcc_slice,case/changed.v,fakeregfile_128x64,clk,scan_en)
 	$(call equiv_run,$(EQUIV_SLICE),case,1)
 	@echo "the proof fails on tests/cases/equiv_bad as expected"
+
+# The same for the top, with the buffer of one output port inverted.
+equiv-walker-case: $(EQUIV_WALKER)/synth/boxed/ladder.txt $(EQUIV_WALKER)/ref/ref.v $(EQUIV_WALKER_NETLIST)
+	$(call equiv_netlist,dcc_walker,$(EQUIV_WALKER_NETLIST),$(EQUIV_WALKER)/case/dcc_walker.v,scan_out)
+	python3 tests/cases/equiv_bad/change_gate.py $(EQUIV_WALKER)/case/dcc_walker.v $(EQUIV_WALKER)/case/changed.v
+	$(call equiv_job,$(EQUIV_WALKER),case,dcc_walker,case/changed.v,$(EQUIV_WALKER_MEMORIES),clk apb_pclk,\
+	  scan_en scan_mode,synth/boxed,dont_care)
+	$(call equiv_run,$(EQUIV_WALKER),case,1)
+	@echo "the top's proof fails on tests/cases/equiv_bad as expected"

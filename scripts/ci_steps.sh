@@ -83,11 +83,11 @@ step metrics make -k metrics-slice metrics-walker
 step flat_timing make flat-timing
 step scan_shift make -k scan-shift GATESIM_WALKER_NETLIST=build/flow/dcc_walker/final/dcc_walker.v
 step reset_x make -k reset-x GATESIM_WALKER_NETLIST=build/flow/dcc_walker/final/dcc_walker.v
-step equiv make equiv-slice
+step equiv make -k equiv-slice equiv-walker
 
 # each own check must fail on its bad input
 step check_cases make -k check-floorplan-case flow-check-case metrics-cases gatesim-cases latency-check-case \
-  equiv-case
+  equiv-case equiv-walker-case
 
 finish_background
 
