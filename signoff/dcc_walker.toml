@@ -1,5 +1,8 @@
 include = "signoff/dcc_walker.limits.toml"
 design = "designs/dcc_walker.json"
+# The clock check took 2 hours on the routed top (run C1), past its
+# time-out at the default patience.
+patience = 3
 
 [files]
 synth = "build/flow/dcc_walker/synth/dcc_walker.v"
