@@ -57,3 +57,34 @@ output_ns = [0.0, 0.10]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words at word addresses, so the byte address bits are not decoded"
+
+# APB to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.armed", "u_apb_regs.u_slave.request_q"]
+reason = "request, acknowledge and ready levels, each through a two-flop synchroniser into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_slave.write_q", "u_apb_regs.u_slave.wdata_q", "u_apb_regs.u_slave.index_q"]
+to = ["u_apb_regs.access_write", "u_apb_regs.access_wdata", "u_apb_regs.access_index"]
+reason = "access fields held by the slave while its request is high, taken by the core once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_rdata", "u_apb_regs.response_error"]
+to = ["u_apb_regs.u_slave.prdata_q", "u_apb_regs.u_slave.pslverr_q"]
+reason = "response held by the core while its acknowledge is high, taken by the slave once the synchronised acknowledge is seen"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n"]
+reason = "core reset, asserted at any time and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage1_n", "u_apb_reset.stage2_n"]
+reason = "APB reset, asserted at any time and released through its synchroniser"
