@@ -1,6 +1,6 @@
 include tools/metrics.mk
 
-.PHONY: metrics-slice metrics-walker metrics-cases flat-timing slice-budgets \
+.PHONY: metrics-slice metrics-walker metrics-cases flat-timing slice-budgets bus-routes bus-routes-case \
   metrics-slice-utilization metrics-slice-slvt metrics-slice-clock metrics-walker-slvt metrics-walker-clock \
   metrics-utilization-case metrics-slvt-case metrics-clock-case flat-timing-case slice-budgets-case
 
@@ -122,6 +122,14 @@ BUDGET_TOP_DB ?= $(METRICS_WALKER_RESULTS)/3_place.odb
 BUDGET_CLOCKS ?= $(if $(findstring 3_place,$(BUDGET_TOP_DB)),ideal,propagated)
 BUDGET_GROUPS = rd_* wr_* cr_* snp_* rpt_* rst disp_* slot_free_* scan_*
 
+# wire length and layers of the slices' channels in the routed top
+BUS_ROUTES_DEF ?= build/flow/dcc_walker/final/dcc_walker.def
+
+bus-routes:
+	mkdir -p build/metrics
+	python3 scripts/bus_routes.py $(BUS_ROUTES_DEF) > build/metrics/bus_routes.txt; status=$$?; \
+	  cat build/metrics/bus_routes.txt; test $$status -eq 0
+
 slice-budgets:
 	mkdir -p build/metrics/budgets
 	$(call metrics_script,scripts/slice_ports.tcl,build/metrics/budgets/ports.log,\
@@ -133,7 +141,8 @@ slice-budgets:
 	  --text build/metrics/slice_budgets.txt --toml build/metrics/slice_budgets.toml
 
 # Each check must fail on its bad input in tests/cases.
-metrics-cases: metrics-utilization-case metrics-slvt-case metrics-clock-case flat-timing-case slice-budgets-case
+metrics-cases: metrics-utilization-case metrics-slvt-case metrics-clock-case flat-timing-case slice-budgets-case \
+  bus-routes-case
 
 metrics-utilization-case:
 	mkdir -p build/metrics/cases
@@ -168,6 +177,13 @@ flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	grep "^FAIL" build/metrics/cases/flat.log | sed 's/-[0-9.]* ps/NEGATIVE ps/' \
 	  | diff tests/cases/metrics_flat_bad/expected.txt -
 	@echo "flat_timing fails on tests/cases/metrics_flat_bad as expected"
+
+bus-routes-case:
+	mkdir -p build/metrics/cases
+	python3 scripts/bus_routes.py tests/cases/bus_routes_bad/no_slices.def > build/metrics/cases/bus_routes.log; \
+	  test $$? -eq 1
+	grep -q "^FAIL no units or no slice nets" build/metrics/cases/bus_routes.log
+	@echo "bus_routes fails on tests/cases/bus_routes_bad as expected"
 
 slice-budgets-case:
 	mkdir -p build/metrics/cases
