@@ -162,11 +162,23 @@ module commit_unit
   end
 
   // assertions
+`ifndef SYNTHESIS
+  // From a random or all-ones start these can fail before the reset has
+  // reached this module, so they wait for its first reset.
+  reg reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(select_report_valid && report_count == REPORT_DEPTH));
       assert ({27'd0, credits} <= BLK_CREDITS);
     end
   end
+`endif
 
 endmodule

@@ -357,10 +357,22 @@ module dirty_queue (
   endgenerate
 
   // checks
+`ifndef SYNTHESIS
+  // From a random or all-ones start these can fail before the reset has
+  // reached this module, so they wait for its first reset.
+  reg reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (sram_count <= 12'd2044);
     end
   end
+`endif
 
 endmodule

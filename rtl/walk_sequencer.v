@@ -584,19 +584,31 @@ module walk_sequencer
   assign empty = (held == 4'd0) & ~(|disp_valid_q) & ~request_valid;
 
   // checks
+`ifndef SYNTHESIS
+  // From a random or all-ones start these can fail before the reset has
+  // reached this module, so they wait for its first reset.
+  reg reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst && dispatch) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst && dispatch) begin
       assert (free_map[pick_slice][pick_slot]);
     end
-    if (!rst && handshake) begin
+    if (reset_seen && !rst && handshake) begin
       assert (!outstanding || lk_resp_valid);
     end
-    if (!rst && queue_push) begin
+    if (reset_seen && !rst && queue_push) begin
       assert (!(backlog_count == 2'd3 && backlog_push && !backlog_pull));
     end
-    if (!rst && insert_valid) begin
+    if (reset_seen && !rst && insert_valid) begin
       assert (!(&retry_valid));
     end
   end
+`endif
 
 endmodule
