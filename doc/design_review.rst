@@ -334,9 +334,12 @@ testbenches, placement and the mutants, and were reviewed the same way.
        ``dirty_queue``) fire at time 0 from a random start, before reset has
        acted, so gate-level runs from random starts will fail on them.
      - minor
-     - None yet. They need a guard that holds until reset has been seen.
-     - bench from random starts (Verilator, outside sign-off)
-     - open
+     - The RTL's checks wait for their module's first reset, and the
+       bench's resets fall at time 0 so that asynchronous reset pins see
+       an edge.
+     - gate-level runs of the bench (S8, S9)
+     - fixed at the slice (S8); at the top one run passes, the whole
+       check not rerun
    * - The workload's rate is 2.013 to 2.019 cycles a block against the
        limit of 2.02, and falls to about 2.15 with L2 latencies of 60 to 90
        cycles.
@@ -346,3 +349,74 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - workload
      - open
 
+   * - The slice's outputs were driven by delay cells sized for the 4 fF
+       load of its SDC, and its port buffers stood near their loads, so that
+       a slice input pin presented up to 28 fF. The top read 383 slice pins
+       over the slew limit at SS.
+     - serious
+     - Port buffers next to their pins, outputs sized for 8 fF with a
+       250 ps slew limit (``flow/dcc_slice/place_ports.tcl``).
+     - sign-off electrical (S3, S4, S6)
+     - fixed (S6)
+   * - A 15 fF output load crowded buffers in front of the output queue's
+       register files and left 1,250 router violations at their pins.
+     - minor
+     - 8 fF, which covers the measured lanes.
+     - slice routing (R3)
+     - fixed (R4)
+   * - The channels between slices have no rows, so the ties of lane inputs
+       with no neighbour, with the buffers that repair put behind them, were
+       legalized beyond the next slice, up to 500 um of wire from their pin.
+     - serious
+     - Each tie is held in the nearest rows that a straight wire reaches,
+       its buffers taken out and its net left untouched
+       (``flow/dcc_walker/place_ports.tcl``).
+     - sign-off electrical (S4, S6), ``make bus-routes``
+     - fixed (S6)
+   * - ``apb_presetn`` and five scan inputs had no port buffer, and repair
+       after the tree took a buffer added at placement out again.
+     - minor
+     - A held buffer on every input port that lacks one.
+     - sign-off electrical (S6, S7)
+     - fixed (S7)
+   * - Sign-off read hold 17 ps worse than the flow at SS on the wire from
+       ``scan_in[30]`` to its first flip-flop in the strip (-6.7 ps).
+     - minor
+     - The top repairs hold to 20 ps.
+     - sign-off slack (S6, S7)
+     - fixed (S7)
+   * - The gate-level runs of the bench failed on every run, because the
+       probe looked for ``.u_slice`` where a flattened netlist writes
+       ``u_u_slice0``.
+     - minor
+     - The probe matches the name parts that a netlist keeps.
+     - gate-level bench run ``random``, seed 1, on the top's synthesized
+       netlist
+     - fixed
+   * - The strip routes with little room: the same top at 6 threads in
+       place of 8 left 277 router violations in the strip (T5).
+     - minor
+     - None. Runs keep 8 threads, at which the flow repeats exactly.
+     - top routing (T5, T6, T7)
+     - open
+   * - 83 crossings of the top, the APB handshake and both reset
+       synchronisers, had no entry in the sign-off configuration.
+     - minor
+     - Listed with their schemes and reasons.
+     - sign-off crossings (S9, then ``--only crossings`` on T8)
+     - fixed
+   * - Static drop at the top reached 2.33% against 2% at the middle of
+       slice 0, where each slice's current enters the top's grid.
+     - serious
+     - The top grid's pitches were halved (M7 5.4 um, M8 and M9 10.8 um).
+     - sign-off ir (S9, S10)
+     - fixed (S10: 0.99%)
+   * - The equivalence check gives no answer, rather than a difference, for
+       an AND made an OR in the slice's output queue after its rebuild
+       (513 s) or in the top's logic (835 s); an inverted port buffer is
+       found at once.
+     - minor
+     - None. The bad cases in CI invert a port buffer; a deep change may
+       end as no answer, which never counts as a pass.
+     - ``make equiv-case``, ``make equiv-walker-case``
+     - open

@@ -179,8 +179,9 @@ Floorplan
 
 The slice core is sized from its synthesized cells and macros at 56%
 utilization, counting each flip-flop as its scan twin and one buffer per
-port, with 822 rows (224.1 um) kept from the plan. This gives a slice of
-75.3 x 224.1 um (run P1), narrower than the plan's 106 um because the slice
+port, with 822 rows (224.1 um) kept from the plan. The netlist is sized at 54.5%, because taps and the
+repair at placement add about 1.2 points. At RTL freeze this gives a slice of
+77.49 x 224.10 um (run T7), narrower than the plan's 106 um because the slice
 has half the planned cells. The intake register files are stacked up the
 west edge from the south-west corner, mirrored so that their pins face east,
 and the output-queue register files are stacked down the east edge from the
@@ -198,9 +199,20 @@ pins are identical. The west column is 45 um wide, with ``west_stations`` and
 the queue's logic along the die edge, the 2048x39 macro from the north edge
 down and the APB slave below it. The east column is 80 um wide: a 30 um lane
 for the header buffer's datapath, the two 256x256 SRAMs stacked from the
-north edge, then ``east_stations`` along the die edge. The top strip is 60 um
-tall. This gives a die of 458.7 x 293.8 um (run P1) in place of the plan's
-580 x 290 um. The plan's die outline joins the limits at RTL freeze.
+north edge, then ``east_stations`` along the die edge. The top strip is 90 um
+tall, the smallest height at which the tracker, the header buffer and the
+sequencer routed (``runs/top-route.rst``). With 1.08 um margins, the die
+outline at RTL freeze is 467.32 x 323.73 um (run T7): 45 + 4 x 77.49 + 3 x
+10 + 80 um across and 5.4 + 224.10 + 90 um of rows high, in place of the
+plan's 580 x 290 um.
+
+Each slice port has its buffer next to its pin, except where a register file
+stands between, and the outputs are sized for 8 fF with a 250 ps slew limit,
+which covers the lanes across the channels. Lane inputs with no neighbour
+are tied low by tie cells in the nearest rows that a straight wire reaches:
+the west column for slice 0, the row band or the top strip under and over
+the channels for the others. ``doc/bus_plan.rst`` gives the channels' routes
+and latencies.
 
 The slice's clock enters at the middle of its north edge and reaches 11,921
 register clock pins through 577 buffers in 8 levels. Routed and extracted

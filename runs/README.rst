@@ -120,6 +120,94 @@ diagnosis and what followed.
      - 0
      - 466.88 x 323.73
      - ``top-route.rst``
+   * - R3
+     - before 67b1d6e
+     - ``dcc_slice``
+     - detailed route, failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1,251
+     - 77.49 x 224.10
+     - ``ports-and-ties.rst``
+   * - R4
+     - 67b1d6e
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +21.02
+     - 0
+     - +3.73
+     - 0
+     - 0
+     - 77.49 x 224.10
+     - ``ports-and-ties.rst``
+   * - T4
+     - before 67b1d6e
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +32.91
+     - 0
+     - +11.04
+     - 0
+     - 0
+     - 467.32 x 323.73
+     - ``ports-and-ties.rst``
+   * - T5
+     - before 3be7c7a, 6 threads
+     - ``dcc_walker``
+     - detailed route, failed
+     - not read
+     - not read
+     - not read
+     - strip
+     - 277
+     - 467.32 x 323.73
+     - ``ports-and-ties.rst``
+   * - T6
+     - 3be7c7a
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +28.96
+     - 0
+     - +11.09
+     - 0
+     - 0
+     - 467.32 x 323.73
+     - ``ports-and-ties.rst``
+   * - T7
+     - 46284db
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +8.54
+     - 0
+     - +10.50
+     - 0
+     - 0
+     - 467.32 x 323.73
+     - ``ports-and-ties.rst``
+   * - T8
+     - 89fb354
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +22.64
+     - 0
+     - +20.95
+     - 0
+     - 0
+     - 467.32 x 323.73
+     - ``ports-and-ties.rst``
+   * - T9
+     - c42d88a
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +22.39
+     - 0
+     - +17.67
+     - 0
+     - 0
+     - 467.32 x 323.73
+     - ``ports-and-ties.rst``
 
 Sign-off runs
 -------------
@@ -146,6 +234,50 @@ Sign-off runs
      - ``signoff run --only coverage,mutants`` on ``dcc_walker``, 4 cores
      - coverage 3 of 3, mutants 2 of 2 (801 s); survivors 103 and 106
        (control)
+   * - S4
+     - before 67b1d6e
+     - ``--only slack,electrical`` on T4
+     - slack passes (+43.0 / +3.3 ps); 70 tied slice pins over the slew
+       limit, ``apb_presetn`` unbuffered
+   * - S5
+     - 3be7c7a
+     - ``--only slack,electrical`` on T6, and the slice in full beside it
+     - no verdict: both stopped when the machine ran out of memory
+   * - S6
+     - 46284db
+     - ``--only slack,electrical`` on T7
+     - slew passes; hold -6.7 ps at SS from ``scan_in[30]``;
+       ``apb_presetn`` unbuffered
+   * - S7
+     - 89fb354
+     - ``--only slack,electrical`` on T8
+     - slack passes (+35.3 / +7.0 ps); electrical passes but for two rows
+       to take off ``signoff/pending``
+   * - S8
+     - 89fb354
+     - ``signoff run`` in full on the slice (R4), 20 min 45 s
+     - 27 checks pass, among them gatesim 22 of 22, mutants, drc, lvs, ir
+       (0.61%), clocks, slack (+25.9 / +3.5 ps); ``record`` fails, since
+       ``runs/signoff.csv`` holds the figures of S1
+   * - C1
+     - d258864
+     - ``--only clocks`` with patience 3 on the layout of T3
+     - passes in 2 h 3 min, 16 of 17 items (the 17th: remove the pending row)
+   * - S9
+     - d258864
+     - ``signoff run`` in full on T8 with patience 3
+     - see ``ports-and-ties.rst``: crossings unlisted (since listed and
+       passing, 7 of 7), ir 2.33% at slice 0 against 2%, gatesim failing
+       from one random start; the rest as recorded there
+   * - S10
+     - c42d88a
+     - ``--only ir`` on T9
+     - static drop 0.99% (6.9 mV), passes
+   * - M3
+     - 89fb354
+     - ``--only bench,mutants`` on the slice, all eleven runs
+     - bench 14 of 14, mutants 2 of 2 (28 of 30, 19 of 20); survivors 3, 26
+       and 96
 
 Testbench and mutant runs
 -------------------------
