@@ -15,11 +15,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 
-# Vias at the pdngen default pitch break the kit's V6 and V8 spacing, so
-# these two connections take a wider cut pitch.
+# Vias at pdngen's default pitch break the kit's V6 and V8 spacing (64,376
+# V6 markers in run S9), so every connection through V6 or V8 takes a wider
+# cut pitch.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells dcc_slice
@@ -27,4 +28,4 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs, supply pins on M4
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_.*} -halo 2.0
-add_pdn_connect -grid memories -layers {M4 M7}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.078
