@@ -420,3 +420,9 @@ testbenches, placement and the mutants, and were reviewed the same way.
        end as no answer, which never counts as a pass.
      - ``make equiv-case``, ``make equiv-walker-case``
      - open
+   * - The top grid's via arrays from M2 and from the SRAMs' M4 up to M7
+       broke the kit's V6 spacing (64,376 markers).
+     - serious
+     - Every connection through V6 takes a 0.078 um cut pitch.
+     - sign-off drc (S9)
+     - fixed in T10, DRC not read again

@@ -208,6 +208,17 @@ diagnosis and what followed.
      - 0
      - 467.32 x 323.73
      - ``ports-and-ties.rst``
+   * - T10
+     - 13dc777
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +12.39
+     - 0
+     - +19.99
+     - 0
+     - 0
+     - 467.32 x 323.73
+     - ``ports-and-ties.rst``
 
 Sign-off runs
 -------------
@@ -223,7 +234,8 @@ Sign-off runs
      - c266a4b
      - ``signoff run`` in full on the routed slice
      - layout checks pass, slack +27.89 / +6.48 ps; bench-based checks
-       failed (bench did not compile then); ``runs/signoff.csv``
+       failed (bench did not compile then); its record in
+       ``runs/signoff.csv`` was replaced by S11's
    * - S3
      - e4678f7
      - ``signoff run --only slack,electrical,clocks`` on routed top T3
@@ -268,7 +280,12 @@ Sign-off runs
      - ``signoff run`` in full on T8 with patience 3
      - see ``ports-and-ties.rst``: crossings unlisted (since listed and
        passing, 7 of 7), ir 2.33% at slice 0 against 2%, gatesim failing
-       from one random start; the rest as recorded there
+       from one random start, 64,376 V6 spacing markers in the grid's via
+       arrays (since given a wider cut pitch in T10, DRC not read again)
+   * - S11
+     - ff80b33
+     - ``signoff run --record`` in full on the slice (R4), 30 min 12 s
+     - SIGNOFF PASS, 27 checks; ``runs/signoff.csv`` is its record
    * - S10
      - c42d88a
      - ``--only ir`` on T9

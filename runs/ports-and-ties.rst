@@ -133,6 +133,8 @@ records were written::
          fail drop/VDD: 2.3259 % (at most 2), 16.3 mV at u_slice0 (84.873, 117.192)
    OPEN  gatesim      0 of 22 items passed, 2058 s
          fail synth/test=workload: fails from seed3: commit_unit.v:168: Assertion failed
+   FAIL  drc          3 of 4 items passed, 5483 s
+         fail rule/V6.S.1-2-3: 64376 of 'Min. spacing between V6 : 45nm' at (348.61, 253.80) in dcc_walker
 
 The crossings are now listed and pass on T8 (7 of 7, ``--only crossings``).
 The power row was taken off ``signoff/pending``. Each gate-level run failed
@@ -142,8 +144,10 @@ their module's first reset (commit a301115), and the workload run from that
 start passes on the synthesized top. The static drop sat at the middle of
 each slice, worst at slice 0, where each slice's current enters the top's
 grid, so the grid's M7 pitch was halved to 5.4 um and M8 and M9 to 10.8 um
-(T9). S10, ``--only ir`` on T9, read 0.99% (6.9 mV). The check takes the
+(T9). The V6 markers lay in the grid's via arrays from M2 and from the
+SRAMs' M4 up to M7, which had pdngen's default cut pitch; they take 0.078 um
+since T10, whose DRC has not been read. S10, ``--only ir`` on T9, read 0.99% (6.9 mV). The check takes the
 supplies as ideal over every pin shape on M9, which are now 43 a net in
 place of 22, so part of the gain comes from the denser pins. The clock check
-and DRC of S9 had not ended when this was written, and the whole gate-level
+of S9 had not ended when this was written, and the whole gate-level
 check has not been run again.

@@ -25,8 +25,8 @@ What was run
   clocks, sdc, constrained, equiv, crossings, slack (setup +27.89 ps, hold
   +6.48 ps) and the rest of the layout checks; failed bench, coverage,
   mutants, gatesim, power and ir, because the bench did not compile at that
-  point. ``runs/signoff.csv`` is that run's record, written by
-  ``signoff run --record``.
+  point. Its record in ``runs/signoff.csv``, written by ``signoff run
+  --record``, was later replaced by run S11's.
 * S3 (commit e4678f7): ``signoff run --only slack,electrical,clocks`` on T3.
   Slack passed, 42 of 42 items (setup +3.76 ps, hold +6.4 ps); electrical
   failed (below); clocks did not finish within its 60 minutes.
