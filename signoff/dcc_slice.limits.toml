@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 140000
+cells = 70000
 
 [limits]
 ir_drop_pct = 1.0
@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.021]
 
 [power.macro_mw]
 fakeregfile_128x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 17500

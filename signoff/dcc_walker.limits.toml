@@ -97,3 +97,7 @@ max = 4
 figure = "snoop_latency_spread"
 value = "bench_snoop_latency_max - bench_snoop_latency_min"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 152000
