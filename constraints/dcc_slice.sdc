@@ -51,7 +51,27 @@ set_max_transition 250 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Minimum delays are the earliest arrival at each pin from the mean clock
+# arrival, and for outputs the hold the next register needs, measured in the
+# routed top at FF less 10 ps (make slice-budgets, run T10). Lanes come from
+# the station registers of the next slice, so their earliest arrival is that
+# register's clock to output and the channel's wire.
+set lane_in_min {rd_in_* 20 wr_in_* 20 cr_in* 10}
+set lane_out_min {rd_out_* 0 wr_out_* -25 cr_out* 20}
+set snoop_min 0
+set report_min 10
+set dispatch_in_min 10
+set dispatch_out_min -25
+set reset_min 75
+set scan_in_min -15
+set scan_out_min 0
+
 if {$timing_mode eq "shift"} {
+  set lane_in_min {rd_in_* 0 wr_in_* 0 cr_in* 0}
+  set lane_out_min {rd_out_* 0 wr_out_* 0 cr_out* 0}
+  foreach name {snoop_min report_min dispatch_in_min dispatch_out_min reset_min scan_in_min scan_out_min} {
+    set $name 0
+  }
   set lane_budget 4000
   set snoop_budget 4000
   set dispatch_in_budget 4000
@@ -87,33 +107,37 @@ if {$timing_mode eq "shift"} {
 
   # The slice's scan pins join the top's scan ports and the other chains
   # through the top's port buffers and the bottom row band. In the routed
-  # top (run T4) scan inputs arrive 175 ps after the mean clock arrival and
-  # scan outputs are needed 288 ps before the next edge.
-  set scan_in_budget 175
-  set scan_out_budget 290
+  # top (run T10) scan inputs arrive 212 ps after the mean clock arrival and
+  # scan outputs are needed 315 ps before the next edge.
+  set scan_in_budget 215
+  set scan_out_budget 315
 }
 
 set lanes_in [get_ports {rd_in_* wr_in_* cr_in*}]
 set_input_delay {*}$outside -max $lane_budget $lanes_in
-set_input_delay {*}$outside -min 0 $lanes_in
+foreach {pattern delay} $lane_in_min {
+  set_input_delay {*}$outside -min $delay [get_ports $pattern]
+}
 set lanes_out [get_ports {rd_out_* wr_out_* cr_out*}]
 set_output_delay {*}$outside -max $lane_budget $lanes_out
-set_output_delay {*}$outside -min 0 $lanes_out
+foreach {pattern delay} $lane_out_min {
+  set_output_delay {*}$outside -min $delay [get_ports $pattern]
+}
 
 set_input_delay {*}$outside -max $snoop_budget [get_ports snp_*]
-set_input_delay {*}$outside -min 0 [get_ports snp_*]
+set_input_delay {*}$outside -min $snoop_min [get_ports snp_*]
 set_output_delay {*}$outside -max $snoop_budget [get_ports rpt_*]
-set_output_delay {*}$outside -min 0 [get_ports rpt_*]
+set_output_delay {*}$outside -min $report_min [get_ports rpt_*]
 
 set_input_delay {*}$outside -max $dispatch_in_budget [get_ports disp_*]
-set_input_delay {*}$outside -min 0 [get_ports disp_*]
+set_input_delay {*}$outside -min $dispatch_in_min [get_ports disp_*]
 set_output_delay {*}$outside -max $dispatch_out_budget [get_ports slot_free_*]
-set_output_delay {*}$outside -min 0 [get_ports slot_free_*]
+set_output_delay {*}$outside -min $dispatch_out_min [get_ports slot_free_*]
 
 set_input_delay {*}$outside -max $reset_budget [get_ports rst]
-set_input_delay {*}$outside -min 0 [get_ports rst]
+set_input_delay {*}$outside -min $reset_min [get_ports rst]
 
 set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $scan_in_min [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min $scan_out_min [get_ports scan_out*]

@@ -179,3 +179,9 @@ check-floorplan-case:
 	  test $$? -eq 1
 	grep "^FAIL" build/flow/check_case/check.log | diff tests/cases/floorplan_bad/expected.txt -
 	@echo "check_floorplan fails on tests/cases/floorplan_bad as expected"
+	LEFS="$(filter-out %_SL_1x_220121a.lef,$(FLOW_SLICE_LEFS))" DEF=tests/cases/outline_bad/placed.def \
+	  RULES=tests/cases/outline_bad/floorplan.rules CONFIG=tests/cases/outline_bad/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/flow/check_case/outline.log 2>&1; \
+	  test $$? -eq 1
+	grep "^FAIL" build/flow/check_case/outline.log | diff tests/cases/outline_bad/expected.txt -
+	@echo "check_floorplan fails on tests/cases/outline_bad as expected"

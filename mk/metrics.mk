@@ -133,10 +133,15 @@ bus-routes:
 slice-budgets:
 	mkdir -p build/metrics/budgets
 	$(call metrics_script,scripts/slice_ports.tcl,build/metrics/budgets/ports.log,\
-	  DESIGN_DATA=$(BUDGET_TOP_DB) SDC=constraints/dcc_walker.func.sdc CLOCK=clk CLOCKS=$(BUDGET_CLOCKS) \
+	  DESIGN_DATA=$(BUDGET_TOP_DB) SDC=constraints/dcc_walker.func.sdc CLOCK=clk CLOCKS=$(BUDGET_CLOCKS) CORNER=slow \
 	  BLOCK=dcc_slice PORT_GROUPS="$(BUDGET_GROUPS)" TABLE=build/metrics/budgets/ports.tsv \
 	  PATHS=build/metrics/budgets/paths.rpt LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib")
+	$(call metrics_script,scripts/slice_ports.tcl,build/metrics/budgets/ports_fast.log,\
+	  DESIGN_DATA=$(BUDGET_TOP_DB) SDC=constraints/dcc_walker.func.sdc CLOCK=clk CLOCKS=$(BUDGET_CLOCKS) CORNER=fast \
+	  BLOCK=dcc_slice PORT_GROUPS="$(BUDGET_GROUPS)" TABLE=build/metrics/budgets/ports_fast.tsv \
+	  PATHS=build/metrics/budgets/paths_fast.rpt LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_fast.lib")
 	python3 scripts/slice_budgets.py --table build/metrics/budgets/ports.tsv --groups "$(BUDGET_GROUPS)" \
+	  --early-table build/metrics/budgets/ports_fast.tsv --early-source "$(BUDGET_TOP_DB) at FF" \
 	  --config signoff/dcc_slice.toml --source "$(BUDGET_TOP_DB) at SS" --clocks $(BUDGET_CLOCKS) \
 	  --text build/metrics/slice_budgets.txt --toml build/metrics/slice_budgets.toml
 
@@ -188,7 +193,7 @@ bus-routes-case:
 slice-budgets-case:
 	mkdir -p build/metrics/cases
 	python3 scripts/slice_budgets.py --table tests/cases/metrics_budgets_bad/ports.tsv --groups "$(BUDGET_GROUPS)" \
-	  --config signoff/dcc_slice.toml --source tests/cases/metrics_budgets_bad --clocks ideal --text build/metrics/cases/budgets.txt \
+	  --early-table tests/cases/metrics_budgets_bad/ports.tsv --early-source tests/cases/metrics_budgets_bad --config signoff/dcc_slice.toml --source tests/cases/metrics_budgets_bad --clocks ideal --text build/metrics/cases/budgets.txt \
 	  --toml build/metrics/cases/budgets.toml > build/metrics/cases/budgets.log 2>&1; test $$? -eq 1
 	grep "^FAIL" build/metrics/cases/budgets.log | diff tests/cases/metrics_budgets_bad/expected.txt -
 	@echo "slice_budgets fails on tests/cases/metrics_budgets_bad as expected"

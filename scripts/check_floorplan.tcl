@@ -41,6 +41,24 @@ if {![regexp {top_layer = "(\w+)"} $limit_text -> top_layer]} {
   fail "signal routing ends on [lindex $routing 1], the limits allow $top_layer"
 }
 
+# outline: width to height, and the die area against the limits' goal
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+puts [format "die %.2f x %.2f um, %.2f:1, %.0f um2" $die_width $die_height [expr {$die_width / $die_height}] $die_area]
+if {[info exists aspect]} {
+  set ratio [expr {$die_width / $die_height}]
+  if {$ratio < [lindex $aspect 0] || $ratio > [lindex $aspect 1]} {
+    fail [format "the die is %.2f:1, the floorplan allows %s:1 to %s:1" $ratio {*}$aspect]
+  }
+}
+set area_goals [regexp -all -inline {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limit_text]
+if {![llength $area_goals]} {
+  fail "$limits gives no die area goal"
+} elseif {$die_area > [lindex $area_goals 1]} {
+  fail [format "the die is %.0f um2, the limits allow %s" $die_area [lindex $area_goals 1]]
+}
+
 # utilization
 set cell_area 0.0
 set macros {}

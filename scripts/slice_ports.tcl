@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] metrics_common.tcl]
 require {DESIGN_DATA SDC CLOCK CLOCKS BLOCK PORT_GROUPS TABLE PATHS}
 set_thread_count 2
-read_corner_libraries slow
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+read_corner_libraries $corner
 read_design $::env(DESIGN_DATA)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
@@ -17,10 +18,11 @@ if {$::env(CLOCKS) eq "propagated"} {
 }
 estimate_parasitics -placement
 
-# The block's own constraints add the setup uncertainty to its side of each
-# port, so it is taken off here to leave the outside alone.
+# The block's own constraints add the uncertainty to its side of each port,
+# so it is taken off here to leave the outside alone.
 set clock [get_clocks $::env(CLOCK)]
 set_clock_uncertainty -setup 0 $clock
+set_clock_uncertainty -hold 0 $clock
 set period [get_property $clock period]
 
 set mean 0.0
@@ -63,7 +65,9 @@ proc worst {values pick} {
 }
 
 # Input delay is the latest arrival at the pin, and output delay the period
-# less the required time at the pin, both from the mean clock arrival.
+# less the required time at the pin, both from the mean clock arrival. The
+# minimum input delay is the earliest arrival, and the minimum output delay
+# the mean clock arrival less the hold required time at the pin.
 set table [open $::env(TABLE) w]
 puts $table "copy\tpin\tdirection\tlate_ps\tearly_ps"
 set groups {}
@@ -91,7 +95,8 @@ foreach inst $copies {
     } else {
       set required [worst [list [get_property $pin required_max_rise] [get_property $pin required_max_fall]] min]
       set late [expr {$required eq "" ? "" : $period - ($required - $mean)}]
-      set early ""
+      set hold_required [worst [list [get_property $pin required_min_rise] [get_property $pin required_min_fall]] max]
+      set early [expr {$hold_required eq "" ? "" : $mean - $hold_required}]
     }
     foreach value {late early} {
       if {[set $value] ne ""} {
@@ -127,6 +132,6 @@ dict for {pattern sides} $groups {
     report_checks -through $pin -path_delay max -digits 1 >> $::env(PATHS)
   }
 }
-puts [format "measured %d pins on %d copies of %s, mean clock arrival %.1f ps, period %.1f ps" \
-  [dict size $terms] [llength $copies] $::env(BLOCK) $mean $period]
+puts [format "measured %d pins on %d copies of %s at %s, mean clock arrival %.1f ps, period %.1f ps" \
+  [dict size $terms] [llength $copies] $::env(BLOCK) $corner $mean $period]
 finish slice_ports

@@ -25,57 +25,58 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram7_256x256"
 
-# Port budgets measured at the slice pins of the routed top at SS, clocks
-# propagated (make slice-budgets on run T4), rounded up to 5 ps. The SDC
-# gives each group at least these.
+# Port budgets measured at the slice pins of the routed top, clocks
+# propagated (make slice-budgets on run T10): the maximum at SS rounded up to
+# 5 ps, the minimum at FF less 10 ps rounded down to 5 ps. The SDC gives each
+# group at least these.
 [[timing.port]]
 name = ["rd_*"]
 modes = ["func"]
-input_ns = [0.0, 0.260]
-output_ns = [0.0, 0.210]
+input_ns = [0.020, 0.265]
+output_ns = [0.000, 0.210]
 
 [[timing.port]]
 name = ["wr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.265]
-output_ns = [0.0, 0.195]
+input_ns = [0.020, 0.290]
+output_ns = [-0.025, 0.210]
 
 [[timing.port]]
 name = ["cr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.185]
-output_ns = [0.0, 0.165]
+input_ns = [0.010, 0.185]
+output_ns = [0.020, 0.175]
 
 [[timing.port]]
 name = ["snp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.410]
+input_ns = [0.000, 0.415]
 
 [[timing.port]]
 name = ["rpt_*"]
 modes = ["func"]
-output_ns = [0.0, 0.315]
+output_ns = [0.010, 0.335]
 
 [[timing.port]]
 name = ["rst"]
 modes = ["func"]
-input_ns = [0.0, 0.415]
+input_ns = [0.075, 0.320]
 
 [[timing.port]]
 name = ["disp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.355]
+input_ns = [0.010, 0.335]
 
 [[timing.port]]
 name = ["slot_free_*"]
 modes = ["func"]
-output_ns = [0.0, 0.225]
+output_ns = [-0.025, 0.225]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.175]
-output_ns = [0.0, 0.290]
+input_ns = [-0.015, 0.215]
+output_ns = [0.000, 0.315]
 
 [[timing.port]]
 name = ["*"]

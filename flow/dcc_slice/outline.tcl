@@ -2,11 +2,11 @@
 # so they are set here.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The slice height is fixed by the top floorplan and by its lane pins, and
-# its width follows from the netlist. Taps and the repair at placement add
-# about 1.2 points, so the netlist is sized at 54.5% to start at 56% or less.
+# The slice height is set by the top's outline of about 2:1, and its width
+# follows from the netlist. Taps and the repair at placement add about 1.2
+# points, so the netlist is sized at 54.5% to start at 56% or less.
 set utilization 0.545
-set core_rows 822
+set core_rows 646
 set margin 1.08
 
 set db [ord::get_db]

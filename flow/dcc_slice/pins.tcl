@@ -14,7 +14,7 @@ foreach layer {M4 M5 M6} {
 # Bit i of lane j sits in slot 4i + j on both the west and the east edge,
 # so a lane that moves one place inside the slice jogs by one slot and the
 # wires across a channel run straight. Slots alternate between M4 and M6,
-# which keeps pins of one layer at least three tracks apart.
+# which keeps pins of one layer at least two tracks apart.
 set groups {
   read {valid 1 slot 4 beat 3 hdr 4 data 256}
   credit {{} 1}
