@@ -49,7 +49,10 @@ step reset-x-slice "read_passes '^reset x: .*, 0 control outputs unknown$' 1" "m
 step reset-x-walker "read_passes '^reset x: .*, 0 control outputs unknown$' 1" \
   "make reset-x-walker GATESIM_WALKER_NETLIST=build/flow/dcc_walker/final/dcc_walker.v"
 step equiv-slice "read_passes '^slice: exit 0 after [0-9]+ s$' 1" "make equiv-slice"
-step equiv-walker "read_passes '^walker: exit 0 after [0-9]+ s$' 1" "make equiv-walker"
+# The top's proof takes the slice's views by their full path, which no flow
+# rule makes, so a source edited during the run cannot start the flow again.
+step equiv-walker "read_passes '^walker: exit 0 after [0-9]+ s$' 1" \
+  "make equiv-walker EQUIV_SLICE_VIEWS=$PWD/build/flow/dcc_slice/final"
 step latency-check "read_passes '^PASS latency ' 1" "make latency-check"
 
 # readers
@@ -59,7 +62,7 @@ read_flow() {
   local log=$1 status=$2 file
   local gds="build/flow/dcc_slice/final/dcc_slice.gds build/flow/dcc_walker/final/dcc_walker.gds"
   if [ "$status" -ne 0 ]; then
-    echo "FAIL, exit $status"
+    echo "FAIL, exit $status$(grep -m 1 '^make: \*\*\*' "$log" | sed 's/^/, /')"
     return 1
   fi
   for file in $gds; do
