@@ -1,0 +1,70 @@
+.PHONY: integration integration-run integration-pins integration-ports integration-chains integration-cases \
+  pin-map-case top-ports-case
+
+# figures for GPU integration, from the routed top
+INTEGRATION = build/integration
+INTEGRATION_RESULTS ?= build/flow/dcc_walker/results/asap7/dcc_walker/base
+INTEGRATION_DEF ?= build/flow/dcc_walker/final/dcc_walker.def
+INTEGRATION_NETLIST ?= build/flow/dcc_walker/final/dcc_walker.v
+INTEGRATION_SLICE_VIEWS ?= build/flow/dcc_slice/final
+INTEGRATION_MEMORIES = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+
+# Every table names the run that made the layout, so the run must be given,
+# for example INTEGRATION_RUN="T10, commit 13dc777".
+INTEGRATION_RUN ?=
+
+integration: integration-pins integration-ports integration-chains
+
+integration-run:
+	@test -n "$(INTEGRATION_RUN)" || (echo "FAIL INTEGRATION_RUN does not name the layout's run"; false)
+
+integration-pins: integration-run
+	mkdir -p $(INTEGRATION)
+	python3 scripts/pin_map.py $(INTEGRATION_DEF) --run "$(INTEGRATION_RUN)" --output $(INTEGRATION)/pin_map.rst
+
+# $(call top_ports,CORNER)
+top_ports = FLOW_HOME=$(FLOW_HOME) CORNER=$(1) DESIGN_DATA=$(INTEGRATION_RESULTS)/6_final.odb \
+  SPEF=$(INTEGRATION_RESULTS)/6_final.spef SDC=constraints/dcc_walker.func.sdc RUN="$(INTEGRATION_RUN)" \
+  TABLE=$(INTEGRATION)/ports_$(1).rst LIBERTY="$(INTEGRATION_MEMORIES) $(INTEGRATION_SLICE_VIEWS)/dcc_slice_$(1).lib"
+
+# one corner a session
+integration-ports: integration-run
+	mkdir -p $(INTEGRATION)
+	$(call pnr_script,scripts/top_ports.tcl,$(INTEGRATION)/ports_slow.log,$(call top_ports,slow))
+	$(call pnr_script,scripts/top_ports.tcl,$(INTEGRATION)/ports_fast.log,$(call top_ports,fast))
+	grep -h -e "^ports of" -e "^clock" -e "^slack" -e "^registers" $(INTEGRATION)/ports_slow.log \
+	  $(INTEGRATION)/ports_fast.log
+
+# chain lengths of the routed netlists
+integration-chains:
+	$(call gatesim_chains,$(INTEGRATION_SLICE_VIEWS)/dcc_slice.v,dcc_slice,$(INTEGRATION)/chains/slice)
+	$(call gatesim_chains,$(INTEGRATION_NETLIST),dcc_walker,$(INTEGRATION)/chains,\
+	  dcc_slice=$(INTEGRATION)/chains/slice/chains.json)
+
+# Each script must fail on its bad input in tests/cases.
+integration-cases: pin-map-case top-ports-case
+
+pin-map-case:
+	mkdir -p $(INTEGRATION)/cases
+	python3 scripts/pin_map.py tests/cases/pin_map_bad/misplaced.def --run case \
+	  --output $(INTEGRATION)/cases/misplaced.rst > $(INTEGRATION)/cases/misplaced.log; test $$? -eq 1
+	diff tests/cases/pin_map_bad/misplaced.txt $(INTEGRATION)/cases/misplaced.log
+	python3 scripts/pin_map.py tests/cases/pin_map_bad/unparsed.def --run case \
+	  --output $(INTEGRATION)/cases/unparsed.rst > $(INTEGRATION)/cases/unparsed.log; test $$? -eq 1
+	diff tests/cases/pin_map_bad/unparsed.txt $(INTEGRATION)/cases/unparsed.log
+	test ! -e $(INTEGRATION)/cases/misplaced.rst -a ! -e $(INTEGRATION)/cases/unparsed.rst
+	@echo "pin_map fails on tests/cases/pin_map_bad as expected"
+
+# The written constraints line differs between versions of the timer, so
+# only the start of an unparsed line is compared.
+top-ports-case:
+	mkdir -p $(INTEGRATION)/cases
+	$(call metrics_case,scripts/top_ports.tcl,$(INTEGRATION)/cases/top_ports.log,FLOW_HOME=$(FLOW_HOME) \
+	  CORNER=slow LEFS="$(METRICS_CASE_LEFS)" DESIGN_DATA=tests/cases/top_ports_bad/placed.def \
+	  SPEF=tests/cases/top_ports_bad/routed.spef SDC=tests/cases/top_ports_bad/case.sdc RUN=case \
+	  TABLE=$(INTEGRATION)/cases/top_ports.rst)
+	grep "^FAIL" $(INTEGRATION)/cases/top_ports.log | sed 's/\(unparsed line in the constraints as loaded\): .*/\1/' \
+	  | diff tests/cases/top_ports_bad/expected.txt -
+	test ! -e $(INTEGRATION)/cases/top_ports.rst
+	@echo "top_ports fails on tests/cases/top_ports_bad as expected"
