@@ -171,16 +171,18 @@ def edge_of(shape, die):
     return found[0] if len(found) == 1 else None
 
 
-def table(widths, header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
-    for row in [header] + rows:
-        for k, cell in enumerate(row):
-            lines.append(f"   {'*' if k == 0 else ' '} - {cell}")
-    return lines + [""]
+def table(title, run, widths, header, rows):
+    def quoted(row):
+        return ", ".join(f'"{cell}"' for cell in row)
+
+    lines = [f".. csv-table:: {title} ({run})", f"   :header: {quoted(header)}",
+             f"   :widths: {' '.join(map(str, widths))}", ""]
+    return lines + [f"   {quoted(row)}" for row in rows] + [""]
 
 
 def layer_list(counter):
-    return ", ".join(f"{layer} ({count})" for layer, count in sorted(counter.items(), key=lambda item: int(item[0][1:])))
+    ordered = sorted(counter.items(), key=lambda item: int(item[0][1:]))
+    return ", ".join(f"{layer} ({count})" for layer, count in ordered)
 
 
 def main():
@@ -234,14 +236,15 @@ def main():
              f".. run {arguments.run}",
              f".. layout {arguments.def_file}",
              ""]
-    lines += table((20, 20, 20, 20), ["Width, um", "Height, um", "Area, um2", "Width to height"],
+    lines += table("Die outline", arguments.run, (20, 20, 20, 20),
+                   ["Width, um", "Height, um", "Area, um2", "Width to height"],
                    [[f"{width:.2f}", f"{height:.2f}", f"{width * height:,.0f}", f"{width / height:.2f}"]])
 
     edge_rows = []
     for edge, layers in edges.items():
         if layers:
             edge_rows.append([edge, sum(layers.values()), layer_list(layers)])
-    lines += table((15, 15, 70), ["Edge", "Pins", "Layers (pins)"], edge_rows)
+    lines += table("Signal pins by edge", arguments.run, (15, 15, 70), ["Edge", "Pins", "Layers (pins)"], edge_rows)
 
     group_rows = []
     for edge in EDGES:
@@ -251,8 +254,8 @@ def main():
             directions = ", ".join(f"{count} {direction}" for direction, count in sorted(entry["directions"].items()))
             group_rows.append([f"``{group}``", edge, directions, layer_list(entry["layers"]),
                                f"{um(first):.2f}", f"{um(last):.2f}", f"{um(last - first):.2f}"])
-    lines += ["Positions are pin centres in um, along the edge from its south or west end.", ""]
-    lines += table((22, 8, 14, 20, 12, 12, 12),
+    lines += table("Signal pins by group, centres in um from the edge's south or west end", arguments.run,
+                   (22, 8, 14, 20, 12, 12, 12),
                    ["Ports", "Edge", "Pins", "Layers (pins)", "From", "To", "Span"], group_rows)
 
     supply_rows = []
@@ -269,8 +272,8 @@ def main():
                             ", ".join(f"{um(value):.2f}" for value in sorted(steps)) or "-",
                             f"{um(centres[0]):.2f}", f"{um(centres[-1]):.2f}",
                             ", ".join(f"{um(value):.2f}" for value in sorted(lengths))])
-    lines += ["Supply pins are straps over the die, at x for vertical straps and at y for horizontal ones.", ""]
-    lines += table((8, 14, 10, 9, 9, 10, 10, 10),
+    lines += table("Supply pins, strap centres in um", arguments.run,
+                   (8, 14, 10, 9, 9, 10, 10, 10),
                    ["Net", "Layers (shapes)", "Straps", "Width", "Pitch", "First", "Last", "Length"], supply_rows)
 
     with open(arguments.output, "w") as output:

@@ -240,17 +240,13 @@ proc budget {budgets interface direction side} {
   join [lmap value [lsort -real [dict keys [dict get $budgets $interface $direction $side]]] {format %.0f $value}] ", "
 }
 
-proc table {channel widths header rows} {
-  puts $channel ".. list-table::"
-  puts $channel "   :header-rows: 1"
+proc table {channel title widths header rows} {
+  puts $channel ".. csv-table:: $title ($::env(RUN))"
+  puts $channel "   :header: [join [lmap cell $header {string cat \" $cell \"}] {, }]"
   puts $channel "   :widths: $widths"
   puts $channel ""
-  foreach row [concat [list $header] $rows] {
-    set mark "*"
-    foreach cell $row {
-      puts $channel "   $mark - $cell"
-      set mark " "
-    }
+  foreach row $rows {
+    puts $channel "   [join [lmap cell $row {string cat \" $cell \"}] {, }]"
   }
   puts $channel ""
 }
@@ -258,9 +254,13 @@ proc table {channel widths header rows} {
 set lines {}
 foreach interface $budgeted {
   if {![dict exists $budgets $interface]} continue
-  set clocks [lsort -unique [concat {*}[lmap direction {input output} {
-    expr {[dict exists $budgets $interface $direction clock] ? [dict keys [dict get $budgets $interface $direction clock]] : [continue]}
-  }]]]
+  set clocks {}
+  foreach direction {input output} {
+    if {[dict exists $budgets $interface $direction clock]} {
+      lappend clocks {*}[dict keys [dict get $budgets $interface $direction clock]]
+    }
+  }
+  set clocks [lsort -unique $clocks]
   lappend lines [list $interface [join $clocks ", "] \
     [budget $budgets $interface input max] [budget $budgets $interface input min] \
     [budget $budgets $interface output max] [budget $budgets $interface output min]]
@@ -272,11 +272,9 @@ set clock_lines [lmap row $clock_rows {
 }]
 set slack_lines [lmap row $slack_rows {
   lassign $row interface direction count setup setup_port hold hold_port untimed
-  if {$hold eq ""} {
-    list $interface $direction $count [format %+.1f $setup] "``$setup_port``" "not checked" - $untimed
-  } else {
-    list $interface $direction $count [format %+.1f $setup] "``$setup_port``" [format %+.1f $hold] "``$hold_port``" $untimed
-  }
+  set setup_cells [list [format %+.1f $setup] "``$setup_port``"]
+  set hold_cells [expr {$hold eq "" ? {"not checked" -} : [list [format %+.1f $hold] "``$hold_port``"]}]
+  list $interface $direction $count {*}$setup_cells {*}$hold_cells $untimed
 }]
 set register_lines [lmap row $register_rows {
   lassign $row interface direction count clocks least most skew offset blocks
@@ -299,19 +297,14 @@ puts $out ".. database $::env(DESIGN_DATA)"
 puts $out ".. parasitics $::env(SPEF)"
 puts $out ".. constraints $::env(SDC)"
 puts $out ""
-puts $out "Port delays of the constraints, in ps from the reference pin's clock arrival:"
-puts $out ""
-table $out {12 12 16 16 16 16} {Interface Clock {Input delay, max} {Input delay, min} {Output delay, max} {Output delay, min}} $lines
-puts $out "Clocks at $corner_name, insertion delay from the clock port in ps:"
-puts $out ""
-table $out {10 8 10 10 10 10 10 32} {Clock Period Registers Earliest Mean Latest Spread {Reference pin}} $clock_lines
-puts $out "Slack at $corner_name of each interface's worst port, in ps:"
-puts $out ""
-table $out {8 8 6 9 25 9 25 10} {Interface Direction Ports Setup {Worst setup port} Hold {Worst hold port} Untimed} $slack_lines
-puts $out "Port registers at $corner_name, insertion delay in ps:"
-puts $out ""
-table $out {9 7 9 10 9 9 8 13 10} {Interface Registers Count Clock Earliest Latest Skew {Most from mean} {Macro pins}} \
-  $register_lines
+table $out "Port delays of the constraints, ps from the reference pin's clock arrival" {12 12 16 16 16 16} \
+  {Interface Clock {Input, max} {Input, min} {Output, max} {Output, min}} $lines
+table $out "Clocks at $corner_name, insertion delay from the clock port, ps" {10 8 10 10 10 10 10 32} \
+  {Clock Period Registers Earliest Mean Latest Spread {Reference pin}} $clock_lines
+table $out "Slack at $corner_name of each interface's worst port, ps" {8 8 6 9 25 9 25 10} \
+  {Interface Direction Ports Setup {Worst setup port} Hold {Worst hold port} Untimed} $slack_lines
+table $out "Port registers at $corner_name, insertion delay from the clock port, ps" {9 7 9 10 9 9 8 13 10} \
+  {Interface Registers Count Clock Earliest Latest Skew {Most from mean} {Macro pins}} $register_lines
 close $out
 
 puts "ports of [[ord::get_db_block] getName] at $corner_name, run $::env(RUN)"
