@@ -129,7 +129,7 @@ set sinks {}
 set clock_rows {}
 foreach clock [all_clocks] {
   set clock_name [get_full_name $clock]
-  lassign [clock_sinks $clock] registers macros untimed
+  lassign [clock_sinks $clock] registers clock_macros untimed
   if {![dict size $registers]} {
     fail "clock $clock_name reaches no register"
     continue
@@ -157,6 +157,7 @@ proc timed {value} {
 # slack and port registers of each interface
 set block [ord::get_db_block]
 set slack_rows {}
+set untimed_lines {}
 set register_rows {}
 foreach interface [concat $budgeted reset] {
   if {![dict exists $members $interface]} continue
@@ -169,7 +170,7 @@ foreach interface [concat $budgeted reset] {
     if {![llength $ports]} continue
 
     set worst {max {} min {}}
-    set untimed 0
+    set untimed {}
     foreach port $ports {
       set any 0
       foreach side $sides {
@@ -182,7 +183,7 @@ foreach interface [concat $budgeted reset] {
         }
       }
       if {!$any} {
-        incr untimed
+        lappend untimed [get_full_name $port]
       }
     }
     set timed_sides [lmap side $sides {expr {[llength [dict get $worst $side]] ? $side : [continue]}}]
@@ -192,7 +193,11 @@ foreach interface [concat $budgeted reset] {
     }
     lassign [dict get $worst max] setup setup_port
     lassign [dict get $worst min] hold hold_port
-    lappend slack_rows [list $interface $direction [llength $ports] $setup $setup_port $hold $hold_port $untimed]
+    lappend slack_rows [list $interface $direction [llength $ports] $setup $setup_port $hold $hold_port \
+      [llength $untimed]]
+    if {[llength $untimed]} {
+      lappend untimed_lines "$interface ${direction}s untimed: [join $untimed {, }]"
+    }
 
     # first registers behind the inputs, last registers before the outputs
     if {$direction eq "input"} {
@@ -200,17 +205,19 @@ foreach interface [concat $budgeted reset] {
     } else {
       set pins [get_fanin -to $ports -startpoints_only]
     }
+    # Behind a macro the register is out of sight, so the macro is counted.
     set found {}
-    set blocks 0
+    set macros {}
     foreach pin $pins {
       if {[$pin is_top_level_port]} continue
       set name [get_full_name [$pin instance]]
       if {[dict exists $sinks $name]} {
         dict set found $name [dict get $sinks $name]
       } elseif {[[[$block findInst $name] getMaster] isBlock]} {
-        incr blocks
+        dict set macros $name 1
       }
     }
+    set blocks [dict size $macros]
     if {![dict size $found]} {
       lappend register_rows [list $interface $direction 0 "" "" "" "" "" $blocks]
       continue
@@ -304,7 +311,7 @@ table $out "Clocks at $corner_name, insertion delay from the clock port, ps" {10
 table $out "Slack at $corner_name of each interface's worst port, ps" {8 8 6 9 25 9 25 10} \
   {Interface Direction Ports Setup {Worst setup port} Hold {Worst hold port} Untimed} $slack_lines
 table $out "Port registers at $corner_name, insertion delay from the clock port, ps" {9 7 9 10 9 9 8 13 10} \
-  {Interface Registers Count Clock Earliest Latest Skew {Most from mean} {Macro pins}} $register_lines
+  {Interface Registers Count Clock Earliest Latest Skew {Most from mean} Macros} $register_lines
 close $out
 
 puts "ports of [[ord::get_db_block] getName] at $corner_name, run $::env(RUN)"
@@ -319,6 +326,9 @@ foreach row $slack_lines {
 }
 foreach row $register_lines {
   puts "registers [join $row { | }]"
+}
+foreach line $untimed_lines {
+  puts $line
 }
 dict for {name value} $held {
   puts "held $name = $value"
