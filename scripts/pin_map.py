@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-# port groups, first match wins; a scan band is a range of chain numbers
+# port groups, first match wins
+# Scan ports are grouped by bands of chain numbers, six chains to a slice.
 GROUPS = (
     (r"(clk|rst_n|apb_pclk|apb_presetn)$", "{0}"),
     (r"l2_req_", "l2_req_*"),
