@@ -53,13 +53,14 @@ set outside [at_mean_arrival clk]
 
 # Minimum delays are the earliest arrival at each pin from the mean clock
 # arrival, and for outputs the hold the next register needs, measured in the
-# routed top at FF less 10 ps (make slice-budgets, run T10). Lanes come from
-# the station registers of the next slice, so their earliest arrival is that
-# register's clock to output and the channel's wire.
+# routed top at FF less 10 ps, the lower of runs T10 and T11 (make
+# slice-budgets). Lanes come from the station registers of the next slice,
+# so their earliest arrival is that register's clock to output and the
+# channel's wire.
 set lane_in_min {rd_in_* 20 wr_in_* 20 cr_in* 10}
-set lane_out_min {rd_out_* 0 wr_out_* -25 cr_out* 20}
+set lane_out_min {rd_out_* -15 wr_out_* -25 cr_out* 10}
 set snoop_min 0
-set report_min 10
+set report_min 0
 set dispatch_in_min 10
 set dispatch_out_min -25
 set reset_min 75
@@ -89,26 +90,26 @@ if {$timing_mode eq "shift"} {
 
   # The snoop comes from the top's port register at the north-east corner,
   # and reports go to the tracker's receive register there. For slice 0 that
-  # is about 500 um of buffered wire (about 250 ps at SS) plus clock to
-  # output or setup at the top (about 70 ps). The slice keeps 268 ps for its
-  # own register next to the pins.
-  set snoop_budget 420
+  # is about 550 um of buffered wire, which brings the snoop to its pins
+  # 457 ps after the mean clock arrival in the routed top (run T11).
+  set snoop_budget 460
 
-  # Dispatch and slot release go to the sequencer in the top strip above.
-  # The routed top (run T4) brings dispatch to the pins 351 ps after the
-  # mean clock arrival and takes slot release 225 ps before the next edge,
-  # so the inputs get 355 ps and the outputs keep 300.
-  set dispatch_in_budget 355
+  # Dispatch and slot release go to the sequencer at the west end of the top
+  # strip. The routed top (run T11) brings dispatch to the pins 403 ps after
+  # the mean clock arrival and takes slot release 222 ps before the next
+  # edge.
+  set dispatch_in_budget 405
   set dispatch_out_budget 300
 
   # The reset comes from the core reset synchronizer in the top strip over a
-  # tree that spans the die.
-  set reset_budget 420
+  # tree that spans the die, 442 ps after the mean clock arrival (run T11).
+  set reset_budget 445
 
   # The slice's scan pins join the top's scan ports and the other chains
   # through the top's port buffers and the bottom row band. In the routed
-  # top (run T10) scan inputs arrive 212 ps after the mean clock arrival and
-  # scan outputs are needed 315 ps before the next edge.
+  # top (runs T10 and T11) scan inputs arrive up to 212 ps after the mean
+  # clock arrival and scan outputs are needed up to 315 ps before the next
+  # edge.
   set scan_in_budget 215
   set scan_out_budget 315
 }

@@ -426,3 +426,34 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - Every connection through V6 takes a 0.078 um cut pitch.
      - sign-off drc (S9)
      - fixed in T10, DRC not read again
+   * - The outline was 1.44:1 (467.32 x 323.73 um), where the requirements
+       give about 2:1, because the slice kept the plan's 822 rows when its
+       cells halved.
+     - serious
+     - The slice takes 646 rows (98.01 x 176.58 um), so the top is 549.40 x
+       276.21 um (1.99:1, 151,749 um2). The floorplan check holds the top to
+       1.9:1 to 2.1:1 and each level to its die area goal.
+     - floorplan check (``make check-floorplan-case`` fails on a 1.44:1
+       case), top routing (T11, T12)
+     - fixed (T11)
+   * - Every slice input had a minimum input delay of 0 against the mean
+       clock arrival, so hold repair put delay cells behind each lane pin:
+       4,007 of the slice's 10,581 delay cells stood behind its input pins
+       (R4).
+     - serious
+     - Minimum delays from the routed top at FF less 10 ps (``make
+       slice-budgets``): 20 ps on the lanes, up to 75 ps on the reset.
+       1,653 of 8,584 delay cells then stand behind input pins (R6).
+     - flat timing at FF with extracted parasitics (``make flat-timing``),
+       sign-off slack of both levels
+     - fixed (R6, T12)
+   * - Across the wider top the routed clock tree came out with its
+       registers 69.5 ps apart at SS, and 53 port registers of the header
+       buffer more than 5% of the period from the mean (T11), where the
+       estimates had 16 ps.
+     - serious
+     - The tree is built on estimates that follow the extraction rules, and
+       the routed tree is evened out again before filling.
+     - ``make metrics-walker-clock``, sign-off clocks
+     - see T12
+

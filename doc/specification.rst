@@ -177,12 +177,52 @@ ports and the tracker's own port and read by snoops and lookups.
 Floorplan
 ---------
 
-The slice core is sized from its synthesized cells and macros at 56%
-utilization, counting each flip-flop as its scan twin and one buffer per
-port, with 822 rows (224.1 um) kept from the plan. The netlist is sized at 54.5%, because taps and the
-repair at placement add about 1.2 points. At RTL freeze this gives a slice of
-77.49 x 224.10 um (run T7), narrower than the plan's 106 um because the slice
-has half the planned cells. The intake register files are stacked up the
+The top's outline is about 2:1, long west to east, with the four slices in a
+row under the top strip. Its width and height follow from the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Parts
+     - um
+   * - top width
+     - 1.08 + 45 (west column) + 4 x slice width + 3 x 10 (channels) + 80
+       (east column) + 1.08, each part on the 0.054 um site grid
+     - 549.40
+   * - top height
+     - 1.08 + 5.4 (row band) + slice height + 2 (halo) + 90 (strip) +
+       1.08, on the 0.27 um row grid
+     - 276.21
+   * - slice width
+     - (cells + macros) / 54.5% / core height + 2 x 1.08
+     - 98.01
+   * - slice height
+     - 646 rows x 0.27 + 2 x 1.08
+     - 176.58
+
+The slice's area is fixed by its netlist at 56% utilization (17,307 um2), so
+the outline's ratio is set by the slice's rows alone, and it is 2:1 at about
+177 um. 646 rows give a slice of 98.01 x 176.58 um and a die of 549.40 x
+276.21 um, 1.99:1 and 151,749 um2 against the goal of 152,000 um2 (run
+T11). The floorplan check holds the top to 1.9:1 to 2.1:1 and both levels to
+their die area goals. The plan's outline was 580 x 290 um, and at RTL freeze
+the slice kept the plan's 822 rows, which gave a slice of 77.49 x 224.10 um
+and a die of 467.32 x 323.73 um (1.44:1, run T7).
+
+The strip's height sets its horizontal tracks, and the buses along it need
+these whatever its width: dispatch and slot release from the sequencer at
+the west end to each slice, snoops and reports between each slice and the
+tracker at the east end. At 60 um global route overflowed by 6%, and at 90
+um the top routed (``runs/top-route.rst``), with its tightest gcell at 109%
+where the header lane meets the strip and 31% of the strip's area in cells
+(run T10). The height stays at 90 um, and the 82 um that the wider die adds
+to the strip lower its cell density to about 26%, which gives the tracker at
+the east end more room.
+
+In the slice the netlist is sized at 54.5%, because taps and the repair at
+placement add about 1.2 points, and each flip-flop is counted as its scan
+twin with one buffer per port. The intake register files are stacked up the
 west edge from the south-west corner, mirrored so that their pins face east,
 and the output-queue register files are stacked down the east edge from the
 north-east corner, facing west, each stack with a 2 um keep-out. Dispatch,
@@ -190,7 +230,9 @@ snoop and report pins are on the north edge and scan pins on the south edge.
 Bit i of lane j occupies lane slot 4i + j on both the west and east edges.
 Slots alternate between M4 and M6, with the read group at the south, then the
 credits, then the write group, so a lane that shifts one place moves by one
-slot and wires across a channel run straight.
+slot and wires across a channel run straight. The 2,260 slots stand 0.077 um
+apart, so pins of one layer are at least three M4 tracks or two M6 tracks
+apart.
 
 In the top the four slices stand in a row 5.4 um above the core's south edge
 (a row band for the buffers of the scan ports that enter the slices) at a
@@ -199,12 +241,7 @@ pins are identical. The west column is 45 um wide, with ``west_stations`` and
 the queue's logic along the die edge, the 2048x39 macro from the north edge
 down and the APB slave below it. The east column is 80 um wide: a 30 um lane
 for the header buffer's datapath, the two 256x256 SRAMs stacked from the
-north edge, then ``east_stations`` along the die edge. The top strip is 90 um
-tall, the smallest height at which the tracker, the header buffer and the
-sequencer routed (``runs/top-route.rst``). With 1.08 um margins, the die
-outline at RTL freeze is 467.32 x 323.73 um (run T7): 45 + 4 x 77.49 + 3 x
-10 + 80 um across and 5.4 + 224.10 + 90 um of rows high, in place of the
-plan's 580 x 290 um.
+north edge, then ``east_stations`` along the die edge.
 
 Each slice port has its buffer next to its pin, except where a register file
 stands between, and the outputs are sized for 8 fF with a 250 ps slew limit,

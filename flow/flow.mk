@@ -143,7 +143,7 @@ WALKER_RESULTS = build/flow/dcc_walker/results/asap7/dcc_walker/base
 
 walker-cts: $(WALKER_RESULTS)/4_cts.odb
 
-$(WALKER_RESULTS)/4_cts.odb: build/flow/dcc_walker/placed.def
+$(WALKER_RESULTS)/4_cts.odb: build/flow/dcc_walker/placed.def tools/cts_estimates.tcl flow/clock_wires.tcl
 	$(call flow_stage,dcc_walker,do-cts)
 
 walker-grt: $(WALKER_RESULTS)/5_1_grt.odb
@@ -153,7 +153,7 @@ $(WALKER_RESULTS)/5_1_grt.odb: $(WALKER_RESULTS)/4_cts.odb
 
 walker-route: $(WALKER_RESULTS)/5_route.odb
 
-$(WALKER_RESULTS)/5_route.odb: $(WALKER_RESULTS)/5_1_grt.odb
+$(WALKER_RESULTS)/5_route.odb: $(WALKER_RESULTS)/5_1_grt.odb tools/clock_repair.tcl
 	$(call flow_stage,dcc_walker,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 walker-gds: $(WALKER_RESULTS)/6_final.gds

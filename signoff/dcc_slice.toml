@@ -26,46 +26,46 @@ name = "fakeram7_2048x39"
 name = "fakeram7_256x256"
 
 # Port budgets measured at the slice pins of the routed top, clocks
-# propagated (make slice-budgets on run T10): the maximum at SS rounded up to
-# 5 ps, the minimum at FF less 10 ps rounded down to 5 ps. The SDC gives each
-# group at least these.
+# propagated (make slice-budgets on runs T10 and T11): the larger maximum at
+# SS rounded up to 5 ps, the lower minimum at FF less 10 ps rounded down to
+# 5 ps. The SDC gives each group at least these.
 [[timing.port]]
 name = ["rd_*"]
 modes = ["func"]
-input_ns = [0.020, 0.265]
-output_ns = [0.000, 0.210]
+input_ns = [0.020, 0.360]
+output_ns = [-0.015, 0.210]
 
 [[timing.port]]
 name = ["wr_*"]
 modes = ["func"]
-input_ns = [0.020, 0.290]
-output_ns = [-0.025, 0.210]
+input_ns = [0.020, 0.310]
+output_ns = [-0.025, 0.240]
 
 [[timing.port]]
 name = ["cr_*"]
 modes = ["func"]
-input_ns = [0.010, 0.185]
-output_ns = [0.020, 0.175]
+input_ns = [0.010, 0.280]
+output_ns = [0.010, 0.175]
 
 [[timing.port]]
 name = ["snp_*"]
 modes = ["func"]
-input_ns = [0.000, 0.415]
+input_ns = [0.000, 0.460]
 
 [[timing.port]]
 name = ["rpt_*"]
 modes = ["func"]
-output_ns = [0.010, 0.335]
+output_ns = [0.000, 0.395]
 
 [[timing.port]]
 name = ["rst"]
 modes = ["func"]
-input_ns = [0.075, 0.320]
+input_ns = [0.075, 0.445]
 
 [[timing.port]]
 name = ["disp_*"]
 modes = ["func"]
-input_ns = [0.010, 0.335]
+input_ns = [0.010, 0.405]
 
 [[timing.port]]
 name = ["slot_free_*"]

@@ -42,7 +42,7 @@ export POST_DETAIL_PLACE_TCL = $(here)/place_ports.tcl
 export SCAN_CHAINS = clk 24 34 apb_pclk 35 35
 
 # clock tree
-export PRE_CTS_TCL = $(project)/flow/clock_wires.tcl
+export PRE_CTS_TCL = $(project)/tools/cts_estimates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(project)/flow/cts_repair.tcl
 # With 10 ps, sign-off read hold 17 ps worse than the flow at SS on the
@@ -58,6 +58,7 @@ export SETUP_SLACK_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(project)/tools/clock_repair.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(here)/layer_rc.tcl

@@ -36,4 +36,3 @@ foreach inst [instances_of fakeram7_256x256] {
   set y [expr {$y - $halo}]
 }
 
-source [file join [file dirname [info script]] lanes.tcl]

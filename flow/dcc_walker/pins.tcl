@@ -128,3 +128,7 @@ foreach chain $top_chains {
 }
 
 pin_row {scan_en scan_mode} [expr {$die_width / 2 + 3.0}] 0.48 {M5} 0
+
+# The lanes are held here, ahead of the floorplan's timing repair, which
+# otherwise buffered 23 of them (run T12).
+source [file join [file dirname [info script]] lanes.tcl]
