@@ -19,11 +19,11 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.lef $(HANDOFF_CORNERS:%=_%.lib
 # $(call handoff_physical,LEVEL)
 define handoff_physical
 mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(call handoff_results,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
 $(call pnr_script,scripts/handoff_physical.tcl,$(HANDOFF)/logs/$(1)/physical.log,\
   DESIGN=$(1) DATABASE=$(call handoff_results,$(1))/6_final.odb RULES=$(HANDOFF_RULES) HANDOFF=$(HANDOFF)/$(1) \
   THREADS=$(HANDOFF_THREADS))
-cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-cp $(call handoff_results,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
 endef
 
 # $(call handoff_sdc,LEVEL,MODE,MACROS)

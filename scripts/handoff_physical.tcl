@@ -7,8 +7,6 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 
 read_db $::env(DATABASE)
 
-write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
-
 # netlists, with and without taps, fill and decap
 set physical {}
 foreach library [[ord::get_db] getLibs] {
@@ -31,5 +29,8 @@ foreach model [extraction_models $::env(RULES)] {
   extract_parasitics -ext_model_file $::env(RULES)
   write_spef $handoff/${design}_rc$model.spef
 }
+
+# The abstract is written last, because make takes it for the whole step.
+write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 
 finish
