@@ -32,7 +32,7 @@ define handoff_sdc
 $(call pnr_script,scripts/handoff_sdc.tcl,$(HANDOFF)/logs/$(1)/sdc_$(2).log,\
   DESIGN=$(1) DATABASE=$(call handoff_results,$(1))/6_final.odb SPEF=$(HANDOFF)/$(1)/$(1)_rc0.spef \
   CORNERS="slow fast" CONSTRAINTS=constraints/$(1).$(2).sdc SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc \
-  THREADS=$(HANDOFF_THREADS) $(3))
+  FLOW_HOME=$(FLOW_HOME) THREADS=$(HANDOFF_THREADS) $(3))
 endef
 
 # $(call handoff_liberty,LEVEL,CORNER,MACROS)
@@ -41,7 +41,7 @@ mkdir -p $(HANDOFF)/work/$(1)
 $(call pnr_script,scripts/handoff_liberty.tcl,$(HANDOFF)/logs/$(1)/liberty_$(2).log,\
   DESIGN=$(1) DATABASE=$(call handoff_results,$(1))/6_final.odb SPEF=$(HANDOFF)/$(1)/$(1)_rc0.spef \
   CORNER=$(2) SDC=$(HANDOFF)/$(1)/$(1).func.sdc VIEW_SDC=$(HANDOFF)/work/$(1)/view_$(2).sdc \
-  LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib THREADS=$(HANDOFF_THREADS) $(3))
+  LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2).lib FLOW_HOME=$(FLOW_HOME) THREADS=$(HANDOFF_THREADS) $(3))
 endef
 
 .PHONY: handoff handoff-slice handoff-walker handoff-readback handoff-readback-slice handoff-readback-walker \
@@ -88,7 +88,7 @@ $(HANDOFF)/dcc_walker/dcc_walker_%.lib: $(HANDOFF)/dcc_walker/dcc_walker.func.sd
 # Runs one part of the read-back, shows its lines and leaves its exit
 # status in $$status, all on one shell line for the test that follows.
 define readback
-PART=$(2) DESIGN=$(1) HANDOFF=$(3) RULES=$(HANDOFF_RULES) THREADS=$(HANDOFF_THREADS) $(5) \
+PART=$(2) DESIGN=$(1) HANDOFF=$(3) RULES=$(HANDOFF_RULES) FLOW_HOME=$(FLOW_HOME) THREADS=$(HANDOFF_THREADS) $(5) \
   $(if $(filter layout,$(2)),openroad,sta) -no_init -no_splash -exit scripts/readback.tcl > $(4) 2>&1; \
   status=$$?; grep -v -e '^Warning 1212' -e '^\[INFO' $(4)
 endef

@@ -20,6 +20,7 @@ proc require_files {paths} {
 
 # the kit's LVT and SLVT cells at one corner
 proc kit_libraries {corner} {
+  require FLOW_HOME
   set process [dict get {slow SS typical TT fast FF} $corner]
   set folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set found {}
