@@ -1136,7 +1136,81 @@ module dcc_tb;
         fail($sformatf("%0d of 9 snoops well before the commit cancelled it", cancelled));
       end
     end
+    held_commit_cancels();
     finish_run(0);
+  endtask
+
+  // With write credits withheld, each slice's output queue fills behind a head that cannot commit
+  // and its intake buffer fills behind that. Every block the slices hold but those heads is then
+  // snooped. The output queue holds at most OQ_BLOCKS blocks, so the rest are in the intake buffer,
+  // and a block cancelled there is reported as a drop without waiting for room in the output queue.
+  task automatic held_commit_cancels();
+    bit [35:0] targets [$];
+    bit [31:0] cancelled;
+    bit [31:0] data;
+    int held [4];
+    int oldest [4];
+    int start;
+    int count;
+    int expected;
+
+    pct_flat = 0;
+    pct_4to1 = 100;
+    pct_2to1 = 0;
+    apb_read(CANCELLED, cancelled);
+    blk_credit_hold = 1;
+    start = edge_count;
+    for (int line = 20; line < 23; line++) begin
+      for (int n = 0; n < 64; n++) begin
+        invalidate(0, block_at(0, line, n));
+      end
+    end
+    wait_queues(3000);
+
+    // reads stop once every intake slot is taken
+    count = -1;
+    while (read_count != count && edge_count - start < 4000) begin
+      count = read_count;
+      cycles(150);
+    end
+
+    held = '{default: 0};
+    oldest = '{default: -1};
+    for (int id = 0; id < read_count; id++) begin
+      if (reads[id].epoch == epoch && reads[id].accept_edge >= start && !reads[id].committed) begin
+        if (reads[id].returned < 8) begin
+          fail($sformatf("block %h still waits for beats while credits are withheld", reads[id].addr));
+        end
+        held[reads[id].slice]++;
+        if (oldest[reads[id].slice] < 0) begin
+          oldest[reads[id].slice] = id;
+        end else begin
+          targets.push_back(reads[id].addr);
+        end
+      end
+    end
+    expected = 0;
+    foreach (held[k]) begin
+      expected += held[k] > OQ_BLOCKS ? held[k] - OQ_BLOCKS : 0;
+    end
+    if (expected == 0) begin
+      fail($sformatf("no intake buffer filled behind a full output queue (%0d, %0d, %0d, %0d blocks held)",
+                     held[0], held[1], held[2], held[3]));
+    end
+
+    foreach (targets[i]) begin
+      render_write(targets[i]);
+    end
+    wait_landed();
+    cycles(200);
+    apb_read(CANCELLED, data);
+    if (data - cancelled < 32'(expected)) begin
+      fail($sformatf("CANCELLED rose by %0d while write credits were withheld, but %0d snooped blocks were in intake buffers",
+                     data - cancelled, expected));
+    end
+    $display("held commits: %0d, %0d, %0d, %0d blocks held, %0d snooped, CANCELLED %0d to %0d",
+             held[0], held[1], held[2], held[3], targets.size(), cancelled, data);
+    blk_credit_hold = 0;
   endtask
 
   // even lines have buffered records without these blocks, so each is rebuilt and not dropped; odd
