@@ -1,0 +1,34 @@
+# the bench's own checks, each seen to fail on a block table changed by a patch in tests/cases
+
+BENCH_CASE_DIR = build/tb/cases
+BENCH_CASES = intake_cancel_ignored slot13_not_live
+
+.PHONY: bench-cases bench-case-run
+
+# each patched design must fail its run with every line of its .expected file
+bench-cases:
+	@mkdir -p $(BENCH_CASE_DIR)
+	@for name in $(BENCH_CASES); do \
+	  case_dir=$(BENCH_CASE_DIR)/$$name; \
+	  rm -rf $$case_dir; mkdir -p $$case_dir; \
+	  if [ ! -s tests/cases/bench_mutants/$$name.expected ]; then \
+	    echo "FAIL bench-cases $$name: no expected lines"; exit 1; \
+	  fi; \
+	  patch -s -o - rtl/block_table.v tests/cases/bench_mutants/$$name.patch > $$case_dir/block_table.v || exit 1; \
+	  sed "s#^rtl/block_table.v\$$#$$case_dir/block_table.v#" tb/bench.f > $$case_dir/bench.f; \
+	  if ! grep -qx "$$case_dir/block_table.v" $$case_dir/bench.f; then \
+	    echo "FAIL bench-cases $$name: rtl/block_table.v is not in tb/bench.f"; exit 1; \
+	  fi; \
+	  if $(MAKE) --no-print-directory bench-case-run BENCH_CASE=$$name > $$case_dir/make.out 2>&1; then \
+	    echo "FAIL bench-cases $$name: the bench passed"; exit 1; \
+	  fi; \
+	  while read -r line; do \
+	    if ! grep -qF -- "$$line" $$case_dir/sim.log; then \
+	      echo "FAIL bench-cases $$name: no line with '$$line' in $$case_dir/sim.log"; exit 1; \
+	    fi; \
+	  done < tests/cases/bench_mutants/$$name.expected; \
+	  echo "PASS bench-cases $$name: $$(grep -m1 '^ERROR' $$case_dir/sim.log)"; \
+	done
+
+bench-case-run:
+	$(call simulate,$(BENCH_CASE_DIR)/$(BENCH_CASE)/bench.f,dcc_tb,$(BENCH_CASE_DIR)/$(BENCH_CASE)/sim.log,+test=commit_sweep)
