@@ -32,3 +32,27 @@ bench-cases:
 
 bench-case-run:
 	$(call simulate,$(BENCH_CASE_DIR)/$(BENCH_CASE)/bench.f,dcc_tb,$(BENCH_CASE_DIR)/$(BENCH_CASE)/sim.log,+test=commit_sweep)
+
+# shadow registers of the equivalent mutants beside the unmutated RTL, outside CI
+SHADOW_DIR = build/tb/shadows
+SHADOW_TESTS = workload scattered ordering commit_sweep bank_snoops flush_reset core_reset apb_reset descriptors
+SHADOW_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+
+.PHONY: mutant-shadows
+
+mutant-shadows:
+	@mkdir -p $(SHADOW_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --Mdir $(SHADOW_DIR)/obj --top-module dcc_tb -o bench -Irtl -Itb \
+	  $$(grep -v '^#' tb/bench.f) tb/mutant_shadows.sv > $(SHADOW_DIR)/build.log 2>&1 || (tail -20 $(SHADOW_DIR)/build.log; false)
+	@rm -f $(SHADOW_DIR)/*.run.log
+	@for run in $(SHADOW_TESTS) $(addprefix random:,$(SHADOW_SEEDS)); do \
+	  test=$${run%%:*}; seed=$${run#*:}; log=$(SHADOW_DIR)/$$(echo $$run | tr : _).run.log; \
+	  if [ "$$test" = random ]; then args="+test=random +seed=$$seed"; else args="+test=$$test"; fi; \
+	  $(SHADOW_DIR)/obj/bench +verilator+seed+1 +verilator+rand+reset+1 $$args +period_ns=0.709 > $$log 2>&1; \
+	  if [ "$$(grep -c '^SHADOW' $$log)" -ne 6 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "FAIL mutant-shadows: $$run did not pass with every shadow line, see $$log"; exit 1; \
+	  fi; \
+	done
+	@cat $(SHADOW_DIR)/*.run.log | awk '/^SHADOW/ { for (i = 3; i <= NF; i++) { split($$i, pair, "="); total[$$2 " " pair[1]] += pair[2] } } \
+	  END { for (key in total) print "shadow " key " " total[key] }' | sort
