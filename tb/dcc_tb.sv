@@ -1140,10 +1140,9 @@ module dcc_tb;
     finish_run(0);
   endtask
 
-  // With write credits withheld, each slice's output queue fills behind a head that cannot commit
-  // and its intake buffer fills behind that. Every block the slices hold but those heads is then
-  // snooped. The output queue holds at most OQ_BLOCKS blocks, so the rest are in the intake buffer,
-  // and a block cancelled there is reported as a drop without waiting for room in the output queue.
+  // with write credits withheld, each slice's output queue fills behind a head that cannot commit
+  // and its intake buffer fills behind that; every held block but those heads is snooped, and the
+  // blocks beyond the OQ_BLOCKS outside an intake buffer must drop without room in the output queue
   task automatic held_commit_cancels();
     bit [35:0] targets [$];
     bit [31:0] cancelled;

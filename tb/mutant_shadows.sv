@@ -1,7 +1,3 @@
-// Each shadow register copies one surviving mutant's change beside the unmutated RTL and counts
-// the cycles in which it differs and those in which the difference reaches the next stage. The
-// module is bound into the design by make mutant-shadows and is not part of the bench.
-
 module tracker_shadows (input clk);
   // commit timer with no reset (mutant 103)
   reg [2:0] timer [0:31];
@@ -101,5 +97,6 @@ module intake_shadows (input clk);
   end
 endmodule
 
+// bound by make mutant-shadows alone, never in the bench's file lists
 bind order_tracker tracker_shadows u_tracker_shadows (.clk(clk));
 bind intake_buffer intake_shadows u_intake_shadows (.clk(clk));
