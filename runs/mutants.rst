@@ -90,7 +90,7 @@ block is committed.
 ``make bench-cases`` applies the same two changes to a copy of
 ``block_table.v`` (patches in ``tests/cases/bench_mutants``), runs
 ``commit_sweep`` in the simulator on each, and passes only when each run
-fails with the lines of its ``.expected`` file. It passed at commit 5c786da.
+fails with the lines of its ``.expected`` file.
 
 Capture register after a refused first beat (96)
 ------------------------------------------------
@@ -121,8 +121,9 @@ neither reaches an output:
   copy is read again.
 
 No run of the bench refuses a first beat (0 aborts in the shadow runs
-below), so this mutant is never activated, and its equivalence rests on the
-argument above. The argument holds for ``LANES`` = 8 only. At 4 lanes a row
+below, and sign-off's coverage lists ``intake_buffer.v:108``, the abort
+branch, as never reached), so this mutant is never activated, and its
+equivalence rests on the argument above. The argument holds for ``LANES`` = 8 only. At 4 lanes a row
 is read once for two beats and the pipeline has to be argued again.
 
 Commit timer reset (103)
@@ -225,9 +226,12 @@ Both runs were started side by side with ``-j 2`` each.
 
 Every run of the bench ended BENCH PASS in both. Sign-off's figure
 ``rtl_simulation_s``, the time of all runs together, was 13.4 s in M4 and
-10.9 s in M5, against the 40 s allowed. The bench of 79f09cf also passes all
-eleven runs in the simulator, with the options of the ``simulate`` macro in
-``tools/tools.mk``.
+10.9 s in M5, against the 40 s allowed. At commit 1a623cf, whose bench
+differs from 79f09cf only in comments, all eleven runs also pass in the
+simulator, with the options of the ``simulate`` macro in ``tools/tools.mk``,
+and ``make bench-cases`` passes. ``signoff run signoff/dcc_walker.toml
+--only coverage`` at that commit passed in 2 min 58 s, with 99.82% of lines
+and 99.59% of branches.
 
 .. list-table::
    :header-rows: 1
