@@ -51,28 +51,28 @@ set_max_transition 250 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Minimum delays are the earliest arrival at each pin from the mean clock
-# arrival, and for outputs the hold the next register needs, measured in the
-# routed top at FF less 10 ps, the lower of runs T10 and T11 (make
-# slice-budgets). Lanes come from the station registers of the next slice,
-# so their earliest arrival is that register's clock to output and the
-# channel's wire.
+# Minimum input delays are the earliest arrival at each pin from the mean
+# clock arrival, measured in the routed top at FF less 10 ps, the lower of
+# runs T10 and T11 (make slice-budgets). Lanes come from the station
+# registers of the next slice, so their earliest arrival is that register's
+# clock to output and the channel's wire (24 to 33 ps at FF, run T13).
+# Outputs keep a minimum delay of 0. A negative one, taken from the next
+# slice's hold needs, made hold repair drive 21 lane outputs with delay
+# cells, over the slew limit (run S13), and flat timing at FF checks the
+# lanes as a whole.
 set lane_in_min {rd_in_* 20 wr_in_* 20 cr_in* 10}
-set lane_out_min {rd_out_* -15 wr_out_* -25 cr_out* 10}
+set lane_out_min {rd_out_* 0 wr_out_* 0 cr_out* 0}
 set snoop_min 0
 set report_min 0
 set dispatch_in_min 10
-set dispatch_out_min -25
+set dispatch_out_min 0
 set reset_min 75
 set scan_in_min -15
 set scan_out_min 0
 
+# Shift mode keeps these, because the same registers launch over the same
+# tree, and only the period is longer.
 if {$timing_mode eq "shift"} {
-  set lane_in_min {rd_in_* 0 wr_in_* 0 cr_in* 0}
-  set lane_out_min {rd_out_* 0 wr_out_* 0 cr_out* 0}
-  foreach name {snoop_min report_min dispatch_in_min dispatch_out_min reset_min scan_in_min scan_out_min} {
-    set $name 0
-  }
   set lane_budget 4000
   set snoop_budget 4000
   set dispatch_in_budget 4000
@@ -95,11 +95,11 @@ if {$timing_mode eq "shift"} {
   set snoop_budget 460
 
   # Dispatch and slot release go to the sequencer at the west end of the top
-  # strip. The routed top (run T11) brings dispatch to the pins 403 ps after
-  # the mean clock arrival and takes slot release 222 ps before the next
-  # edge.
+  # strip. The routed top brings dispatch to the pins 403 ps after the mean
+  # clock arrival (run T11) and takes slot release up to 333 ps before the
+  # next edge (run T13).
   set dispatch_in_budget 405
-  set dispatch_out_budget 300
+  set dispatch_out_budget 335
 
   # The reset comes from the core reset synchronizer in the top strip over a
   # tree that spans the die, 442 ps after the mean clock arrival (run T11).

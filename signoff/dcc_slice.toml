@@ -26,55 +26,58 @@ name = "fakeram7_2048x39"
 name = "fakeram7_256x256"
 
 # Port budgets measured at the slice pins of the routed top, clocks
-# propagated (make slice-budgets on runs T10 and T11): the larger maximum at
+# propagated (make slice-budgets on runs T10 to T14): the larger maximum at
 # SS rounded up to 5 ps, the lower minimum at FF less 10 ps rounded down to
-# 5 ps. The SDC gives each group at least these.
+# 5 ps. Outputs keep a minimum delay of 0 (see the SDC). The SDC gives each
+# group at least these, and shift mode keeps the minimum delays, since the
+# same registers launch over the same tree. On T14 the snoop and dispatch
+# arrive 2 and 9 ps past their budgets, which flat timing covers.
 [[timing.port]]
 name = ["rd_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.360]
-output_ns = [-0.015, 0.210]
+output_ns = [0.000, 0.245]
 
 [[timing.port]]
 name = ["wr_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.020, 0.310]
-output_ns = [-0.025, 0.240]
+output_ns = [0.000, 0.245]
 
 [[timing.port]]
 name = ["cr_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.010, 0.280]
-output_ns = [0.010, 0.175]
+output_ns = [0.000, 0.175]
 
 [[timing.port]]
 name = ["snp_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.000, 0.460]
 
 [[timing.port]]
 name = ["rpt_*"]
-modes = ["func"]
-output_ns = [0.000, 0.395]
+modes = ["func", "shift"]
+output_ns = [0.000, 0.400]
 
 [[timing.port]]
 name = ["rst"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.075, 0.445]
 
 [[timing.port]]
 name = ["disp_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.010, 0.405]
 
 [[timing.port]]
 name = ["slot_free_*"]
-modes = ["func"]
-output_ns = [-0.025, 0.225]
+modes = ["func", "shift"]
+output_ns = [0.000, 0.335]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [-0.015, 0.215]
 output_ns = [0.000, 0.315]
 

@@ -1,0 +1,131 @@
+Outline of about 2:1, the slice's hold budgets and the top's clock tree (runs R5 to R6, T11 to T13, X1 to X3)
+==============================================================================================================
+
+Outline
+-------
+
+At RTL freeze the slice kept the plan's 822 rows when its cells halved, so it
+was 77.49 x 224.10 um and the top 467.32 x 323.73 um, 1.44:1 against the
+requirements' 2:1. The slice's area is fixed by its netlist at 56%, so the
+top's ratio follows from the slice's rows alone (``doc/specification.rst``,
+Floorplan). With 646 rows the slice is 98.01 x 176.58 um and the top 549.40
+x 276.21 um, 1.99:1 and 151,749 um2 against the goal of 152,000 um2. The
+strip stays 90 um tall: its horizontal tracks carry the buses along it
+whatever its width, and T10's congestion map had its tightest gcell at 109%
+where the header lane meets the strip, with 31% of the strip in cells.
+
+The floorplan check now holds the top to 1.9:1 to 2.1:1 and both levels to
+their die area goals. ``make check-floorplan-case`` shows it failing on a
+1.44:1 die of 202,500 um2::
+
+   FAIL the die is 1.44:1, the floorplan allows 1.9:1 to 2.1:1
+   FAIL the die is 202500 um2, the limits allow 152000
+
+R5 and T11 (commit 28027ac) route both levels with 0 violations. The lane
+pins stand 0.077 um a slot apart, so M6 pins are two tracks apart where they
+were three, and the slice routed clean.
+
+Slice hold budgets
+------------------
+
+Every slice input had a minimum delay of 0 against the mean clock arrival,
+so hold repair put delay cells behind the lane pins. ``make slice-budgets``
+now also measures the earliest arrival at each slice pin at FF, and for
+outputs the hold that the next register needs, in the routed top. On T10:
+
+.. code-block:: text
+
+   group        dir     pins  minimum  proposed
+   rd_*         input   1072     31.8        20
+   wr_*         input    888     31.1        20
+   cr_*         input      4     24.0        10
+   rst          input      1     87.3        75
+   disp_*       input     52     21.1        10
+   snp_*        input     37     13.5         0
+
+The proposal is the measured minimum less 10 ps, because hold inside a block
+reads a few picoseconds worse in flat timing than alone. The SDC and the
+sign-off configuration take the lower of T10 and T11 for each group. The
+wider top also brought the snoop, dispatch and reset later (457, 403 and
+442 ps after the mean clock arrival on T11, against budgets of 420, 355 and
+420), so these budgets were raised to 460, 405 and 445 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - R4 (822 rows, minima 0)
+     - R5 (646 rows, minima of T10)
+     - R6 (minima of T10 and T11)
+   * - delay cells (HB1 to HB4)
+     - 10,581
+     - 8,527
+     - 8,584
+   * - of these behind input pins
+     - 4,007
+     - not counted
+     - 1,653
+   * - flow setup / hold, ps
+     - +21.02 / +3.73
+     - +12.40 / +7.89
+     - +10.60 / +1.66
+   * - flat timing with the top, setup / hold, ps
+     - +21.02 / +7.70 (T8)
+     - +12.40 / +8.28 (T11)
+     - +10.60 / +7.71 (T12)
+
+Most delay cells sit on paths between the slice's own registers, so the
+budgets took off about 2,000 of them, not the 9,100 that the first estimate
+counted behind the pins.
+
+The slice's first sign-off run on R6 (S13) failed hold in shift mode on the
+lanes by up to 11.8 ps: the SDC gave shift mode minimum delays of 0 while
+the flow repaired to the functional ones. The same registers launch the
+lanes over the same tree in both modes, so shift mode now keeps the
+functional minima.
+
+Clock tree of the top
+---------------------
+
+On T11 the routed top's registers stood 69.5 ps apart at SS, and 53 port
+registers of the header buffer were up to 46.6 ps from the mean, against
+5% of the period (35.45 ps):
+
+.. code-block:: text
+
+   registers 20690, insertion 306.6 to 376.0 ps, mean 329.4 ps
+   port register skew 46.6 ps from the mean
+     (u_order_tracker.u_header_buffer.header_address[14]$_DFF_P_), limit 35.45 ps, 53 over
+
+On placement estimates the same tree read 16.3 ps. The tree had been
+balanced on the estimates of ``set_wire_rc``, which extraction did not bear
+out: the west end came in 30 ps earlier and the header buffer's gated branch
+at the east end 20 ps later. Three trials on T11's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Register skew, ps
+     - Worst port register from the mean, ps
+   * - X1
+     - routed tree evened out again (``repair_clock_tree``), with T11's slice
+     - 50.1
+     - 39.0, 18 over
+   * - X2
+     - the tree built on estimates that follow the extraction rules
+     - 50.3
+     - 41.5, 15 over
+   * - T12
+     - both, with R6's slice
+     - 33.5
+     - 16.8, 0 over
+
+On T12 the router's evening-out round was undone, because it cost hold, so
+the gain came from the estimates. T12 also showed 23 lanes between slices
+buffered by the floorplan's timing repair, which runs before the lanes were
+held; the lanes are now held as the pins are placed (T13).
+
+Not run here: the signoff command's clock check on these layouts, which
+runs in the whole sign-off run.
