@@ -219,6 +219,83 @@ diagnosis and what followed.
      - 0
      - 467.32 x 323.73
      - ``ports-and-ties.rst``
+   * - R5
+     - 28027ac
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +12.40
+     - 0
+     - +7.89
+     - 0
+     - 0
+     - 98.01 x 176.58
+     - ``outline.rst``
+   * - T11
+     - 28027ac
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +23.60
+     - 0
+     - +5.48
+     - 0
+     - 0
+     - 549.40 x 276.21
+     - ``outline.rst``
+   * - R6
+     - e45d5a5
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +10.60
+     - 0
+     - +1.66
+     - 0
+     - 0
+     - 98.01 x 176.58
+     - ``outline.rst``
+   * - T12
+     - e45d5a5, lanes held after the floorplan's repair
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +18.84
+     - 0
+     - +11.85
+     - 0
+     - 0
+     - 548.53 x 276.21
+     - ``outline.rst``
+   * - T13
+     - e45d5a5
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +28.77
+     - 0
+     - +6.69
+     - 0
+     - 0
+     - 548.53 x 276.21
+     - ``outline.rst``
+   * - R7
+     - 2e4b603
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +21.36
+     - 0
+     - +8.66
+     - 0
+     - 0
+     - 97.90 x 176.58
+     - ``outline.rst``
+   * - T14
+     - 2e4b603
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +17.06
+     - 0
+     - +5.45
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``outline.rst``
 
 Sign-off runs
 -------------
@@ -295,6 +372,26 @@ Sign-off runs
      - ``--only bench,mutants`` on the slice, all eleven runs
      - bench 14 of 14, mutants 2 of 2 (28 of 30, 19 of 20); survivors 3, 26
        and 96
+   * - S12
+     - 2901f97
+     - ``signoff run --record`` in full on T10, patience 3
+     - stopped by the machine's memory after 84 min, with the other runs of
+       the session beside it; until then 16 checks passed, among them
+       bench, coverage, crossings, slack, power, ir and routing, and
+       gatesim passed 22 of 22 (it failed only on its pending row, which
+       then had to go); drc and clocks did not finish
+   * - S13
+     - e45d5a5
+     - ``signoff run --record`` in full on R6
+     - hold in shift mode -11.8 ps and 21 lane outputs over the slew limit
+       (``outline.rst``); the other 24 checks pass, gatesim 22 of 22, drc,
+       lvs, ir
+   * - M4, M5
+     - 79f09cf
+     - ``--only bench,mutants`` on the slice and the top
+     - slice 30 of 30 and 19 of 20, survivor 96; top 30 of 30 and 18 of
+       20, survivors 103 and 106; the three are equivalent
+       (``mutants.rst``)
 
 Testbench and mutant runs
 -------------------------

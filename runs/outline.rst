@@ -1,5 +1,5 @@
-Outline of about 2:1, the slice's hold budgets and the top's clock tree (runs R5 to R6, T11 to T13, X1 to X3)
-==============================================================================================================
+Outline of about 2:1, the slice's hold budgets and the top's clock tree (runs R5 to R7, T11 to T14, X1, X2, S13)
+================================================================================================================
 
 Outline
 -------
@@ -57,32 +57,60 @@ wider top also brought the snoop, dispatch and reset later (457, 403 and
      - R4 (822 rows, minima 0)
      - R5 (646 rows, minima of T10)
      - R6 (minima of T10 and T11)
+     - R7 (outputs at minimum 0)
    * - delay cells (HB1 to HB4)
      - 10,581
      - 8,527
      - 8,584
+     - 8,524
    * - of these behind input pins
      - 4,007
      - not counted
      - 1,653
+     - 2,116
    * - flow setup / hold, ps
      - +21.02 / +3.73
      - +12.40 / +7.89
      - +10.60 / +1.66
+     - +21.36 / +8.66
    * - flat timing with the top, setup / hold, ps
      - +21.02 / +7.70 (T8)
      - +12.40 / +8.28 (T11)
      - +10.60 / +7.71 (T12)
+     - +2.90 / +5.45 (T14)
 
 Most delay cells sit on paths between the slice's own registers, so the
 budgets took off about 2,000 of them, not the 9,100 that the first estimate
 counted behind the pins.
 
-The slice's first sign-off run on R6 (S13) failed hold in shift mode on the
-lanes by up to 11.8 ps: the SDC gave shift mode minimum delays of 0 while
-the flow repaired to the functional ones. The same registers launch the
-lanes over the same tree in both modes, so shift mode now keeps the
-functional minima.
+The slice's sign-off run on R6 (S13, commit e45d5a5) failed two checks:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.011823 ns (at least 0), wr_in_data[493] to
+     u_lane_stations.wr_data_out[493]$_DFF_P_/D; 156 of 24515 endpoints miss
+   fail slew/func/SS: 21 pins over; worst wr_out_data[675] 0.2854 ns (at most 0.25)
+
+The SDC gave shift mode minimum delays of 0 while the flow repaired to the
+functional ones. The same registers launch the lanes over the same tree in
+both modes, so shift mode now keeps the functional minima. The slew misses
+were lane outputs driven by HB1xp67 delay cells: the outputs had taken the
+next slice's hold needs as negative minimum delays (-25 ps), and hold repair
+met them at the pins, behind the output queue's register files, where 12 um
+of wire and 8 fF followed. Outputs now keep a minimum delay of 0, since the
+next slice's inputs assume 20 ps, which the stations' clock to output and
+the channel give (24 to 39 ps at FF on T13 and T14), and flat timing checks
+the lanes whole. R7 drives 4 outputs with delay cells, the worst output slew
+at SS reads 210 ps, and the flow meets +21.36 / +8.66 ps. Its sign-off runs
+in the whole sign-off run of commit 2e4b603.
+
+The slice's budgets were measured again on each top. The top's repair moves
+its arrivals by tens of picoseconds from run to run (dispatch 335, 403, 397,
+475 and 414 ps on T10 to T14), since it may slow a wire with delay cells
+where the slice's view leaves slack. The configuration keeps the larger
+maximum of the runs where the slice's SDC allows it. On T14 the snoop and
+dispatch arrive 2 and 9 ps past their budgets, which flat timing covers
+(+2.90 ps at SS).
 
 Clock tree of the top
 ---------------------
@@ -123,9 +151,40 @@ at the east end 20 ps later. Three trials on T11's placement:
      - 16.8, 0 over
 
 On T12 the router's evening-out round was undone, because it cost hold, so
-the gain came from the estimates. T12 also showed 23 lanes between slices
-buffered by the floorplan's timing repair, which runs before the lanes were
-held; the lanes are now held as the pins are placed (T13).
+the gain came from the estimates; on T14 one round was kept with no change
+in skew. T12 also showed 23 lanes between slices buffered by the floorplan's
+timing repair, which ran before the lanes were held, and the dispatch
+budget measured 421 ps on one of them. The lanes are now held as the pins
+are placed: T13 and T14 hold all 5,085.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - T11
+     - T12
+     - T13
+     - T14
+   * - flow setup / hold, ps
+     - +23.60 / +5.48
+     - +18.84 / +11.85
+     - +28.77 / +6.69
+     - +17.06 / +5.45
+   * - registers, insertion at SS, ps
+     - 306.6 to 376.0
+     - 310.0 to 343.5
+     - 323.9 to 352.3
+     - 284.1 to 319.8
+   * - worst port register from the mean, ps
+     - 46.6 (53 over)
+     - 16.8
+     - 14.7
+     - 13.5
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
 
 Not run here: the signoff command's clock check on these layouts, which
 runs in the whole sign-off run.
