@@ -1,5 +1,5 @@
 .PHONY: integration integration-run integration-pins integration-ports integration-chains integration-cases \
-  pin-map-case top-ports-case
+  pin-map-case top-ports-case integration-doc doc-fragments-case
 
 # figures for GPU integration, from the routed top
 INTEGRATION = build/integration
@@ -42,8 +42,27 @@ integration-chains:
 	$(call gatesim_chains,$(INTEGRATION_NETLIST),dcc_walker,$(INTEGRATION)/chains,\
 	  dcc_slice=$(INTEGRATION)/chains/slice/chains.json)
 
+# tables of the documents
+# Each fragment in doc/generated is one table, written only from a clean run
+# and named for the run of the layout it was measured on.
+DOC_GENERATED = doc/generated
+doc_fragments = python3 scripts/doc_fragments.py $(1) --run "$(INTEGRATION_RUN)" --target $(2)
+
+integration-doc: integration
+	$(call doc_fragments,tables,integration-doc) $(INTEGRATION)/pin_map.rst --script scripts/pin_map.py \
+	  --folder $(DOC_GENERATED) --table "Die outline=outline" --table "Signal pins by edge=pins_by_edge" \
+	  --table "Signal pins by group=pins_by_group" --table "Supply pins=supply_pins"
+	$(call doc_fragments,tables,integration-doc) $(INTEGRATION)/ports_slow.rst --script scripts/top_ports.tcl \
+	  --folder $(DOC_GENERATED) --table "Port delays=port_delays" --table "Clocks at SS=clocks_slow" \
+	  --table "Slack at SS=slack_slow" --table "Port registers at SS=port_registers_slow"
+	$(call doc_fragments,tables,integration-doc) $(INTEGRATION)/ports_fast.rst --script scripts/top_ports.tcl \
+	  --folder $(DOC_GENERATED) --skip "Port delays" --table "Clocks at FF=clocks_fast" \
+	  --table "Slack at FF=slack_fast" --table "Port registers at FF=port_registers_fast"
+	$(call doc_fragments,chains,integration-doc) $(INTEGRATION)/chains/chains.txt --script "scripts/gatesim.py chains" \
+	  --band 0:23 --band 24:34 --band 35 --output $(DOC_GENERATED)/scan_chains.rst
+
 # Each script must fail on its bad input in tests/cases.
-integration-cases: pin-map-case top-ports-case
+integration-cases: pin-map-case top-ports-case doc-fragments-case
 
 pin-map-case:
 	mkdir -p $(INTEGRATION)/cases
@@ -68,3 +87,17 @@ top-ports-case:
 	  | diff tests/cases/top_ports_bad/expected.txt -
 	test ! -e $(INTEGRATION)/cases/top_ports.rst
 	@echo "top_ports fails on tests/cases/top_ports_bad as expected"
+
+DOC_CASES = $(INTEGRATION)/cases/doc_fragments
+
+doc-fragments-case:
+	rm -rf $(DOC_CASES)
+	mkdir -p $(DOC_CASES)
+	python3 scripts/doc_fragments.py tables tests/cases/doc_fragments_bad/tables.rst --run "T2, commit 0000000" \
+	  --target case --script case --folder $(DOC_CASES) --table "Die outline=outline" \
+	  --table "Supply pins=supply_pins" > $(DOC_CASES)/tables.log; test $$? -eq 1
+	python3 scripts/doc_fragments.py chains tests/cases/doc_fragments_bad/chains.txt --run case --target case \
+	  --script case --band 0:23 --band 24:34 --output $(DOC_CASES)/chains.rst > $(DOC_CASES)/chains.log; test $$? -eq 1
+	cat $(DOC_CASES)/tables.log $(DOC_CASES)/chains.log | diff tests/cases/doc_fragments_bad/expected.txt -
+	test -z "$$(ls $(DOC_CASES)/*.rst 2>/dev/null)"
+	@echo "doc_fragments fails on tests/cases/doc_fragments_bad as expected"
