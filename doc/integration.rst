@@ -11,10 +11,11 @@ supply grid, and the M9 straps are the block's supply pins.
 
 Each figure below names the run that made it. The tables are generated
 from the final routed layout of both levels, run T14 (commit 2e4b603), by
-``make integration-doc`` (see `Rebuilding the figures`_), and each names T14
-in its title. The die is 548.96 x 276.21 um,
-about 2:1, and each slice is 97.90 x 176.58 um (slice DEF of T14). Power and
-IR drop come from earlier sign-off runs, named where they are given.
+``make integration-doc`` and ``make slice-budgets-doc`` (see `Rebuilding the
+figures`_), and each names T14 in its title. The die is 548.96 x 276.21 um,
+about 2:1, and each slice is 97.90 x 176.58 um (the slice's DEF in T14).
+Power and IR drop come from earlier sign-off runs, named where they are
+given.
 
 Outline and pins
 ----------------
@@ -128,6 +129,35 @@ The macros column counts the slices whose registers are the first or
 last ones of an interface, which is the case only for the slices' scan
 chains. The two reset rows are the synchronizers of ``apb_presetn`` and
 ``rst_n``.
+
+Slice port budgets
+------------------
+
+Each slice is timed alone against budgets at its pins, which count from the
+mean clock arrival at its registers, as the block's own do. ``make
+slice-budgets`` measures them on the four copies in the routed top. The
+maximum is taken at SS, as the latest arrival at an input pin or the period
+less the required time at an output pin. The minimum is taken at FF, as the
+earliest arrival at an input pin or the mean arrival less the hold required
+time at an output pin. The top's wires are estimated from its placement for
+this, not read from its SPEF. The proposal rounds the maximum up to 5 ps and
+takes 10 ps off the minimum. The budgets that are timed are those of
+``constraints/dcc_slice.sdc``, read back by the timer for the table. The
+sign-off configuration (``signoff/dcc_slice.toml``) bounds them, so the SDC's
+minimum may be no larger than the configuration's and its maximum no
+smaller. The lanes take 370 ps on either side of a channel from the split of
+the period, not from a measurement.
+
+.. include:: generated/slice_budgets.rst
+
+On T14 the snoop and dispatch arrive 2 and 9 ps past their budgets (461.9 ps
+against 460 ps and 414.2 ps against 405 ps, both at slice 0), and the write
+lanes' outputs must hold 8.1 ps longer than their minimum delay of 0 asks.
+Outputs keep a minimum delay of 0 because a negative one made hold repair
+load 21 lane outputs with delay cells beyond the slew limit (run S13). Flat
+timing across both levels covers all three. On T14 it gives +2.90 ps of
+setup at SS and +5.45 ps of hold at FF (``make flat-timing`` at commit
+2e4b603, 27 s).
 
 Resets and start-up
 -------------------
@@ -372,14 +402,15 @@ Rebuilding the figures
 The tables are written from a routed layout of both levels with::
 
    make integration-doc INTEGRATION_RUN="T14, commit 2e4b603"
+   make slice-budgets-doc INTEGRATION_RUN="T14, commit 2e4b603"
 
 where ``INTEGRATION_RUN`` names the run of the layout that is read. Each
 table carries it in its title and each fragment in its first line, and the
 targets stop when it is not given. They read the layout under
-``build/flow`` and keep their own outputs under ``build/integration``. Each
-table then goes to a fragment of its own in ``doc/generated``, which this
-document includes. The targets are
-not part of ``make ci``.
+``build/flow`` and keep their own outputs under ``build/integration``,
+``build/metrics`` and ``build/doc``. Each table then goes to a fragment of
+its own in ``doc/generated``, which this document includes. The targets
+are not part of ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -406,10 +437,17 @@ not part of ``make ci``.
      - the three targets above, then ``scripts/doc_fragments.py``
      - their tables and chain report
      - twelve fragments in ``doc/generated``
+   * - ``slice-budgets-doc``
+     - ``make slice-budgets`` on the top's ``6_final.odb``,
+       ``scripts/slice_sdc_delays.tcl``, ``scripts/doc_fragments.py``
+     - the routed top, the slice's timing views and database,
+       ``constraints/dcc_slice.func.sdc``, ``signoff/dcc_slice.toml``
+     - ``doc/generated/slice_budgets.rst``
 
-On T14 ``make integration-doc`` took 26 s. Each script fails, and writes no
-table, on a missing input, an unparsed line, a port that belongs to no group
-or interface, or a budgeted port without both delays. ``scripts/doc_fragments.py`` also fails on a table
+On T14 ``make integration-doc`` took 26 s and ``make slice-budgets-doc``
+14 s. Each script fails, and writes no table, on a missing input, an
+unparsed line, a port that belongs to no group or interface, or a budgeted
+port without both delays. ``scripts/doc_fragments.py`` also fails on a table
 of another run and on a table that no fragment takes. ``make
 integration-cases`` shows the three failing on their bad inputs in
 ``tests/cases/pin_map_bad``, ``tests/cases/top_ports_bad`` and

@@ -1,5 +1,5 @@
 .PHONY: integration integration-run integration-pins integration-ports integration-chains integration-cases \
-  pin-map-case top-ports-case integration-doc doc-fragments-case
+  pin-map-case top-ports-case integration-doc slice-budgets-doc doc-fragments-case
 
 # figures for GPU integration, from the routed top
 INTEGRATION = build/integration
@@ -61,6 +61,20 @@ integration-doc: integration
 	$(call doc_fragments,chains,integration-doc) $(INTEGRATION)/chains/chains.txt --script "scripts/gatesim.py chains" \
 	  --band 0:23 --band 24:34 --band 35 --output $(DOC_GENERATED)/scan_chains.rst
 
+# The slice's own constraints are read back by the timer, so that the table
+# shows the budgets as timed and not as written in the SDC's variables.
+SLICE_BUDGETS_DB ?= $(INTEGRATION_RESULTS)/6_final.odb
+
+slice-budgets-doc: integration-run
+	$(MAKE) --no-print-directory slice-budgets BUDGET_TOP_DB=$(SLICE_BUDGETS_DB)
+	mkdir -p build/doc
+	$(call metrics_script,scripts/slice_sdc_delays.tcl,build/doc/slice_sdc_delays.log,FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_DATA=$(METRICS_SLICE_DB) SDC=constraints/dcc_slice.func.sdc WRITTEN=build/doc/dcc_slice.func.sdc \
+	  LIBERTY="$(METRICS_SLICE_MACROS)")
+	$(call doc_fragments,budgets,slice-budgets-doc) build/metrics/slice_budgets.txt --script scripts/slice_budgets.py \
+	  --sdc build/doc/dcc_slice.func.sdc --script scripts/slice_sdc_delays.tcl --groups "$(BUDGET_GROUPS)" \
+	  --output $(DOC_GENERATED)/slice_budgets.rst
+
 # Each script must fail on its bad input in tests/cases.
 integration-cases: pin-map-case top-ports-case doc-fragments-case
 
@@ -98,6 +112,10 @@ doc-fragments-case:
 	  --table "Supply pins=supply_pins" > $(DOC_CASES)/tables.log; test $$? -eq 1
 	python3 scripts/doc_fragments.py chains tests/cases/doc_fragments_bad/chains.txt --run case --target case \
 	  --script case --band 0:23 --band 24:34 --output $(DOC_CASES)/chains.rst > $(DOC_CASES)/chains.log; test $$? -eq 1
-	cat $(DOC_CASES)/tables.log $(DOC_CASES)/chains.log | diff tests/cases/doc_fragments_bad/expected.txt -
+	python3 scripts/doc_fragments.py budgets tests/cases/doc_fragments_bad/budgets.txt --run case --target case \
+	  --script case --sdc tests/cases/doc_fragments_bad/budgets.sdc --script case --groups "$(BUDGET_GROUPS)" \
+	  --output $(DOC_CASES)/budgets.rst > $(DOC_CASES)/budgets.log; test $$? -eq 1
+	cat $(DOC_CASES)/tables.log $(DOC_CASES)/chains.log $(DOC_CASES)/budgets.log \
+	  | diff tests/cases/doc_fragments_bad/expected.txt -
 	test -z "$$(ls $(DOC_CASES)/*.rst 2>/dev/null)"
 	@echo "doc_fragments fails on tests/cases/doc_fragments_bad as expected"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -145,10 +146,102 @@ def chains(arguments):
     return {arguments.output: comment(arguments, [arguments.source]) + block}
 
 
+# slice budgets: measured, proposed, and what the SDC and the configuration give
+BUDGET_ROW = re.compile(
+    r"(\S+)\s+(input|output)\s+(\d+)\s+(\d+)\s+(-?[\d.]+)\s+(-?\d+|none)\s+(-?\d+)\s+(-?[\d.]+)\s+(-?\d+|none)"
+    r"\s+(-?\d+)\s+(\S+), (\S+?)(  over current)?(  under current minimum)?")
+DELAY_LINE = re.compile(
+    r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max)( -add_delay)?"
+    r"( -reference_pin \[get_pins \{\S+\}\])? \[get_ports \{([^}]+)\}\]")
+
+
+def read_budgets(path):
+    lines = read_lines(path)
+    source = re.match(r"Budgets of the \S+ ports, maximum measured in (\S+) at SS, minimum in (\S+) at FF,"
+                      r" clocks (\w+)\.", lines[0] if lines else "")
+    if not source:
+        raise Failure(f"{path}: first line does not name the layout and corners")
+    if source.group(3) != "propagated":
+        raise Failure(f"{path}: clocks are {source.group(3)}, the budgets need the routed clock tree")
+    heading = next((index for index, line in enumerate(lines) if line.startswith("group ")), None)
+    if heading is None:
+        raise Failure(f"{path}: no table heading")
+    rows = []
+    for line in lines[heading + 1:]:
+        if not line.strip():
+            continue
+        if line.startswith("FAIL"):
+            raise Failure(f"{path}: {line}")
+        match = BUDGET_ROW.fullmatch(line)
+        if not match:
+            raise Failure(f"{path}: unparsed line: {line}")
+        rows.append(match)
+    if not rows:
+        raise Failure(f"{path}: no budget rows")
+    return source.group(1), rows
+
+
+def read_delays(path, groups):
+    delays = {}
+    for line in read_lines(path):
+        if not re.match(r"set_(input|output)_delay\b", line):
+            continue
+        match = DELAY_LINE.fullmatch(line)
+        if not match:
+            raise Failure(f"{path}: unparsed line: {line[:100]}")
+        direction, value, _, side, _, _, ports = match.groups()
+        for port in ports.split():
+            group = next((pattern for pattern in groups if fnmatch.fnmatchcase(port, pattern)), None)
+            if group is None:
+                continue
+            delays.setdefault((group, direction, side), set()).add(float(value))
+    if not delays:
+        raise Failure(f"{path}: no port delays")
+    return delays
+
+
+def budgets(arguments):
+    groups = arguments.groups.split()
+    failures = []
+    try:
+        database, rows = read_budgets(arguments.source)
+    except Failure as failure:
+        failures.append(str(failure))
+    try:
+        delays = read_delays(arguments.sdc, groups)
+    except Failure as failure:
+        failures.append(str(failure))
+    if failures:
+        raise Failure("\n".join(failures))
+
+    def given(group, direction, side):
+        values = delays.get((group, direction, side))
+        if not values:
+            raise Failure(f"{arguments.sdc}: no {side} {direction} delay of {group}")
+        return ", ".join(f"{value:.0f}" for value in sorted(values))
+
+    table = []
+    for match in rows:
+        group, direction, pins, untimed, maximum, current, proposed, minimum, current_min, proposed_min = \
+            match.groups()[:10]
+        if group not in groups:
+            raise Failure(f"{arguments.source}: group {group} is not in {arguments.groups}")
+        count = f"{pins}, {untimed} untimed" if int(untimed) else pins
+        table.append([f"``{group}``", direction, count,
+                      maximum, proposed, given(group, direction, "max"), current,
+                      minimum, proposed_min, given(group, direction, "min"), current_min])
+    block = csv_table("Slice port budgets, ps from the mean clock arrival", arguments.run,
+                      (12, 8, 8, 9, 8, 7, 8, 9, 8, 7, 8),
+                      ["Ports", "Direction", "Pins", "Maximum at SS", "Proposed", "SDC", "Sign-off",
+                       "Minimum at FF", "Proposed", "SDC", "Sign-off"], table)
+    lines = comment(arguments, [arguments.source, arguments.sdc])
+    return {arguments.output: lines[:-1] + [f".. layout {database}", ""] + block}
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    writers = {"tables": tables, "chains": chains}
+    writers = {"tables": tables, "chains": chains, "budgets": budgets}
     for name in writers:
         command = commands.add_parser(name)
         command.add_argument("source")
@@ -163,6 +256,9 @@ def main():
             command.add_argument("--output", required=True)
         if name == "chains":
             command.add_argument("--band", action="append", required=True, help="FIRST:LAST")
+        if name == "budgets":
+            command.add_argument("--sdc", required=True, help="the slice's constraints as written back by the timer")
+            command.add_argument("--groups", required=True)
     arguments = parser.parse_args()
     if not arguments.run.strip():
         raise Failure("--run names no run")
