@@ -78,127 +78,31 @@ Channels from the top strip
 Measured routes
 ---------------
 
-Wire length and layers of every net at a slice pin in the routed top, run T7
-(commit 46284db, ``make bus-routes``). A tied net joins a
-tie cell to one slice pin.
+The table gives the wire length and layers of every net at a slice pin in
+the routed top of run T14 (commit 2e4b603), as ``scripts/bus_routes.py``
+reads them from its DEF (``make bus-routes``). A tied net joins a tie cell
+to one slice pin. This table and the one of latencies below are written to
+``doc/generated`` by ``make bus-plan-doc INTEGRATION_RUN="T14, commit
+2e4b603"``, which runs ``make bus-routes`` and ``make latency-check`` first
+(7 s in all).
 
-.. list-table::
-   :header-rows: 1
+.. include:: generated/bus_routes.rst
 
-   * - Group
-     - Joins
-     - Nets
-     - Total um
-     - Longest um
-     - Share by layer
-   * - read lanes
-     - slice to slice
-     - 2,412
-     - 24,449
-     - 67.1
-     - M4 66%, M6 33%
-   * - read lanes
-     - top and slices
-     - 1,876
-     - 7,800
-     - 22.3
-     - M2 37%, M4 28%, M6 34%
-   * - read lanes
-     - tied
-     - 804
-     - 52,485
-     - 125.4
-     - M3 20%, M4 4%, M5 37%, M6 9%, M7 29%
-   * - write lanes
-     - slice to slice
-     - 2,664
-     - 26,875
-     - 10.1
-     - M4 67%, M6 33%
-   * - write lanes
-     - top and slices
-     - 2,072
-     - 42,725
-     - 136.9
-     - M2 4%, M3 5%, M4 40%, M5 14%, M6 31%, M7 6%
-   * - write lanes
-     - tied
-     - 888
-     - 22,578
-     - 116.4
-     - M2 7%, M3 8%, M4 9%, M5 21%, M6 51%, M7 4%
-   * - credit lanes
-     - slice to slice
-     - 9
-     - 91
-     - 10.1
-     - M4 56%, M6 44%
-   * - credit lanes
-     - top and slices
-     - 7
-     - 12
-     - 3.4
-     - M2 56%, M4 32%, M6 10%
-   * - credit lanes
-     - tied
-     - 3
-     - 353
-     - 118.3
-     - M5 75%, M7 11%
-   * - snoop
-     - top and slices
-     - 116
-     - 7,910
-     - 155.0
-     - M2 31%, M3 5%, M4 40%, M5 3%, M6 21%
-   * - reports
-     - top and slices
-     - 60
-     - 1,933
-     - 80.7
-     - M2 7%, M3 5%, M4 37%, M5 24%, M6 25%, M7 2%
-   * - dispatch and slot release
-     - top and slices
-     - 201
-     - 13,544
-     - 156.3
-     - M2 23%, M3 4%, M4 32%, M5 8%, M6 23%, M7 9%
-
-One slice-to-slice read lane of 67 um leaves its straight track to pass a
-blockage; all others are within 10.4 um.
+On T14 no slice-to-slice lane is longer than 10.3 um, and these nets stay
+on M4 and M6, the layers of their pins. The channels between the slices are
+10.05 um wide (slice pitch 107.95 um less the slice width of 97.90 um).
 
 Latency per slice
 -----------------
 
-Measured by the testbench's workload run in the simulator (``make
-latency-check``, seed 1, commit 3be7c7a), edge counts as the specification
-defines them, from the port edge to the slice's register file write (west),
-from the output queue read to the port edge (east), and from the snoop's port
-edge to the response (snoop).
+The latencies are measured by the testbench's workload run in the simulator
+(``make latency-check``, seed 1, 2 s). The run names commit 1a623cf, the last
+to change the RTL, the bench or the models, which 2e4b603 holds unchanged.
+Edges are counted as the specification defines them, from the port edge to
+the slice's register file write (west), from the output queue read to the
+port edge (east), and from the snoop's port edge to the response (snoop).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - West (read return)
-     - East (block write)
-     - Snoop
-   * - 0
-     - 6 over 3,200 beats
-     - 6 over 856 beats
-     - 4 over 14 hits
-   * - 1
-     - 6 over 3,200 beats
-     - 6 over 918 beats
-     - 4 over 14 hits
-   * - 2
-     - 6 over 3,200 beats
-     - 6 over 900 beats
-     - 4 over 13 hits
-   * - 3
-     - 6 over 3,200 beats
-     - 6 over 932 beats
-     - 4 over 13 hits
+.. include:: generated/slice_latency.rst
 
 The bounds are 7, 7 and 4 with no spread between slices or beats, and every
 run of the bench checks each beat and hit against them.

@@ -1,5 +1,5 @@
 .PHONY: integration integration-run integration-pins integration-ports integration-chains integration-cases \
-  pin-map-case top-ports-case integration-doc slice-budgets-doc doc-fragments-case
+  pin-map-case top-ports-case integration-doc slice-budgets-doc bus-plan-doc doc-fragments-case
 
 # figures for GPU integration, from the routed top
 INTEGRATION = build/integration
@@ -74,6 +74,17 @@ slice-budgets-doc: integration-run
 	$(call doc_fragments,budgets,slice-budgets-doc) build/metrics/slice_budgets.txt --script scripts/slice_budgets.py \
 	  --sdc build/doc/dcc_slice.func.sdc --script scripts/slice_sdc_delays.tcl --groups "$(BUDGET_GROUPS)" \
 	  --output $(DOC_GENERATED)/slice_budgets.rst
+
+# The latencies come from the bench on the RTL, which the simulate macro runs
+# with seed 1. They are named by seed and by the last commit that changed the
+# RTL, bench or models, so a later commit of documents leaves the name alone.
+bus-plan-doc: integration-run bus-routes latency-check
+	git diff --quiet HEAD -- rtl tb models || (echo "FAIL rtl, tb or models differ from the commit"; false)
+	$(call doc_fragments,routes,bus-plan-doc) build/metrics/bus_routes.txt --script scripts/bus_routes.py \
+	  --output $(DOC_GENERATED)/bus_routes.rst
+	python3 scripts/doc_fragments.py latency $(LATENCY_DIR)/workload.log --target bus-plan-doc \
+	  --run "workload, seed 1, commit $$(git log -1 --format=%h -- rtl tb models)" --script "the testbench (make latency-check)" \
+	  --output $(DOC_GENERATED)/slice_latency.rst
 
 # Each script must fail on its bad input in tests/cases.
 integration-cases: pin-map-case top-ports-case doc-fragments-case

@@ -146,6 +146,68 @@ def chains(arguments):
     return {arguments.output: comment(arguments, [arguments.source]) + block}
 
 
+# channel routes of the slices, from bus_routes.py
+def routes(arguments):
+    lines = read_lines(arguments.source)
+    heading = "group | joins | nets | total um | longest um | share by layer"
+    if not lines or lines[0] != heading:
+        raise Failure(f"{arguments.source}: first line is not the table heading")
+    rows = []
+    for line in lines[1:]:
+        cells = line.split(" | ")
+        if len(cells) != 6 or not cells[2].isdigit() or not re.fullmatch(r"[\d.]+", cells[3] + cells[4]):
+            raise Failure(f"{arguments.source}: unparsed line: {line}")
+        rows.append([cells[0], cells[1], number(int(cells[2])), number(round(float(cells[3]))), cells[4], cells[5]])
+    if not rows:
+        raise Failure(f"{arguments.source}: no route rows")
+    order = ["read lanes", "write lanes", "credit lanes", "snoop", "reports", "dispatch and slot release"]
+    joins = ["slice to slice", "top and slices", "tied"]
+    rows.sort(key=lambda row: (order.index(row[0]) if row[0] in order else len(order),
+                               joins.index(row[1]) if row[1] in joins else len(joins)))
+    block = csv_table("Nets at the slice pins of the routed top", arguments.run, (18, 14, 8, 10, 10, 40),
+                      ["Group", "Joins", "Nets", "Total, um", "Longest, um", "Share by layer"], rows)
+    return {arguments.output: comment(arguments, [arguments.source]) + block}
+
+
+# per-slice latencies of the workload run
+def latency(arguments):
+    lines = read_lines(arguments.source)
+    if "BENCH PASS" not in lines:
+        raise Failure(f"{arguments.source}: no BENCH PASS line")
+    start = re.match(r"test workload, seed (\d+),", next((line for line in lines if line.startswith("test ")), ""))
+    if not start:
+        raise Failure(f"{arguments.source}: not a workload run")
+    if f"seed {start.group(1)}," not in arguments.run:
+        raise Failure(f"{arguments.source}: the run is seed {start.group(1)}, --run names {arguments.run}")
+    units = {"west": "beats", "east": "beats", "snoop": "hits"}
+    found = {}
+    for line in lines:
+        if not line.startswith("LATENCY"):
+            continue
+        match = re.fullmatch(r"LATENCY slice=(\d+) channel=(\S+) min=(\d+) max=(\d+) transfers=(\d+)", line)
+        if not match or match.group(2) not in units:
+            raise Failure(f"{arguments.source}: unparsed line: {line}")
+        key = (int(match.group(1)), match.group(2))
+        if key in found:
+            raise Failure(f"{arguments.source}: slice {key[0]} reports {key[1]} twice")
+        found[key] = tuple(int(value) for value in match.group(3, 4, 5))
+    slices = sorted({slice_index for slice_index, _ in found})
+    if not slices:
+        raise Failure(f"{arguments.source}: no LATENCY lines")
+    rows = []
+    for slice_index in slices:
+        row = [slice_index]
+        for channel, unit in units.items():
+            if (slice_index, channel) not in found:
+                raise Failure(f"{arguments.source}: slice {slice_index} does not report {channel}")
+            low, high, count = found[(slice_index, channel)]
+            row.append(f"{span([low, high])} over {number(count)} {unit}")
+        rows.append(row)
+    block = csv_table("Latency of each slice in clock edges", arguments.run, (10, 30, 30, 30),
+                      ["Slice", "West (read return)", "East (block write)", "Snoop"], rows)
+    return {arguments.output: comment(arguments, [arguments.source]) + block}
+
+
 # slice budgets: measured, proposed, and what the SDC and the configuration give
 BUDGET_ROW = re.compile(
     r"(\S+)\s+(input|output)\s+(\d+)\s+(\d+)\s+(-?[\d.]+)\s+(-?\d+|none)\s+(-?\d+)\s+(-?[\d.]+)\s+(-?\d+|none)"
@@ -241,7 +303,7 @@ def budgets(arguments):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    writers = {"tables": tables, "chains": chains, "budgets": budgets}
+    writers = {"tables": tables, "chains": chains, "routes": routes, "latency": latency, "budgets": budgets}
     for name in writers:
         command = commands.add_parser(name)
         command.add_argument("source")
