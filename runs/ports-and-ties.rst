@@ -1,5 +1,5 @@
 Slice ports, ties and the top's electrical check (runs R3 to R4, T4 to T8, S4 to S7)
-===================================================================================
+====================================================================================
 
 Cause
 -----
