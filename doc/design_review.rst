@@ -435,7 +435,7 @@ testbenches, placement and the mutants, and were reviewed the same way.
        1.9:1 to 2.1:1 and each level to its die area goal.
      - floorplan check (``make check-floorplan-case`` fails on a 1.44:1
        case), top routing (T11, T12)
-     - fixed (T11)
+     - fixed (T11 to T14)
    * - Every slice input had a minimum input delay of 0 against the mean
        clock arrival, so hold repair put delay cells behind each lane pin:
        4,007 of the slice's 10,581 delay cells stood behind its input pins
@@ -443,10 +443,10 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - serious
      - Minimum delays from the routed top at FF less 10 ps (``make
        slice-budgets``): 20 ps on the lanes, up to 75 ps on the reset.
-       1,653 of 8,584 delay cells then stand behind input pins (R6).
+       2,116 of 8,524 delay cells then stand behind input pins (R7).
      - flat timing at FF with extracted parasitics (``make flat-timing``),
        sign-off slack of both levels
-     - fixed (R6, T12)
+     - fixed (R7, T14: flat hold +5.45 ps; slice sign-off S14 passes)
    * - Across the wider top the routed clock tree came out with its
        registers 69.5 ps apart at SS, and 53 port registers of the header
        buffer more than 5% of the period from the mean (T11), where the
@@ -454,6 +454,7 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - serious
      - The tree is built on estimates that follow the extraction rules, and
        the routed tree is evened out again before filling.
-     - ``make metrics-walker-clock``, sign-off clocks
-     - see T12
+     - ``make metrics-walker-clock``, sign-off clocks (S15)
+     - fixed (T12 to T14: registers 35.6 ps apart, port registers within
+       13.5 ps of the mean)
 

@@ -189,23 +189,24 @@ row under the top strip. Its width and height follow from the slice:
    * - top width
      - 1.08 + 45 (west column) + 4 x slice width + 3 x 10 (channels) + 80
        (east column) + 1.08, each part on the 0.054 um site grid
-     - 549.40
+     - 548.96
    * - top height
      - 1.08 + 5.4 (row band) + slice height + 2 (halo) + 90 (strip) +
        1.08, on the 0.27 um row grid
      - 276.21
    * - slice width
      - (cells + macros) / 54.5% / core height + 2 x 1.08
-     - 98.01
+     - 97.90
    * - slice height
      - 646 rows x 0.27 + 2 x 1.08
      - 176.58
 
-The slice's area is fixed by its netlist at 56% utilization (17,307 um2), so
+The slice's area is fixed by its netlist at 56% utilization (17,288 um2), so
 the outline's ratio is set by the slice's rows alone, and it is 2:1 at about
-177 um. 646 rows give a slice of 98.01 x 176.58 um and a die of 549.40 x
-276.21 um, 1.99:1 and 151,749 um2 against the goal of 152,000 um2 (run
-T11). The floorplan check holds the top to 1.9:1 to 2.1:1 and both levels to
+177 um. 646 rows give a slice of 97.90 x 176.58 um and a die of 548.96 x
+276.21 um, 1.99:1 and 151,630 um2 against the goal of 152,000 um2 (runs R7
+and T14; T11 had 98.01 and 549.40 um from a netlist of slightly more
+area). The floorplan check holds the top to 1.9:1 to 2.1:1 and both levels to
 their die area goals. The plan's outline was 580 x 290 um, and at RTL freeze
 the slice kept the plan's 822 rows, which gave a slice of 77.49 x 224.10 um
 and a die of 467.32 x 323.73 um (1.44:1, run T7).
@@ -252,15 +253,16 @@ the channels for the others. ``doc/bus_plan.rst`` gives the channels' routes
 and latencies.
 
 The slice's clock enters at the middle of its north edge and reaches 11,921
-register clock pins through 577 buffers in 8 levels. Routed and extracted
-(run R1 in runs/), the mean insertion delay is 232 ps at SS and 144 ps at FF,
-the skew between registers is 27 ps, and every one of the 3,322 port
-registers is within 15 ps of the mean. Each lane input carries about 45 ps of
-hold delay inside the slice, because its minimum input delay is 0 against
-the mean clock arrival. This costs about 9,100 delay cells and raises
-utilization from 58% after the clock tree to 61.5%. The views that the top
-uses are written from the routed slice, one corner at a time, and their
-clock-to-output at SS is about 330 ps from the clock pin.
+register clock pins. Routed and extracted (run R7), the insertion delay at
+SS is 192.0 to 212.0 ps (mean 202.3 ps), so registers are 20.0 ps apart, and
+every one of the 3,324 port registers is within 10.2 ps of the mean. Lane
+inputs take a minimum input delay of 20 ps (credits 10 ps) against the mean
+clock arrival, the earliest arrival in the routed top at FF less 10 ps
+(``runs/outline.rst``). With a minimum of 0 each lane input carried about
+45 ps of hold delay and 4,007 delay cells stood behind the input pins (R4);
+with the measured minima 2,116 of the slice's 8,524 delay cells stand there
+(R7). The views that the top uses are written from the routed slice, one
+corner at a time.
 
 Each scan chain shifts its input through unchanged: ``scan_out[k]`` equals
 ``scan_in[k]`` delayed by the chain's length. Chains 0 to 23 are the slices'
