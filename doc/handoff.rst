@@ -167,8 +167,42 @@ both parts to fail with exactly the lines of
 Runs
 ----
 
-The hand-off and the read-back were run at commit 8abd3c6 on the routed
-databases of run T10 (commit 13dc777), whose final reports give setup
+On the final layouts (R7 and T14, commit 2e4b603), CI's dry run C2 ran
+``make handoff handoff-readback handoff-readback-case`` in 311 s on a clean
+checkout. Both levels passed the read-back and the case failed as expected.
+The abstracts measure 97.90 x 176.58 um with 4,079 signal pins and 548.96 x
+276.21 um with 2,912, every pin on its side and layers. The slice read 67
+drivers without parasitics and the top 1,991, none of them with a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``dcc_slice``
+     - ``func``
+     - +21.61
+     - +8.29
+   * - ``dcc_slice``
+     - ``shift``
+     - +9313.75
+     - +8.59
+   * - ``dcc_walker``
+     - ``func``
+     - +10.94
+     - +2.51
+   * - ``dcc_walker``
+     - ``shift``
+     - +433.09
+     - +5.95
+
+The top's hold at FF reads +2.51 ps from the slice's shipped views, where
+flat timing of both netlists reads +5.45 ps.
+
+The first runs were at commit 8abd3c6 on the routed databases of run T10
+(commit 13dc777), whose final reports give setup
 +21.02 ps for the slice and +12.39 ps for the top. The commands were ``make
 handoff``, ``make handoff-readback`` and ``make handoff-readback-case``,
 one after the other, on a machine shared with other runs.
