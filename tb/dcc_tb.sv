@@ -1641,6 +1641,42 @@ module dcc_tb;
     finish_run(0);
   endtask
 
+  // Render writes on every edge to 64 blocks whose headers the tracker
+  // still holds, while a block of another line is rebuilt. Each hit takes
+  // the tracker's write port for an edge, so the new block's dispatch is
+  // written only after the run of writes, and its commit may arrive first.
+  // Each round starts the writes a different number of cycles after the
+  // new block's invalidation.
+  task automatic test_streak();
+    bit [35:0] late;
+
+    pct_flat = 0;
+    pct_4to1 = 100;
+    pct_2to1 = 0;
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    l2_in_order = 1;
+    start_walker(1, 64);
+    apb_write(RETIRE_TIME, 32'd255);
+    apb_write(WRITEOUT_AGE, 32'd65535);
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 0; n < 64; n++) begin
+        invalidate(0, block_at(0, 2 * round + 1, n));
+      end
+      wait_queues(4000);
+      cycles(90);
+      late = block_at(0, 2 * round + 2, 0);
+      invalidate(0, late);
+      cycles(2 * round + 2);
+      for (int n = 0; n < 64; n++) begin
+        render_write(block_at(0, 2 * round + 1, n));
+      end
+      wait_queues(4000);
+      cycles(300);
+    end
+    finish_run(0);
+  endtask
+
   task automatic run_test(string name);
     apb_presetn <= 1'b0;
     rst_n <= 1'b0;
@@ -1660,6 +1696,7 @@ module dcc_tb;
       "apb_reset": test_apb_reset();
       "descriptors": test_descriptors();
       "random": test_random();
+      "streak": test_streak();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();

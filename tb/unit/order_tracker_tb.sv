@@ -1321,6 +1321,43 @@ module order_tracker_tb;
     end
   endtask
 
+  // A snoop on every edge hits a committed block in the tracker and so
+  // holds its write port, while a block of another line is dispatched and
+  // reports. The first round commits the block and the second skips it,
+  // after which the block is snooped.
+  task automatic test_streak();
+    invalidate_pct = 0;
+    random_snoop_pct = 0;
+    retire_time <= 8'd250;
+    writeout_age <= 16'd3000;
+    for (int kind = 1; kind <= 2; kind++) begin
+      automatic logic [29:0] line = 30'h00f0_0000 + 30'(2 * kind);
+      automatic logic [35:0] late = {line + 30'd1, 6'd0};
+      automatic int start = edge_n;
+      automatic int streak;
+      for (int n = 0; n < 62; n++) begin
+        automatic logic [35:0] a = {line, 6'(n)};
+        force_finish[a] = start + 40 + 2 * n;
+        force_kind[a] = 1;
+        seq_queue.push_back(a);
+      end
+      settle(220);
+      streak = edge_n + 2;
+      for (int n = 0; n < 62; n++) begin
+        snoop_at[streak + n] = {line, 6'(n)};
+      end
+      settle_to(streak + 2);
+      force_finish[late] = streak + 40;
+      force_kind[late] = kind;
+      seq_queue.push_back(late);
+      settle_to(streak + 70);
+      if (kind == 2) begin
+        snoop_at[edge_n + 2] = late;
+      end
+      settle(300);
+    end
+  endtask
+
   task automatic test_flush();
     make_lines(20, 30'h0060_0000);
     random_snoop_pct = 5;
@@ -1371,6 +1408,7 @@ module order_tracker_tb;
       "hits": test_hits();
       "sendsnoop": test_sendsnoop();
       "lookups": test_lookups();
+      "streak": test_streak();
       default: fail({"unknown test ", test_name});
     endcase
     finish_with_flush();
