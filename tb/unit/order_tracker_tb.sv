@@ -1323,14 +1323,14 @@ module order_tracker_tb;
 
   // A snoop on every edge hits a committed block in the tracker and so
   // holds its write port, while a block of another line is dispatched and
-  // reports. The first round commits the block and the second skips it,
-  // after which the block is snooped.
-  task automatic test_streak();
+  // reports. Kind 1 commits the block; kind 2 skips it, and the block is
+  // snooped afterwards.
+  task automatic test_streak(int kind);
     invalidate_pct = 0;
     random_snoop_pct = 0;
     retire_time <= 8'd250;
     writeout_age <= 16'd3000;
-    for (int kind = 1; kind <= 2; kind++) begin
+    begin
       automatic logic [29:0] line = 30'h00f0_0000 + 30'(2 * kind);
       automatic logic [35:0] late = {line + 30'd1, 6'd0};
       automatic int start = edge_n;
@@ -1408,7 +1408,8 @@ module order_tracker_tb;
       "hits": test_hits();
       "sendsnoop": test_sendsnoop();
       "lookups": test_lookups();
-      "streak": test_streak();
+      "streak": test_streak(1);
+      "streak_skip": test_streak(2);
       default: fail({"unknown test ", test_name});
     endcase
     finish_with_flush();
