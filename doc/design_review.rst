@@ -295,9 +295,10 @@ testbenches, placement and the mutants, and were reviewed the same way.
    * - The pipeline model describes the plan's direct-mapped buffer, not the
        32 records, so its buffer findings are checked by simulation only.
      - minor
-     - None yet. The model should be brought to the records.
-     - none
-     - open
+     - The model follows the 32 records as built, in five configurations
+       (``runs/model.rst``).
+     - ``make model`` (snoop_pipeline, run MC2)
+     - fixed (MC2)
    * - A stream of snoops to blocks of one header line that are not pending
        can hold that line's header send for as long as the stream lasts, and
        snoops alternating between two records of one bank every cycle hold
@@ -457,4 +458,17 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - ``make metrics-walker-clock``, sign-off clocks (S15)
      - fixed (T12 to T14: registers 35.6 ps apart, port registers within
        13.5 ps of the mean)
+   * - Snoop hits in the tracker take its one write port ahead of a
+       dispatch, so hits on every edge can hold a dispatch's write until
+       after the slice has reported. The commit is then lost and its header
+       never written (compressed data under header 0), or a skipped block
+       stays busy with an id left in the cancel list.
+     - serious
+     - None yet: the RTL is unchanged. A fix must hold the slice's report,
+       or the hits, until the dispatch is written, and is the next RTL
+       change.
+     - ``make model`` (pipeline_streak, MC2), ``make listed-misses``
+       (unit-tracker-streak, unit-tracker-streak_skip, bench
+       ``+test=streak``)
+     - open, listed as ``tracker_streak``
 

@@ -599,7 +599,7 @@ Model checking
 
 The rebuild ordering rules are model-checked with two Murphi models in
 ``model/``, run by ``make model`` with the rumur checker, outside CI. Each run
-must finish within 300 s. The target fails on a failed property, an
+must finish within 600 s. The target fails on a failed property, an
 unreached cover point or a time-out, and it also seeds each known fault back
 into the models and fails unless the checker finds it.
 
@@ -618,45 +618,59 @@ halved beat counts, a queue of 2 and a retry buffer of 1, and at most 3
 render writes a run. It has no time, no surfaces, counters, APB or resets,
 and one flush a run.
 
-``snoop_pipeline.m`` models the snoop, report, tracker, lookup, merge,
-write-out and send pipelines cycle by cycle, with two blocks of one line in
-two slices, one tracker entry, 2 write-out slots and 1 header credit. It
-checks that a snoop at E is answered hit exactly when its block was committed
-at or before E + 1 with its header pending and with the committed code, that
-every later commit is blocked, that no handed-over header is written and no
-header is lost or written twice, that the reserve holds, and that the
-pipeline drains within 40 cycles once inputs stop. It models the plan's
-direct-mapped buffer (tag flip-flops, one SRAM row and its flop copy), not the
-32 records that replaced it, so its findings on the row copy do not apply to
-the RTL and the records are checked by simulation only. It leaves out the
-8-cycle retire rule, the header-after-last-beat timing, the retry buffer,
-flushes, the dirty queue and reads, and is run in two configurations (with
-duplicate pops and skips, and with a foreign line) whose combination is not
-checked.
+``snoop_pipeline.m`` follows ``order_tracker``, ``tracker_blocks``,
+``cancel_list``, ``header_buffer`` and ``header_order`` cycle by cycle, with
+the 32 header records as built: the snoop stages, the slices' reports, the
+tracker's entries and shared write port, the lookup, retire and merge, each
+SRAM bank's users, the send and the credits. It checks the snoop answers,
+that no handed-over header is written and none is lost or written twice,
+that the reserve holds, and that the pipeline drains once inputs stop. It
+runs in five configurations of 1 to 2 lines, 1 to 2 blocks a line, one
+entry, 1 to 2 records and 1 to 2 header credits, with at most 3 lookups and
+3 snoops where there are two blocks or two lines. It leaves out time (the
+age, retire and commit timers become events at any edge, so the
+header-after-last-beat rule is not checked), flushes, resets, everything
+ahead of the lookup port, and more than one slice report an edge.
+``runs/model.rst`` gives the runs (MC2) and the reductions.
+
+In its passing runs a slice reports only after the tracker has written the
+block's dispatch. A sixth run, ``pipeline_streak``, drops that assumption
+and finds a fault of the RTL that ``make model`` keeps as an expected
+counterexample: snoop hits in the tracker take its one write port ahead of a
+dispatch, and hits on every edge can hold the dispatch's write until after
+the slice has reported. A commit is then lost and its header never written,
+so memory holds compressed data under header 0, and a skipped block stays
+busy with an id left in the cancel list. Three directed cases reproduce it
+and fail on the RTL (``make listed-misses``), and it stands in
+``signoff/pending`` as ``tracker_streak``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (MC2)
      - States
-     - Rules fired
      - Check time
    * - messages, 1 tracker entry
      - 883,062
-     - 3.0 M
-     - 25 s
+     - 20 s
    * - messages, 2 tracker entries
      - 1,712,778
-     - 6.2 M
-     - 56 s
-   * - pipeline, pops and skips
-     - 1,991,504
-     - 18.6 M
-     - 142 s
+     - 42 s
+   * - pipeline, one block
+     - 65,286
+     - 7 s
    * - pipeline, foreign line
-     - 2,619,647
-     - 23.5 M
-     - 179 s
+     - 1,241,365
+     - 184 s
+   * - pipeline, two blocks of a line
+     - 3,680,566
+     - 366 s
+   * - pipeline, two lines
+     - 2,766,005
+     - 266 s
+   * - pipeline, two records
+     - 3,954,377
+     - 177 s
 
 The models' counterexamples gave these rules, each now part of the units'
 sections above or of the RTL: a hit on a header write already sent clears

@@ -386,6 +386,12 @@ Sign-off runs
      - hold in shift mode -11.8 ps and 21 lane outputs over the slew limit
        (``outline.rst``); the other 24 checks pass, gatesim 22 of 22, drc,
        lvs, ir
+   * - MC2
+     - 05c7446
+     - ``make model``, the pipeline model of the 32 records
+     - every run passes and every seeded fault is found; the run without
+       the report-after-write assumption finds a lost header, which three
+       directed cases reproduce on the RTL (``model.rst``)
    * - M4, M5
      - 79f09cf
      - ``--only bench,mutants`` on the slice and the top
