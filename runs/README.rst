@@ -296,6 +296,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``outline.rst``
+   * - T15
+     - 57f504c with a lone port buffer held, not kept
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +34.55
+     - 0
+     - -0.40
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``outline.rst``
 
 Sign-off runs
 -------------

@@ -188,3 +188,36 @@ are placed: T13 and T14 hold all 5,085.
 
 Not run here: the signoff command's clock check on these layouts, which
 runs in the whole sign-off run.
+
+The top's port buffer on apb_presetn
+------------------------------------
+
+The whole sign-off run of the top on T14 (S15, part of F1) failed one item
+of the electrical check::
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_presetn
+
+Placement's repair had put a buffer (``rebuffer12061``) alone on the port,
+so ``flow/dcc_walker/place_ports.tcl`` took it for the port buffer and added
+none, and repair in the next step took it out again. T15 held such a lone
+buffer with the port: the port kept its buffer and the top routed with 0
+violations (setup +34.55 ps), but flat timing then read hold -0.40 ps at FF
+on a scan path of the APB slave (``prdata_q[8]`` to ``prdata_q[25]``), so
+the change was not kept, and the flow is T14's. The miss stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - T14
+     - T15 (lone port buffer held)
+   * - port buffer on ``apb_presetn``
+     - none
+     - ``rebuffer12061``, held
+   * - flow setup / hold, ps
+     - +17.06 / +5.45
+     - +34.55 / -0.40
+   * - flat timing setup / hold, ps
+     - +2.90 / +5.45
+     - +22.72 / -0.40
