@@ -425,8 +425,8 @@ testbenches, placement and the mutants, and were reviewed the same way.
        broke the kit's V6 spacing (64,376 markers).
      - serious
      - Every connection through V6 takes a 0.078 um cut pitch.
-     - sign-off drc (S9)
-     - fixed in T10, DRC not read again
+     - sign-off drc (S9, S15)
+     - fixed (S15 passes drc on T14)
    * - The outline was 1.44:1 (467.32 x 323.73 um), where the requirements
        give about 2:1, because the slice kept the plan's 822 rows when its
        cells halved.

@@ -397,6 +397,29 @@ Sign-off runs
      - hold in shift mode -11.8 ps and 21 lane outputs over the slew limit
        (``outline.rst``); the other 24 checks pass, gatesim 22 of 22, drc,
        lvs, ir
+   * - F1
+     - 2e4b603
+     - ``make signoff`` on a clean checkout: flow, slice sign-off (S14), top
+       sign-off (S15), own checks; 147 min
+     - flow 801 s, the layouts of R7 and T14 bit for bit; S14 SIGNOFF PASS;
+       S15 SIGNOFF FAIL on electrical alone; all 17 own checks pass
+   * - S14
+     - 2e4b603
+     - ``signoff run --record`` in full on R7, in F1, 22 min
+     - SIGNOFF PASS, 28 checks (setup +23.5 ps, hold +7.3 ps, gate-level
+       runs 22 of 22, drc, lvs, ir, clocks); ``runs/signoff.csv``
+   * - S15
+     - 2e4b603
+     - ``signoff run --record -j 6`` in full on T14, in F1, 110 min,
+       patience 3
+     - SIGNOFF FAIL: 28 checks pass (setup +13.5 ps, hold +5.1 ps, static
+       drop 0.87%, drc with no V6 marker, clocks, crossings, gatesim 22 of
+       22); electrical fails on ``apb_presetn`` without a port buffer
+       (``outline.rst``); ``runs/signoff.csv``
+   * - C2
+     - 2e4b603
+     - CI's steps on a clean checkout with an empty home
+     - 15 of 15 steps pass in 32 min, beside F1
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records

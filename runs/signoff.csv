@@ -8,15 +8,41 @@ dcc_slice,bench_snoop_latency_max,4
 dcc_slice,bench_snoop_latency_min,4
 dcc_slice,bench_west_latency_max,6
 dcc_slice,bench_west_latency_min,6
-dcc_slice,cell_area_um2,7670.39
-dcc_slice,core_area_um2,16718.7
-dcc_slice,die_area_um2,17365.5
+dcc_slice,cell_area_um2,7497.56
+dcc_slice,core_area_um2,16699.3
+dcc_slice,die_area_um2,17287.5
 dcc_slice,excepted_endpoints,0
 dcc_slice,exceptions,2
-dcc_slice,hold_slack_ns,0.003473
+dcc_slice,hold_slack_ns,0.0073
 dcc_slice,period_ns,0.709
-dcc_slice,power_mw,70.5061
-dcc_slice,setup_slack_ns,0.025935
-dcc_slice,synth_cells,34832
+dcc_slice,power_mw,70.7221
+dcc_slice,setup_slack_ns,0.023451
+dcc_slice,synth_cells,34660
 dcc_slice,timed_endpoints,53064
-dcc_slice,wire_length_um,377149
+dcc_slice,wire_length_um,426633
+dcc_walker,bench_cycles_per_block,2.018
+dcc_walker,bench_east_latency_max,6
+dcc_walker,bench_east_latency_min,6
+dcc_walker,bench_lanes,8
+dcc_walker,bench_scattered_cycles_per_block,12.028
+dcc_walker,bench_snoop_latency_max,4
+dcc_walker,bench_snoop_latency_min,4
+dcc_walker,bench_west_latency_max,6
+dcc_walker,bench_west_latency_min,6
+dcc_walker,cell_area_um2,18019.2
+dcc_walker,core_area_um2,149852
+dcc_walker,die_area_um2,151629
+dcc_walker,east_latency_spread,0
+dcc_walker,encode_rate,0.99108
+dcc_walker,excepted_endpoints,332
+dcc_walker,exceptions,8
+dcc_walker,hold_slack_ns,0.005125
+dcc_walker,max_delays_ns,0.709
+dcc_walker,period_ns,0.709
+dcc_walker,power_mw,356.325
+dcc_walker,setup_slack_ns,0.013503
+dcc_walker,snoop_latency_spread,0
+dcc_walker,synth_cells,98829
+dcc_walker,timed_endpoints,100078
+dcc_walker,west_latency_spread,0
+dcc_walker,wire_length_um,1.49765e+06
