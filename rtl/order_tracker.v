@@ -505,6 +505,19 @@ module order_tracker
   wire        allocate_fire = dispatch_fire & ~view_tracked;
   wire [4:0]  dispatch_index = view_tracked ? view_index : view_free_index;
 
+  // Tracker hits on consecutive edges can hold a dispatch write until the
+  // block's own report is received. The write is then dropped, because the
+  // report already sets the block's state.
+  reg  [3:0]  dispatch_reports;
+
+  always @(*) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      dispatch_reports[k] = report_valid[k] & (report_id[11*k +: 11] == dispatch_id);
+    end
+  end
+
+  wire        dispatch_reported = |dispatch_reports;
+
   reg         response_valid;
   reg  [1:0]  response_kind;
   reg  [10:0] response_id;
@@ -534,7 +547,7 @@ module order_tracker
       hurry <= lookup_busy & ~view_tracked & ~view_free;
       allocating <= allocate_fire;
       allocating_onehot <= {32{allocate_fire}} & (32'd1 << view_free_index);
-      dispatch_valid <= dispatch_fire | (dispatch_valid & snoop_clears);
+      dispatch_valid <= dispatch_fire | (dispatch_valid & snoop_clears & ~dispatch_reported);
       dispatch_fresh <= dispatch_fire;
       if (~dispatch_valid) begin
         dispatch_id <= {dispatch_index, lookup_addr[5:0]};
@@ -572,8 +585,9 @@ module order_tracker
   // counts in its entry from then on.
   wire [31:0] dispatch_entries = {32{dispatch_valid}} & dispatch_row;
   wire [31:0] dispatch_counted = {32{dispatch_fresh}} & dispatch_entries;
+  wire [31:0] dispatch_write = {32{~dispatch_reported}} & dispatch_entries;
   wire [63:0] snoop_column_3 = 64'd1 << snoop_addr_3[5:0];
-  wire [31:0] write_row = snoop_clears ? snoop_entries_3 : dispatch_entries;
+  wire [31:0] write_row = snoop_clears ? snoop_entries_3 : dispatch_write;
   wire [63:0] write_column = snoop_clears ? snoop_column_3 : (64'd1 << dispatch_id[5:0]);
   wire [5:0]  write_block = snoop_clears ? snoop_addr_3[5:0] : dispatch_id[5:0];
 
