@@ -30,7 +30,7 @@ clean:
 	rm -rf build/flow build/signoff
 
 # unit testbenches, outside CI
-UNIT_TRACKER_TESTS = offsets duplicate random bank credits flush cancel reserve reset sends stream hits sendsnoop lookups
+UNIT_TRACKER_TESTS = offsets duplicate random bank credits flush cancel reserve reset sends stream hits sendsnoop lookups streak streak_skip
 
 .PHONY: unit unit-encoder unit-slice unit-tracker
 

@@ -3,7 +3,7 @@ threads := 4
 limit := 600
 
 messages_faults := 1 2 3 4 5 6 7
-pipeline_faults := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+pipeline_faults := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
 fault_runs := $(addprefix messages_fault,$(messages_faults)) $(addprefix pipeline_fault,$(pipeline_faults))
 
 .PHONY: model messages pipeline faults pipeline_block pipeline_foreign pipeline_line pipeline_lines pipeline_records pipeline_streak
@@ -31,6 +31,9 @@ lines := $(call set,LINE_COUNT,2) $(call set,NIBBLE_COUNT,1) $(call set,FOREIGN_
 records := $(lines) $(call set,RECORD_COUNT,2) $(call set,HEADER_CREDITS,2) $(call set,DRAIN_CHECK,false) \
   $(call unreached,merge refused for want of a record)
 streak := $(foreign) $(call set,REPORT_AFTER_WRITE,false)
+
+# a report overtakes its dispatch write only in the streak configuration
+written := $(call unreached,report ahead of its dispatch write)
 
 # $(1) model, $(2) run name, $(3) sed script for the constants
 define generate
@@ -66,12 +69,12 @@ messages:
 pipeline: pipeline_block pipeline_foreign pipeline_line pipeline_lines pipeline_records pipeline_streak
 
 pipeline_block pipeline_foreign pipeline_line pipeline_lines pipeline_records:
-	$(call check,snoop_pipeline,$@,$($(@:pipeline_%=%)))
+	$(call check,snoop_pipeline,$@,$($(@:pipeline_%=%)) $(written))
 
 # Tracker hits on every edge hold the dispatch write back until its rebuild
-# has reported. The run must keep finding that counterexample.
+# has reported, and the write gives way to the report.
 pipeline_streak:
-	$(call expect_failure,snoop_pipeline,$@,$(streak),report for a block not in flight)
+	$(call check,snoop_pipeline,$@,$(streak))
 
 faults:
 	$(MAKE) --no-print-directory -j4 -Otarget threads=1 $(fault_runs)
@@ -82,7 +85,7 @@ messages_fault%:
 # Each seeded fault runs in a configuration that reaches it. A merge into a
 # waiting or sent record needs a second block of the line but no snoop.
 joins := $(line) $(call set,RECORD_COUNT,2) $(call set,SNOOP_LIMIT,1) $(call set,DRAIN_CHECK,false)
-fault_config = $(if $(filter 5 11,$(1)),$(joins),$(if $(filter 8,$(1)),$(line),$(if $(filter 16,$(1)),$(records),$(block))))
+fault_config = $(if $(filter 5 11,$(1)),$(joins),$(if $(filter 8,$(1)),$(line),$(if $(filter 16,$(1)),$(records),$(if $(filter 17,$(1)),$(streak),$(block)))))
 
 pipeline_fault%:
 	$(call expect_failure,snoop_pipeline,$@,$(call fault_config,$*) s/^  FAULT: 0;/  FAULT: $*;/,$(failed))

@@ -21,7 +21,8 @@ const
 
   -- A slice reports only after the tracker has written its dispatch. A
   -- rebuild takes tens of cycles, so only that many tracker hits in a row
-  -- can hold the write back; false lets them.
+  -- can hold the write back. false lets a report overtake the write, which
+  -- then gives way to it, and leaves the runs larger.
   REPORT_AFTER_WRITE: true;
 
   -- lookups and own snoops in one run, 0 for no limit
@@ -45,6 +46,7 @@ const
   --   14 tracker ignores the snoop ahead on the same block
   --   15 snoop of a block in flight records no cancel
   --   16 write-out beside a hit on a buffered record
+  --   17 dispatch write kept after its block's report
   FAULT: 0;
 
   BLOCK_COUNT: LINE_COUNT * NIBBLE_COUNT;
@@ -601,6 +603,8 @@ var o: machine;
     clear_leave: boolean;
     clear_free: boolean;
 
+    write_waiting: boolean;
+    dispatch_reported: boolean;
     write_valid: boolean;
     write_foreign: boolean;
     write_entry: entry_index;
@@ -697,6 +701,7 @@ begin
       received_quarter[x][y] := false;
     endfor;
   endfor;
+  dispatch_reported := false;
   for x: block_index do
     if o.received[x].kind != no_report then
       e := o.received[x].entry;
@@ -706,7 +711,15 @@ begin
       endif;
       assert o.entries[e].valid "report for an entry that is not valid";
       assert o.entries[e].line = line_of(x) "report for a block of another line";
-      assert o.entries[e].state[nibble_of(x)] = busy "report for a block not in flight";
+      write_waiting := false;
+      if dispatch_entry(o, e) then
+        if nibble_of(o.dispatch.block) = nibble_of(x) then
+          write_waiting := true;
+          dispatch_reported := FAULT != 17;
+          cover "report ahead of its dispatch write" true;
+        endif;
+      endif;
+      assert o.entries[e].state[nibble_of(x)] = busy | write_waiting "report for a block not in flight";
       report_count[e] := report_count[e] + 1;
       if o.received[x].kind = commit then
         commit_entry[e] := true;
@@ -788,7 +801,8 @@ begin
     endif;
   endif;
 
-  -- tracker write port: a snoop's clear goes ahead of a dispatch
+  -- tracker write port: a snoop's clear goes ahead of a dispatch, and a
+  -- dispatch whose report has arrived is not written
 
   write_valid := false;
   write_foreign := false;
@@ -804,7 +818,7 @@ begin
     if o.dispatch.valid then
       cover "dispatch write held by a tracker hit" true;
     endif;
-  elsif o.dispatch.valid then
+  elsif o.dispatch.valid & !dispatch_reported then
     write_valid := true;
     write_entry := o.dispatch.entry;
     write_nibble := nibble_of(o.dispatch.block);
@@ -1477,7 +1491,7 @@ begin
     undefine m.response.entry;
   endif;
 
-  m.dispatch.valid := fire | (o.dispatch.valid & tracker_hit);
+  m.dispatch.valid := fire | (o.dispatch.valid & tracker_hit & !dispatch_reported);
   m.dispatch.fresh := fire;
   if fire then
     m.dispatch.block := o.lookup.block;
