@@ -344,7 +344,13 @@ order_tracker
    32 entries, each one header line ({address[35:6], header line address})
    with a 2-bit state for each of its 64 blocks: idle, in flight, committed
    2:1 and committed 4:1. A lookup's dispatch answer sets in flight, a commit
-   report sets committed and a skip or drop report sets idle. A snoop that
+   report sets committed and a skip or drop report sets idle. The tracker
+   has one write port for block states, and a snoop's clear takes it ahead
+   of a dispatch, so the dispatch is written at the first edge without a
+   tracker hit. Hits on every edge can hold it back until the block's own
+   report is received. The dispatch is then not written, because the report
+   already sets the block's state, and a snoop in that window treats the
+   block as in flight as it does while the write waits. A snoop that
    finds the block committed sets it idle, because the render backend then
    owns the header. A snoop that finds the block in flight enters its rebuild
    id in a 16-entry cancel list, which the id leaves when its slice reports
@@ -625,7 +631,7 @@ tracker's entries and shared write port, the lookup, retire and merge, each
 SRAM bank's users, the send and the credits. It checks the snoop answers,
 that no handed-over header is written and none is lost or written twice,
 that the reserve holds, and that the pipeline drains once inputs stop. It
-runs in five configurations of 1 to 2 lines, 1 to 2 blocks a line, one
+runs in six configurations of 1 to 2 lines, 1 to 2 blocks a line, one
 entry, 1 to 2 records and 1 to 2 header credits, with at most 3 lookups and
 3 snoops where there are two blocks or two lines. It leaves out time (the
 age, retire and commit timers become events at any edge, so the
@@ -633,16 +639,18 @@ header-after-last-beat rule is not checked), flushes, resets, everything
 ahead of the lookup port, and more than one slice report an edge.
 ``runs/model.rst`` gives the runs (MC2) and the reductions.
 
-In its passing runs a slice reports only after the tracker has written the
-block's dispatch. A sixth run, ``pipeline_streak``, drops that assumption
-and finds a fault of the RTL that ``make model`` keeps as an expected
-counterexample: snoop hits in the tracker take its one write port ahead of a
-dispatch, and hits on every edge can hold the dispatch's write until after
-the slice has reported. A commit is then lost and its header never written,
-so memory holds compressed data under header 0, and a skipped block stays
-busy with an id left in the cancel list. Three directed cases reproduce it
-and fail on the RTL (``make listed-misses``), and it stands in
-``signoff/pending`` as ``tracker_streak``.
+In five of the runs a slice reports only after the tracker has written the
+block's dispatch, which keeps them small. The sixth, ``pipeline_streak``, is
+the foreign-line configuration without that assumption, so snoop hits on
+every edge can hold a dispatch write until after the slice has reported. In
+MC2 it found that the held write then set the block busy again. A commit
+was lost and its header never written, which left compressed data under
+header 0, and a skipped block stayed busy with an id left in the cancel
+list. The tracker now drops a dispatch write once the block's report is
+received (see order_tracker), and the old behaviour is kept as a seeded
+fault that the run must find. The directed cases that reproduced it,
+``make unit-tracker-streak``, ``make unit-tracker-streak_skip`` and the top
+bench's ``+test=streak``, now pass.
 
 .. list-table::
    :header-rows: 1
@@ -672,6 +680,10 @@ and fail on the RTL (``make listed-misses``), and it stands in
      - 3,954,377
      - 177 s
 
+With the dropped write, ``pipeline_streak`` found no error in 1,386,770
+states and 386 s on two threads (``make -C model pipeline_streak threads=2
+limit=1500`` at commit c4dc903).
+
 The models' counterexamples gave these rules, each now part of the units'
 sections above or of the RTL: a hit on a header write already sent clears
 the block's bit, so a second snoop before the credit returns answers no hit;
@@ -682,8 +694,9 @@ edge; a snoop that found a block in flight records the cancel only if the
 block is still in flight when the change is made; a merge, write-out or send
 of a header line waits while a snoop of that line is in the pipeline; a
 lookup waits while a snoop of its block is in the pipeline and until the pop
-ahead of it on the same block is dispatched or dropped; and a retire does not
-start while a pop of that line is in its dispatch stage.
+ahead of it on the same block is dispatched or dropped; a retire does not
+start while a pop of that line is in its dispatch stage; and a dispatch write
+that its block's report overtakes is dropped.
 
 Verification
 ------------

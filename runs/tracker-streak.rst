@@ -1,0 +1,85 @@
+Tracker dispatch write overtaken by its report
+==============================================
+
+Cause
+-----
+
+The order tracker has one write port for its 2,048 block states. A snoop
+that hits a committed block takes it ahead of a dispatch, and the dispatch
+waits in its register (``dispatch_valid``) until an edge without a tracker
+hit. The pipeline model's ``pipeline_streak`` run (MC2, ``runs/model.rst``)
+showed that hits on every edge can hold the write until the slice has
+rebuilt the block and its report has been received. The report set the
+block committed or idle, and the late write then set it busy again. A
+commit was lost and its header never written, and a skipped block stayed
+busy, so a later snoop left its id in the cancel list.
+
+Fix
+---
+
+The tracker compares the dispatch's rebuild id with the four receive
+registers. When the block's own report is there, the dispatch is not
+written and ``dispatch_valid`` falls at that edge, because the report
+already sets the state that the write would have led to. Everything else
+the waiting dispatch does is unchanged. A snoop still treats the block as
+in flight, lookups still wait, and a retire still keeps the entry.
+
+No cycle count or port changes. A dispatch that is written before its
+report behaves as before, and that is every dispatch unless tracker hits
+come on every edge for as long as the rebuild takes. On such a run lookups
+resume at the edge after the report, where before they waited for the late
+write. The change adds four 11-bit comparators, an OR, 32 AND gates on the
+dispatch side of the write port's row select and one term of
+``dispatch_valid``. The comparison starts from the same receive registers as
+the snoop's late-commit comparison, which selects the port, and is shorter
+than it, so the write port's deepest path does not grow. This was reasoned
+from the RTL, and no synthesis or timing run was made for it.
+
+Runs
+----
+
+The runs below were made at commit 81dd242 (RTL) or c4dc903 (model), and
+the before column on an export of 57f504c, with the simulator and the
+checker limited to two threads. ``make unit`` now includes the two streak
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Command
+     - Before (57f504c)
+     - After
+   * - ``make unit-tracker-streak``
+     - fails: ``header of 03c0000c0 committed at edge 267 was lost``
+     - passes
+   * - ``make unit-tracker-streak_skip``
+     - fails: ``cancel list holds id 040 with no rebuild in flight``
+     - passes
+   * - ``make listed-miss-bench`` (top bench, ``+test=streak``)
+     - fails: ``flush accepted before the header of block 004000080,
+       committed at edge 1081, was written``
+     - ``BENCH PASS``, 256 snoop hits, 4 header writes
+   * - ``make unit unit-tracker-streak unit-tracker-streak_skip``
+     - 16 of 18 pass, the two streak cases fail
+     - 18 of 18 pass
+   * - ``make -C model pipeline_streak threads=2 limit=1500``
+     - counterexample, ``report for a block not in flight``
+     - no error, 1,386,770 states, 386 s
+   * - ``make -C model pipeline_fault17 threads=1``
+     - not run
+     - fault found: ``pipeline does not drain once inputs stop``
+
+Fault 17 puts the old write back. The model's report check now accepts a
+report whose block's dispatch is still waiting, so the fault shows as a
+block left busy or a lost header rather than as the report itself.
+
+Not done
+--------
+
+``make listed-misses`` now fails by design, because the three cases pass
+while ``signoff/pending`` still lists ``tracker_streak``. The row, the
+listed-misses target and its test case are to be removed with the merge.
+The top bench case is not among the sign-off bench runs in
+``designs/dcc_walker.json``. Both levels still need synthesis, layout and
+sign-off on the changed RTL.
