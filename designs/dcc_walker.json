@@ -85,6 +85,7 @@
    "+test=core_reset",
    "+test=apb_reset",
    "+test=descriptors",
+   "+test=streak",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ],

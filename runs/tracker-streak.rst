@@ -64,11 +64,27 @@ cases.
      - 16 of 18 pass, the two streak cases fail
      - 18 of 18 pass
    * - ``make -C model pipeline_streak threads=2 limit=1500``
-     - counterexample, ``report for a block not in flight``
+     - counterexample in MC2, ``report for a block not in flight``
      - no error, 1,386,770 states, 386 s
    * - ``make -C model pipeline_fault17 threads=1``
      - not run
      - fault found: ``pipeline does not drain once inputs stop``
+   * - the rest of ``make model``, as below
+     - MC2
+     - no error, each seeded fault found
+   * - ``signoff run signoff/dcc_walker.toml --only lock,design,bench``
+     - not run
+     - SIGNOFF PARTIAL with lock, design and bench passed, 16 of 16 bench
+       items with ``+test=streak`` in 176 s, the same bench figures as S14
+       (with ``designs/dcc_walker.json`` as committed beside this note)
+
+The rest of ``make model`` was run as ``make -k messages pipeline_block
+pipeline_foreign pipeline_line pipeline_lines pipeline_records threads=2
+limit=1500`` and then the 24 fault runs with ``-j2 threads=1 limit=1500``,
+47 min 19 s in all. The limit was raised because two threads were all the
+machine could spare. The longest run, ``pipeline_line``, took 725 s. Every
+configuration gave the same state count as in MC2, because with
+``REPORT_AFTER_WRITE`` true a report never meets a waiting dispatch.
 
 Fault 17 puts the old write back. The model's report check now accepts a
 report whose block's dispatch is still waiting, so the fault shows as a
@@ -77,9 +93,11 @@ block left busy or a lost header rather than as the report itself.
 Not done
 --------
 
-``make listed-misses`` now fails by design, because the three cases pass
-while ``signoff/pending`` still lists ``tracker_streak``. The row, the
-listed-misses target and its test case are to be removed with the merge.
-The top bench case is not among the sign-off bench runs in
-``designs/dcc_walker.json``. Both levels still need synthesis, layout and
-sign-off on the changed RTL.
+``make listed-misses`` now fails as it is meant to, with ``unit-tracker-streak
+passes, so tracker_streak must leave signoff/pending`` and five more lines,
+because ``signoff/pending`` still lists ``tracker_streak``. The row, the
+target and its test case are to be removed together. The top bench case is
+now one of the sign-off bench runs in ``designs/dcc_walker.json``, so the
+top's gate-level runs, coverage and mutants will run it too, and none of
+these has been run with it. The slice is unchanged, and the top still needs
+synthesis, layout and sign-off on the changed RTL.
