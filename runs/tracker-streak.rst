@@ -32,8 +32,17 @@ write. The change adds four 11-bit comparators, an OR, 32 AND gates on the
 dispatch side of the write port's row select and one term of
 ``dispatch_valid``. The comparison starts from the same receive registers as
 the snoop's late-commit comparison, which selects the port, and is shorter
-than it, so the write port's deepest path does not grow. This was reasoned
-from the RTL, and no synthesis or timing run was made for it.
+than it, so the write port's deepest path does not grow.
+
+No synthesis or timing run was made for it. A count of logic levels in
+simple gates agrees. Yosys read the tracker's sources (``read_slang``, top
+``order_tracker``), ran ``synth -flatten -noabc`` and ``abc -g
+AND,NAND,OR,NOR,XOR,XNOR,MUX``, and ``ltp -noff`` measured the
+combinational input cone of each net. ``write_row`` has 13 levels before
+and after, ``snoop_clears`` 13 and the new ``dispatch_reported`` 9. The
+module's longest path, from ``candidates`` into ``retire_index``, came out
+at 41 to 43 levels from run to run of either version, because abc's result
+varies, and it is untouched by the change.
 
 Runs
 ----
