@@ -34,7 +34,7 @@ dispatch side of the write port's row select and one term of
 the snoop's late-commit comparison, which selects the port, and is shorter
 than it, so the write port's deepest path does not grow.
 
-No synthesis or timing run was made for it. A count of logic levels in
+The flow's synthesis and timing were not run for it. A count of logic levels in
 simple gates agrees. Yosys read the tracker's sources (``read_slang``, top
 ``order_tracker``), ran ``synth -flatten -noabc`` and ``abc -g
 AND,NAND,OR,NOR,XOR,XNOR,MUX``, and ``ltp -noff`` measured the
