@@ -464,11 +464,10 @@ testbenches, placement and the mutants, and were reviewed the same way.
        never written (compressed data under header 0), or a skipped block
        stays busy with an id left in the cancel list.
      - serious
-     - None yet: the RTL is unchanged. A fix must hold the slice's report,
-       or the hits, until the dispatch is written, and is the next RTL
-       change.
-     - ``make model`` (pipeline_streak, MC2), ``make listed-misses``
-       (unit-tracker-streak, unit-tracker-streak_skip, bench
-       ``+test=streak``)
-     - open, listed as ``tracker_streak``
-
+     - A dispatch write still held by tracker hits when its block's report
+       arrives is dropped, since the report sets the block's state
+       (``runs/tracker-streak.rst``). No cycle count or port changes.
+     - ``make model`` (pipeline_streak), ``make unit`` (streak,
+       streak_skip), bench run ``streak``
+     - fixed in the RTL and its tests; the top's layout and sign-off not
+       yet run on it

@@ -102,10 +102,10 @@ block left busy or a lost header rather than as the report itself.
 Not done
 --------
 
-``make listed-misses`` now fails as it is meant to, with ``unit-tracker-streak
-passes, so tracker_streak must leave signoff/pending`` and five more lines,
-because ``signoff/pending`` still lists ``tracker_streak``. The row, the
-target and its test case are to be removed together. The top bench case is
+With the fix merged, the row ``tracker_streak`` left ``signoff/pending`` and
+``make listed-misses``, which held the three cases as listed misses, was
+retired with its bad case; the unit cases run in ``make unit`` and the bench
+case among the sign-off bench runs. The top bench case is
 now one of the sign-off bench runs in ``designs/dcc_walker.json``, so the
 top's gate-level runs, coverage and mutants will run it too, and none of
 these has been run with it. The slice is unchanged, and the top still needs

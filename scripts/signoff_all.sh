@@ -54,9 +54,6 @@ step equiv-slice "read_passes '^slice: exit 0 after [0-9]+ s$' 1" "make equiv-sl
 step equiv-walker "read_passes '^walker: exit 0 after [0-9]+ s$' 1" \
   "make equiv-walker EQUIV_SLICE_VIEWS=$PWD/build/flow/dcc_slice/final"
 step latency-check "read_passes '^PASS latency ' 1" "make latency-check"
-# A directed case that fails on the RTL passes here only as 'listed', which
-# shows as open.
-step listed-misses "read_passes '^listed: ' 1" "make listed-misses"
 
 # readers
 # Each prints one verdict and returns 0 only for a pass. It is given the
