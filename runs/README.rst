@@ -307,6 +307,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``outline.rst``
+   * - T16
+     - 1a45347 (the tracker fix), in CI's dry run C3
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +9.46
+     - 0
+     - +15.76
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``tracker-streak.rst``
 
 Sign-off runs
 -------------
@@ -420,6 +431,12 @@ Sign-off runs
      - 2e4b603
      - CI's steps on a clean checkout with an empty home
      - 15 of 15 steps pass in 32 min, beside F1
+   * - C3
+     - 1a45347
+     - CI's steps on a clean checkout with an empty home, the tracker fix
+     - 15 of 15 steps pass in 26 min: the top re-laid out (T16), flat
+       timing +9.46 / +8.90 ps, equivalence proved, bench 16 of 16 with
+       the streak run, mutants pass with survivors 103 and 106 as before
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records
