@@ -22,7 +22,10 @@ foreach port [all_inputs -no_clocks] {
       set buffered 1
     }
   }
+  # A repair buffer that stands alone on a port counts as its port buffer,
+  # so it is held too: later repair took the one on apb_presetn out (T14).
   if {$buffered} {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
     continue
   }
   set pin [$bterm getBBox]
