@@ -318,6 +318,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``tracker-streak.rst``
+   * - T17
+     - T16 with the lone port buffer held and hold repaired after the tree
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +2.69
+     - 0
+     - +18.72
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``outline.rst``
 
 Sign-off runs
 -------------
@@ -437,6 +448,12 @@ Sign-off runs
      - 15 of 15 steps pass in 26 min: the top re-laid out (T16), flat
        timing +9.46 / +8.90 ps, equivalence proved, bench 16 of 16 with
        the streak run, mutants pass with survivors 103 and 106 as before
+   * - Q1
+     - T17's sources
+     - ``signoff run --only slack,electrical -j 6`` on T17, 13 min
+     - slack passes (setup +19.5 ps, hold +14.7 ps); electrical passes
+       every item, ``apb_presetn`` buffered; only the pending row failed,
+       as nothing failed under it, so it was removed (``outline.rst``)
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records

@@ -202,9 +202,23 @@ so ``flow/dcc_walker/place_ports.tcl`` took it for the port buffer and added
 none, and repair in the next step took it out again. T15 held such a lone
 buffer with the port: the port kept its buffer and the top routed with 0
 violations (setup +34.55 ps), but flat timing then read hold -0.40 ps at FF
-on a scan path of the APB slave (``prdata_q[8]`` to ``prdata_q[25]``), so
-the change was not kept, and the flow is T14's. The miss stands in
-``signoff/pending``.
+on a scan hop of the APB registers in clock ``clk``
+(``u_apb_regs.counter[5].value[4]`` QN straight to the SI pin of
+``counter[0].value[4]``: launch clock 181.4 ps, capture clock 208.9 ps),
+so the change was not kept then.
+
+The tree is evened out after detailed routing (``tools/clock_repair.tcl``,
+``repair_clock_tree -max_skew 30``), after the last hold repair of the flow,
+so a hop whose registers the tree moves apart can lose the 20 ps margin
+that repair had given it; the flow's own final report read the same
+-0.40 ps. T17 keeps T15's held port buffer and repairs hold once more on
+the extracted routes after the tree is evened out (to 10 ps, the changed
+nets routed again, in the same hook). In that step the router's repair found
+3 ends under the 10 ps margin and put in 455 delay cells; the round's setup
+fell from +8.40 to +3.78 ps on the router's own extraction and was kept.
+The port keeps its buffer (``rebuffer5086``, BUFx4f), and sign-off's
+electrical check passes every item but the pending row, which was then
+removed.
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +226,28 @@ the change was not kept, and the flow is T14's. The miss stands in
    * - Top
      - T14
      - T15 (lone port buffer held)
+     - T17 (held, and hold repaired after the tree)
    * - port buffer on ``apb_presetn``
      - none
      - ``rebuffer12061``, held
+     - ``rebuffer5086``, held
    * - flow setup / hold, ps
      - +17.06 / +5.45
      - +34.55 / -0.40
+     - +2.69 / +18.72
    * - flat timing setup / hold, ps
      - +2.90 / +5.45
      - +22.72 / -0.40
+     - +2.69 / +8.90
+   * - sign-off slack setup / hold, ps
+     - +13.5 / +5.1 (S15)
+     - not run
+     - +19.5 / +14.7 (Q1, ``--only slack,electrical``)
+   * - sign-off electrical
+     - fails ``port_buffers`` (S15)
+     - not run
+     - passes; only the pending row itself failed, as it listed nothing (Q1)
+
+T17 is the fixed tracker RTL (1a45347) with the port rule of T15 and the
+hold step added, built with 8 threads; its flat hold figure is the slice's
+own scan hop (``pixels[84]``), as in T16.
