@@ -79,16 +79,15 @@ Measured routes
 ---------------
 
 The table gives the wire length and layers of every net at a slice pin in
-the routed top of run T14 (commit 2e4b603), as ``scripts/bus_routes.py``
+the routed top of run T17 (commit ca4593a), as ``scripts/bus_routes.py``
 reads them from its DEF (``make bus-routes``). A tied net joins a tie cell
 to one slice pin. This table and the one of latencies below are written to
-``doc/generated`` by ``make bus-plan-doc INTEGRATION_RUN="T14, commit
-2e4b603"``, which runs ``make bus-routes`` and ``make latency-check`` first
-(7 s in all).
+``doc/generated`` by ``make bus-plan-doc INTEGRATION_RUN="T17, commit
+ca4593a"``, which runs ``make bus-routes`` and ``make latency-check`` first.
 
 .. include:: generated/bus_routes.rst
 
-On T14 no slice-to-slice lane is longer than 10.3 um, and these nets stay
+On T17 no slice-to-slice lane is longer than 10.3 um, and these nets stay
 on M4 and M6, the layers of their pins. The channels between the slices are
 10.05 um wide (slice pitch 107.95 um less the slice width of 97.90 um).
 
@@ -96,8 +95,8 @@ Latency per slice
 -----------------
 
 The latencies are measured by the testbench's workload run in the simulator
-(``make latency-check``, seed 1, 2 s). The run names commit 1a623cf, the last
-to change the RTL, the bench or the models, which 2e4b603 holds unchanged.
+(``make latency-check``, seed 1). The run names commit 81dd242, the last
+to change the RTL, the bench or the models, which ca4593a holds unchanged.
 Edges are counted as the specification defines them, from the port edge to
 the slice's register file write (west), from the output queue read to the
 port edge (east), and from the snoop's port edge to the response (snoop).

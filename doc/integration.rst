@@ -10,10 +10,11 @@ test at the south edge. Signals are routed up to M7. M8 and M9 hold only the
 supply grid, and the M9 straps are the block's supply pins.
 
 Each figure below names the run that made it. The tables are generated
-from the final routed layout of both levels, run T14 (commit 2e4b603), by
+from the final routed layout of both levels, run T17 (commit ca4593a), by
 ``make integration-doc`` and ``make slice-budgets-doc`` (see `Rebuilding the
-figures`_), and each names T14 in its title. The die is 548.96 x 276.21 um,
-about 2:1, and each slice is 97.90 x 176.58 um (the slice's DEF in T14).
+figures`_), and each names T17 in its title. The die is 548.96 x 276.21 um,
+about 2:1, and each slice is 97.90 x 176.58 um (the slice's DEF in T17,
+the same as R7's).
 Power and IR drop come from earlier sign-off runs, named where they are
 given.
 
@@ -109,16 +110,16 @@ Because the budgets count from the mean arrival, the GPU's clock tree must
 treat each copy's ``clk`` pin as a sink whose insertion delay is the mean of
 the tables above. The tree must bring the block's mean arrival level with
 the registers of the crossbar, the combiner and the render backend that
-share its channels. On T14 the mean moves by 105 ps between SS and FF
-(298.1 and 193.2 ps), so any part of that change that the GPU's tree does
+share its channels. On T17 the mean moves by 104 ps between SS and FF
+(295.7 and 191.7 ps), so any part of that change that the GPU's tree does
 not follow at its neighbours' registers appears as skew, and comes out of
 the slack above. ``apb_pclk`` is handled the same way at 10 ns, where the
 budgets leave ample room.
 
 The port registers are the first registers behind each interface's inputs
 and the last ones before its outputs. Their spread from the mean is already
-in the slack above. On T14 the east interface's last registers come nearest
-the bound of the project's clock check, 13.5 ps from the mean at SS against
+in the slack above. On T17 the east interface's last registers come nearest
+the bound of the project's clock check, 10.6 ps from the mean at SS against
 5% of the period (35.45 ps).
 
 .. include:: generated/port_registers_slow.rst
@@ -150,14 +151,20 @@ the period, not from a measurement.
 
 .. include:: generated/slice_budgets.rst
 
-On T14 the snoop and dispatch arrive 2 and 9 ps past their budgets (461.9 ps
-against 460 ps and 414.2 ps against 405 ps, both at slice 0), and the write
-lanes' outputs must hold 8.1 ps longer than their minimum delay of 0 asks.
-Outputs keep a minimum delay of 0 because a negative one made hold repair
-load 21 lane outputs with delay cells beyond the slew limit (run S13). Flat
-timing across both levels covers all three. On T14 it gives +2.90 ps of
-setup at SS and +5.45 ps of hold at FF (``make flat-timing`` at commit
-2e4b603, 27 s).
+On T17 every input group arrives within its budget, but three output groups
+ask more of the slice than its budgets give. The write lanes' outputs need
+274.4 ps outside the slice at SS against a budget of 245 ps, and the scan
+outputs 354.8 ps against 315 ps. On T14 they needed 244.7 and 226.8 ps;
+T17 changed the top's placement (the held port buffer) and added hold repair
+after routing, and which of its changes moved these two groups has not been
+traced. The write lanes' and ``slot_free`` outputs must hold
+8.0 and 20.3 ps longer than their minimum delay of 0 asks. Outputs keep a
+minimum delay of 0 because a negative one made hold repair load 21 lane
+outputs with delay cells beyond the slew limit (run S13). The top is timed
+with the slices' own timing views of the routed slice, not with these
+budgets, and flat timing across both levels covers all of them: on T17 it
+gives +2.69 ps of setup at SS (in the order tracker) and +8.90 ps of hold
+at FF (``make flat-timing``, 25 s).
 
 Resets and start-up
 -------------------
@@ -328,7 +335,7 @@ Only the flip-flops of the two reset synchronizers are left out of the chains.
      - south-west, beside the APB port
 
 The lengths below are traced through the routed netlists of both levels of
-T14 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
+T17 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
 shift cycles, 19.86 us at 10 ns.
 
 .. include:: generated/scan_chains.rst
@@ -358,7 +365,7 @@ routing tracks for M4 to M7. Each copy needs a separate ``clk`` branch,
 balanced as described under `Clock`_, an ``rst_n`` shared with the channel
 ends of its slice pair, and a separate ``apb_psel``. Its 36 chains are
 separate from those of the other copies. The six copies cover 909,774 um2
-on T14 (6 x 151,629 um2).
+on T17 (6 x 151,629 um2).
 
 Open items
 ----------
@@ -401,8 +408,8 @@ Rebuilding the figures
 
 The tables are written from a routed layout of both levels with::
 
-   make integration-doc INTEGRATION_RUN="T14, commit 2e4b603"
-   make slice-budgets-doc INTEGRATION_RUN="T14, commit 2e4b603"
+   make integration-doc INTEGRATION_RUN="T17, commit ca4593a"
+   make slice-budgets-doc INTEGRATION_RUN="T17, commit ca4593a"
 
 where ``INTEGRATION_RUN`` names the run of the layout that is read. Each
 table carries it in its title and each fragment in its first line, and the
@@ -444,8 +451,8 @@ are not part of ``make ci``.
        ``constraints/dcc_slice.func.sdc``, ``signoff/dcc_slice.toml``
      - ``doc/generated/slice_budgets.rst``
 
-On T14 ``make integration-doc`` took 26 s and ``make slice-budgets-doc``
-14 s. Each script fails, and writes no table, on a missing input, an
+On T17 the three targets ``integration-doc``, ``slice-budgets-doc`` and
+``bus-plan-doc`` took 40 s together. Each script fails, and writes no table, on a missing input, an
 unparsed line, a port that belongs to no group or interface, or a budgeted
 port without both delays. ``scripts/doc_fragments.py`` also fails on a table
 of another run and on a table that no fragment takes. ``make
