@@ -454,6 +454,24 @@ Sign-off runs
      - slack passes (setup +19.5 ps, hold +14.7 ps); electrical passes
        every item, ``apb_presetn`` buffered; only the pending row failed,
        as nothing failed under it, so it was removed (``outline.rst``)
+   * - C4
+     - 87e7373
+     - CI's steps on a clean checkout with an empty home, beside F2
+     - 15 of 15 steps pass in 32 min (flow 622 s, hand-off 400 s, the top's
+       ``--only lock,design,bench,mutants,coverage`` 808 s)
+   * - S16
+     - 1cd95f4
+     - ``signoff run --record`` in full on the slice, in F2, 24 min
+     - SIGNOFF PASS, 28 checks; the slice's DEF is R7's bit for bit, and
+       the record in ``runs/signoff.csv`` did not change
+   * - V1
+     - 87e7373
+     - ``signoff run --release`` in full on the slice, on a clean checkout
+       whose slice was rebuilt from it (``make slice-final-views``), beside
+       F2's top run, 26 min
+     - SIGNOFF PASS, 29 checks with the record (setup +23.5 ps, hold
+       +7.3 ps, 70.7 mW, 17,288 um2); frozen, antenna, rebuilt, levels and
+       faults not applicable
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records
