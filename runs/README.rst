@@ -454,6 +454,30 @@ Sign-off runs
      - slack passes (setup +19.5 ps, hold +14.7 ps); electrical passes
        every item, ``apb_presetn`` buffered; only the pending row failed,
        as nothing failed under it, so it was removed (``outline.rst``)
+   * - F2
+     - 1cd95f4
+     - ``make signoff`` on a clean checkout: flow, slice sign-off (S16), top
+       sign-off (S17), own checks; 192 min
+     - flow 529 s, the DEFs of R7 and T17 bit for bit; S16 and S17 SIGNOFF
+       PASS; all 17 own checks pass (flat timing +2.69 / +8.90 ps, scan
+       shift 6 and 36 chains, reset 0 unknown, both proofs, latency 6, 6
+       and 4); ``runs/signoff.csv``
+   * - S17
+     - 1cd95f4
+     - ``signoff run --record -j 6`` in full on T17, in F2, 157 min,
+       patience 3
+     - SIGNOFF PASS, 29 checks: setup +19.5 ps, hold +14.7 ps, electrical
+       13 of 13 (``apb_presetn`` buffered), static drop 0.76%, drc 0 (no
+       V6 marker), lvs, gatesim 24 of 24, crossings 83, clocks (registers
+       29.6 ps apart, port registers within 17.4 ps), 356.6 mW; the
+       ``func`` audit of the clock and constraint checks ran from about
+       30 min into the run to its end; ``runs/signoff.csv``
+   * - H2
+     - 1cd95f4
+     - ``make handoff`` and ``make handoff-readback`` after F2 in its
+       checkout
+     - every view of both levels written; both levels read back (the top's
+       abstract 548.96 x 276.21 um, 2,912 signal pins); ``doc/handoff.rst``
    * - C4
      - 87e7373
      - CI's steps on a clean checkout with an empty home, beside F2
