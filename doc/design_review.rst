@@ -425,8 +425,8 @@ testbenches, placement and the mutants, and were reviewed the same way.
        broke the kit's V6 spacing (64,376 markers).
      - serious
      - Every connection through V6 takes a 0.078 um cut pitch.
-     - sign-off drc (S9, S15)
-     - fixed (S15 passes drc on T14)
+     - sign-off drc (S9, S15, S17)
+     - fixed (S15 on T14 and S17 on T17 pass drc)
    * - The outline was 1.44:1 (467.32 x 323.73 um), where the requirements
        give about 2:1, because the slice kept the plan's 822 rows when its
        cells halved.
@@ -447,7 +447,8 @@ testbenches, placement and the mutants, and were reviewed the same way.
        2,116 of 8,524 delay cells then stand behind input pins (R7).
      - flat timing at FF with extracted parasitics (``make flat-timing``),
        sign-off slack of both levels
-     - fixed (R7, T14: flat hold +5.45 ps; slice sign-off S14 passes)
+     - fixed (R7, T14: flat hold +5.45 ps; T17: +8.90 ps; slice sign-off
+       S14 and S16 pass)
    * - Across the wider top the routed clock tree came out with its
        registers 69.5 ps apart at SS, and 53 port registers of the header
        buffer more than 5% of the period from the mean (T11), where the
@@ -455,9 +456,9 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - serious
      - The tree is built on estimates that follow the extraction rules, and
        the routed tree is evened out again before filling.
-     - ``make metrics-walker-clock``, sign-off clocks (S15)
+     - ``make metrics-walker-clock``, sign-off clocks (S15, S17)
      - fixed (T12 to T14: registers 35.6 ps apart, port registers within
-       13.5 ps of the mean)
+       13.5 ps of the mean; T17: 21.5 ps and 10.6 ps)
    * - Snoop hits in the tracker take its one write port ahead of a
        dispatch, so hits on every edge can hold a dispatch's write until
        after the slice has reported. The commit is then lost and its header
@@ -469,5 +470,17 @@ testbenches, placement and the mutants, and were reviewed the same way.
        (``runs/tracker-streak.rst``). No cycle count or port changes.
      - ``make model`` (pipeline_streak), ``make unit`` (streak,
        streak_skip), bench run ``streak``
-     - fixed in the RTL and its tests; the top's layout and sign-off not
-       yet run on it
+     - fixed in the RTL and its tests; the top laid out on it (T16, T17)
+       and signed off in F2 (S17, gate-level runs 24 of 24 with the streak
+       run)
+   * - ``apb_presetn`` met the APB reset synchronizer with no port buffer:
+       placement's repair had put a lone buffer on the port, the port rule
+       took it for the port buffer, and later repair took it out (S15).
+       Holding it moved a scan hop of the APB registers to -0.40 ps of hold
+       once the routed tree was evened out (T15).
+     - serious
+     - A lone buffer on an input port is held as its port buffer, and hold
+       is repaired again on the extracted routes after the routed tree is
+       evened out (``runs/outline.rst``).
+     - sign-off electrical and slack (Q1, S17), ``make flat-timing``
+     - fixed (T17: ``rebuffer5086`` on the port, flat hold +8.90 ps)

@@ -167,12 +167,15 @@ both parts to fail with exactly the lines of
 Runs
 ----
 
-On the final layouts (R7 and T14, commit 2e4b603), CI's dry run C2 ran
-``make handoff handoff-readback handoff-readback-case`` in 311 s on a clean
-checkout. Both levels passed the read-back and the case failed as expected.
-The abstracts measure 97.90 x 176.58 um with 4,079 signal pins and 548.96 x
-276.21 um with 2,912, every pin on its side and layers. The slice read 67
-drivers without parasitics and the top 1,991, none of them with a load.
+On the final layouts (R7 and T17, commit 1cd95f4), ``make handoff`` and
+then ``make handoff-readback`` ran in F2's checkout once ``make signoff``
+had ended (run H2). Both levels passed the read-back. The abstracts measure
+97.90 x 176.58 um with 4,079 signal pins and 548.96 x 276.21 um with 2,912,
+every pin on its side and layers. The slice read 67 drivers without
+parasitics and the top 1,984, none of them with a load. The top's timing
+part took 157 s. CI's dry run C4 (87e7373) ran ``make handoff
+handoff-readback handoff-readback-case`` in 400 s on a clean checkout of the
+same layouts, and the case failed as expected.
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +194,18 @@ drivers without parasitics and the top 1,991, none of them with a load.
      - +8.59
    * - ``dcc_walker``
      - ``func``
-     - +10.94
-     - +2.51
+     - +3.94
+     - +14.30
    * - ``dcc_walker``
      - ``shift``
-     - +433.09
-     - +5.95
+     - +484.97
+     - +14.30
 
-The top's hold at FF reads +2.51 ps from the slice's shipped views, where
-flat timing of both netlists reads +5.45 ps.
+The top's setup at SS reads +3.94 ps from the slice's shipped views, where
+flat timing of both netlists reads +2.69 ps and sign-off +19.5 ps (S17);
+its hold at FF reads +14.30 ps, flat timing +8.90 ps and sign-off +14.7 ps.
+On T14 (C2, commit 2e4b603) the same read-back gave the top +10.94 / +2.51
+ps in ``func``.
 
 The first runs were at commit 8abd3c6 on the routed databases of run T10
 (commit 13dc777), whose final reports give setup

@@ -15,8 +15,8 @@ from the final routed layout of both levels, run T17 (commit ca4593a), by
 figures`_), and each names T17 in its title. The die is 548.96 x 276.21 um,
 about 2:1, and each slice is 97.90 x 176.58 um (the slice's DEF in T17,
 the same as R7's).
-Power and IR drop come from earlier sign-off runs, named where they are
-given.
+Power and IR drop come from the sign-off runs of F2 (S16 and S17, commit
+1cd95f4), on the same layouts.
 
 Outline and pins
 ----------------
@@ -288,23 +288,23 @@ the GPU's grid up to the M9 pins comes on top. Each level is held to 2% of
    * - Figure
      - Value
      - Run
-   * - power drawn by one copy, static analysis
-     - 0.356 W at 0.70 V, about 0.51 A (six copies 2.14 W, 3.05 A)
-     - S10 (``signoff run signoff/dcc_walker.toml --only ir`` on T9, commit
-       c42d88a), line ``Total power`` of its IR report
+   * - power drawn by one copy, the bench's workload at TT
+     - 356.6 mW at 0.70 V, about 0.51 A (six copies 2.14 W, 3.06 A), of
+       which 307.3 mW is the macros' (the four slices at their own run's
+       70.7 mW each and the SRAMs at the values above)
+     - S17 (``signoff run --record`` on T17, in F2), check ``power``
    * - static drop, top's grid from the M9 pins to the slices
-     - 0.99% (6.9 mV), worst at slice 2
-     - S10
-   * - the same before the pitches were halved
+     - 0.76% (5.31 mV) on VDD at a clock buffer (470.9, 179.0 um), 0.74% on
+       VSS at slice 2
+     - S17, check ``ir``
+   * - static drop, slice's grid from its pins to its cells
+     - 0.61% (4.29 mV)
+     - S16, check ``ir``
+   * - the top's drop before its pitches were halved
      - 2.33% (16.3 mV) at slice 0, over the 2% limit
      - S9 (full sign-off on T8, commit d258864)
-   * - static drop, slice's grid from its pins to its cells
-     - 0.61%
-     - S8 (full sign-off of the slice on R4, commit 89fb354)
 
-The two shares add up to 1.60% (11.2 mV). Neither figure was measured on
-T14. Its grid has T9's pitches and T10's via cut pitch, but the die and the
-slices have the outline of about 2:1, so the drop on T14 is not known.
+The two shares add up to 1.37% (9.6 mV) on the final layouts.
 
 Scan
 ----
@@ -370,9 +370,10 @@ on T17 (6 x 151,629 um2).
 Open items
 ----------
 
-The block is not signed off. ``signoff/pending`` lists no open item, but no
-whole sign-off run of the top on T14 is recorded, so the items below stand
-as the runs named left them.
+Both levels are signed off: ``make signoff`` on a clean checkout of
+1cd95f4 (F2) gave SIGNOFF PASS at the slice (S16) and at the top (S17), and
+every own check passed; ``signoff/pending`` is empty. The items below stay
+open.
 
 .. list-table::
    :header-rows: 1
@@ -380,28 +381,19 @@ as the runs named left them.
    * - Item
      - Figure
      - Run
-   * - Clock check of the top (``clocks``)
-     - passed on T3's layout in 2 h 3 min, 16 of 17 items; no result on T8
-       to T14
-     - C1
-   * - Gate-level runs of the top (``gatesim``)
-     - 0 of 22 passed, each from the third random start; the RTL checks
-       were mended at a301115, and the whole check has not been run again
-     - S9
-   * - Sign-off record of the top (``record``)
-     - no top figures in ``runs/signoff.csv``
-     - S9 ran without ``--record``
-   * - V6 spacing (``drc:rule/V6.S.1-2-3``)
-     - 64,376 markers on T8; every V6 connection has a 0.078 um cut pitch
-       since T10, and no DRC of T10 to T14 has been read
-     - S9
-   * - Static IR drop on T14
-     - not measured; 0.99% on T9
-     - S10
+   * - The top's release run (``signoff run --release``)
+     - not run; the slice's passed (29 checks)
+     - V1
+   * - Slice budgets that the routed top exceeds
+     - write and scan outputs need 274.4 and 354.8 ps outside the slice
+       against 245 and 315 ps; write and ``slot_free`` outputs must hold
+       8.0 and 20.3 ps longer than their minimum of 0; flat timing covers
+       them (+2.69 / +8.90 ps)
+     - T17, F2
    * - Port timing in ``shift`` mode
      - not reported by ``scripts/top_ports.tcl``, which times ``func``
-       mode only
-     - none
+       mode only; sign-off times it (S17: setup +491 ps, hold +14.7 ps)
+     - S17
 
 Rebuilding the figures
 ----------------------
