@@ -319,7 +319,8 @@ diagnosis and what followed.
      - 548.96 x 276.21
      - ``tracker-streak.rst``
    * - T17
-     - T16 with the lone port buffer held and hold repaired after the tree
+     - ca4593a: T16 with the lone port buffer held, hold repaired after the
+       tree
      - ``dcc_walker``
      - detailed route, fill, GDS
      - +2.69
