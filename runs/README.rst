@@ -455,6 +455,12 @@ Sign-off runs
      - slack passes (setup +19.5 ps, hold +14.7 ps); electrical passes
        every item, ``apb_presetn`` buffered; only the pending row failed,
        as nothing failed under it, so it was removed (``outline.rst``)
+   * - C5
+     - b19fb17
+     - CI's steps on a clean checkout with an empty home, the machine
+       otherwise quiet
+     - 15 of 15 steps pass in 21 min (flow 409 s, hand-off 287 s, the top's
+       ``--only lock,design,bench,mutants,coverage`` 632 s)
    * - F2
      - 1cd95f4
      - ``make signoff`` on a clean checkout: flow, slice sign-off (S16), top
