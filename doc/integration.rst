@@ -381,9 +381,6 @@ open.
    * - Item
      - Figure
      - Run
-   * - The top's release run (``signoff run --release``)
-     - not run; the slice's passed (29 checks)
-     - V1
    * - Slice budgets that the routed top exceeds
      - write and scan outputs need 274.4 and 354.8 ps outside the slice
        against 245 and 315 ps; write and ``slot_free`` outputs must hold

@@ -503,6 +503,35 @@ Sign-off runs
      - SIGNOFF PASS, 29 checks with the record (setup +23.5 ps, hold
        +7.3 ps, 70.7 mW, 17,288 um2); frozen, antenna, rebuilt, levels and
        faults not applicable
+   * - V2
+     - 604e226
+     - ``signoff run --release`` in full on the slice, on a clean checkout
+       rebuilt by ``make walker-final``, into ``build/signoff/release-slice``,
+       beside V3, 35 min
+     - SIGNOFF PASS, 29 checks with the record (``runs/release-1.0.rst``)
+   * - V3
+     - 604e226
+     - ``signoff run --release -j 6`` in full on the top, in the same
+       checkout, 137 min
+     - SIGNOFF FAIL on ``levels`` and ``record`` only: the slice's own run
+       was not in its default folder, so power was the top's 73.75 mW
+       without the slices; 28 checks pass (``runs/release-1.0.rst``)
+   * - H3
+     - 604e226
+     - ``make handoff`` and ``make handoff-readback`` in the same checkout,
+       19 min
+     - every view of both levels written and read back; the top's ``func``
+       mode +3.94 / +14.30 ps, as in H2
+   * - V4
+     - 604e226
+     - ``signoff run --release -j 8`` in full on the slice, into its default
+       folder
+     - SIGNOFF PASS, 29 checks with the record
+   * - V5
+     - 604e226
+     - ``signoff run --release -j 6`` in full on the top, after V4, 135 min
+     - SIGNOFF PASS, 30 checks with the record, 356.6 mW with the slices;
+       ``runs/release-1.0.rst``
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records

@@ -109,4 +109,5 @@ slice-final-views``) ended::
 
    SIGNOFF PASS dcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run has not been run.
+The top's release run is V5, on commit 604e226, with the slice's V4
+(``runs/release-1.0.rst``).
