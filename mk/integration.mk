@@ -126,7 +126,11 @@ doc-fragments-case:
 	python3 scripts/doc_fragments.py budgets tests/cases/doc_fragments_bad/budgets.txt --run case --target case \
 	  --script case --sdc tests/cases/doc_fragments_bad/budgets.sdc --script case --groups "$(BUDGET_GROUPS)" \
 	  --output $(DOC_CASES)/budgets.rst > $(DOC_CASES)/budgets.log; test $$? -eq 1
-	cat $(DOC_CASES)/tables.log $(DOC_CASES)/chains.log $(DOC_CASES)/budgets.log \
+	python3 scripts/doc_fragments.py budgets tests/cases/doc_fragments_bad/budgets_estimated.txt --run case \
+	  --target case --script case --sdc tests/cases/doc_fragments_bad/budgets.sdc --script case \
+	  --groups "$(BUDGET_GROUPS)" --output $(DOC_CASES)/budgets_estimated.rst > $(DOC_CASES)/budgets_estimated.log; \
+	  test $$? -eq 1
+	cat $(DOC_CASES)/tables.log $(DOC_CASES)/chains.log $(DOC_CASES)/budgets.log $(DOC_CASES)/budgets_estimated.log \
 	  | diff tests/cases/doc_fragments_bad/expected.txt -
 	test -z "$$(ls $(DOC_CASES)/*.rst 2>/dev/null)"
 	@echo "doc_fragments fails on tests/cases/doc_fragments_bad as expected"

@@ -120,7 +120,13 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 # port budgets of the slice in the top's placement, at SS
 BUDGET_TOP_DB ?= $(METRICS_WALKER_RESULTS)/3_place.odb
 BUDGET_CLOCKS ?= $(if $(findstring 3_place,$(BUDGET_TOP_DB)),ideal,propagated)
+# A routed top (6_final.odb) is timed with the SPEF beside it, a placed one
+# with wires estimated from its placement.
+BUDGET_TOP_SPEF ?= $(if $(findstring 6_final.odb,$(BUDGET_TOP_DB)),$(BUDGET_TOP_DB:.odb=.spef))
+BUDGET_WIRES = $(if $(BUDGET_TOP_SPEF),extracted,estimated)
 BUDGET_GROUPS = rd_* wr_* cr_* snp_* rpt_* rst disp_* slot_free_* scan_*
+# slice pins whose paths are also reported both ways, by name
+BUDGET_TRACE_PINS ?=
 
 # wire length and layers of the slices' channels in the routed top
 BUS_ROUTES_DEF ?= build/flow/dcc_walker/final/dcc_walker.def
@@ -133,16 +139,19 @@ bus-routes:
 slice-budgets:
 	mkdir -p build/metrics/budgets
 	$(call metrics_script,scripts/slice_ports.tcl,build/metrics/budgets/ports.log,\
-	  DESIGN_DATA=$(BUDGET_TOP_DB) SDC=constraints/dcc_walker.func.sdc CLOCK=clk CLOCKS=$(BUDGET_CLOCKS) CORNER=slow \
+	  DESIGN_DATA=$(BUDGET_TOP_DB) SPEF=$(BUDGET_TOP_SPEF) SDC=constraints/dcc_walker.func.sdc CLOCK=clk \
+	  CLOCKS=$(BUDGET_CLOCKS) CORNER=slow $(if $(BUDGET_TRACE_PINS),TRACE_PINS="$(BUDGET_TRACE_PINS)") \
 	  BLOCK=dcc_slice PORT_GROUPS="$(BUDGET_GROUPS)" TABLE=build/metrics/budgets/ports.tsv \
 	  PATHS=build/metrics/budgets/paths.rpt LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib")
 	$(call metrics_script,scripts/slice_ports.tcl,build/metrics/budgets/ports_fast.log,\
-	  DESIGN_DATA=$(BUDGET_TOP_DB) SDC=constraints/dcc_walker.func.sdc CLOCK=clk CLOCKS=$(BUDGET_CLOCKS) CORNER=fast \
+	  DESIGN_DATA=$(BUDGET_TOP_DB) SPEF=$(BUDGET_TOP_SPEF) SDC=constraints/dcc_walker.func.sdc CLOCK=clk \
+	  CLOCKS=$(BUDGET_CLOCKS) CORNER=fast $(if $(BUDGET_TRACE_PINS),TRACE_PINS="$(BUDGET_TRACE_PINS)") \
 	  BLOCK=dcc_slice PORT_GROUPS="$(BUDGET_GROUPS)" TABLE=build/metrics/budgets/ports_fast.tsv \
 	  PATHS=build/metrics/budgets/paths_fast.rpt LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_fast.lib")
 	python3 scripts/slice_budgets.py --table build/metrics/budgets/ports.tsv --groups "$(BUDGET_GROUPS)" \
 	  --early-table build/metrics/budgets/ports_fast.tsv --early-source "$(BUDGET_TOP_DB) at FF" \
 	  --config signoff/dcc_slice.toml --source "$(BUDGET_TOP_DB) at SS" --clocks $(BUDGET_CLOCKS) \
+	  --wires $(BUDGET_WIRES) \
 	  --text build/metrics/slice_budgets.txt --toml build/metrics/slice_budgets.toml
 
 # Each check must fail on its bad input in tests/cases.
@@ -193,7 +202,24 @@ bus-routes-case:
 slice-budgets-case:
 	mkdir -p build/metrics/cases
 	python3 scripts/slice_budgets.py --table tests/cases/metrics_budgets_bad/ports.tsv --groups "$(BUDGET_GROUPS)" \
-	  --early-table tests/cases/metrics_budgets_bad/ports.tsv --early-source tests/cases/metrics_budgets_bad --config signoff/dcc_slice.toml --source tests/cases/metrics_budgets_bad --clocks ideal --text build/metrics/cases/budgets.txt \
+	  --early-table tests/cases/metrics_budgets_bad/ports.tsv --early-source tests/cases/metrics_budgets_bad --config signoff/dcc_slice.toml --source tests/cases/metrics_budgets_bad --clocks ideal --wires estimated --text build/metrics/cases/budgets.txt \
 	  --toml build/metrics/cases/budgets.toml > build/metrics/cases/budgets.log 2>&1; test $$? -eq 1
 	grep "^FAIL" build/metrics/cases/budgets.log | diff tests/cases/metrics_budgets_bad/expected.txt -
 	@echo "slice_budgets fails on tests/cases/metrics_budgets_bad as expected"
+
+# where repair put the cells of a traced path: which of STAGE_CELLS stand in
+# the database saved after each stage of STAGE_DATABASES
+STAGE_DATABASES ?= $(METRICS_WALKER_RESULTS)/4_cts.odb $(METRICS_WALKER_RESULTS)/5_1_grt.odb \
+  $(METRICS_WALKER_RESULTS)/5_route.odb
+STAGE_CELLS ?=
+
+.PHONY: cells-by-stage
+cells-by-stage:
+	@test -n "$(STAGE_CELLS)" || (echo "FAIL STAGE_CELLS names no cell"; false)
+	mkdir -p build/metrics/stages
+	@for database in $(STAGE_DATABASES); do \
+	  DATABASE=$$database CELLS="$(STAGE_CELLS)" $(PNR_EXE) -exit scripts/cells_by_stage.tcl \
+	    > build/metrics/stages/$$(basename $$database .odb).log 2>&1 \
+	    || { tail -3 build/metrics/stages/$$(basename $$database .odb).log; exit 1; }; \
+	  grep -e "present\|absent\|^cells_by_stage\|^FAIL" build/metrics/stages/$$(basename $$database .odb).log; \
+	done

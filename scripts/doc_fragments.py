@@ -220,11 +220,13 @@ DELAY_LINE = re.compile(
 def read_budgets(path):
     lines = read_lines(path)
     source = re.match(r"Budgets of the \S+ ports, maximum measured in (\S+) at SS, minimum in (\S+) at FF,"
-                      r" clocks (\w+)\.", lines[0] if lines else "")
+                      r" clocks (\w+), wires (\w+)\.", lines[0] if lines else "")
     if not source:
-        raise Failure(f"{path}: first line does not name the layout and corners")
+        raise Failure(f"{path}: first line does not name the layout, corners, clocks and wires")
     if source.group(3) != "propagated":
         raise Failure(f"{path}: clocks are {source.group(3)}, the budgets need the routed clock tree")
+    if source.group(4) != "extracted":
+        raise Failure(f"{path}: wires are {source.group(4)}, the budgets need the routed top's parasitics")
     heading = next((index for index, line in enumerate(lines) if line.startswith("group ")), None)
     if heading is None:
         raise Failure(f"{path}: no table heading")

@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--clocks", choices=("ideal", "propagated"), required=True)
+    parser.add_argument("--wires", choices=("extracted", "estimated"), required=True)
     parser.add_argument("--early-table", required=True)
     parser.add_argument("--early-source", required=True)
     parser.add_argument("--hold-margin", type=float, default=10.0)
@@ -88,7 +89,7 @@ def main():
 
     lines = [
         f"Budgets of the dcc_slice ports, maximum measured in {args.source}, minimum in {args.early_source},"
-        f" clocks {args.clocks}.",
+        f" clocks {args.clocks}, wires {args.wires}.",
         "Input: latest (maximum) and earliest (minimum) arrival at the slice pin over the four copies,"
         " from the mean clock arrival.",
         "Output: period less the setup required time (maximum), and the mean clock arrival less the hold"

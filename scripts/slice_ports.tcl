@@ -6,9 +6,15 @@ read_corner_libraries $corner
 read_design $::env(DESIGN_DATA)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# The SDC's loads are set after the first estimate, so it is made again
-# behind them.
-estimate_parasitics -placement
+# A routed top is timed with its extracted parasitics (SPEF). A placed one
+# has its wires estimated from the placement; the SDC's loads are set after
+# the first estimate, so it is made again behind them.
+set spef [expr {[info exists ::env(SPEF)] ? [string trim $::env(SPEF)] : ""}]
+if {$spef ne ""} {
+  require_files [list $spef]
+} else {
+  estimate_parasitics -placement
+}
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
@@ -16,7 +22,13 @@ read_sdc $::env(SDC)
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "extracted from $spef"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
 
 # The block's own constraints add the uncertainty to its side of each port,
 # so it is taken off here to leave the outside alone.
@@ -71,6 +83,7 @@ proc worst {values pick} {
 set table [open $::env(TABLE) w]
 puts $table "copy\tpin\tdirection\tlate_ps\tearly_ps"
 set groups {}
+set early_groups {}
 set missing {}
 foreach inst $copies {
   set name [$inst getName]
@@ -109,6 +122,9 @@ foreach inst $copies {
         if {$late ne "" && (![dict exists $groups $pattern $direction] || $late > [lindex [dict get $groups $pattern $direction] 0])} {
           dict set groups $pattern $direction [list $late $pin]
         }
+        if {$early ne "" && (![dict exists $early_groups $pattern $direction] || $early < [lindex [dict get $early_groups $pattern $direction] 0])} {
+          dict set early_groups $pattern $direction [list $early $pin]
+        }
         break
       }
     }
@@ -121,7 +137,7 @@ if {[llength $missing]} {
 
 # the worst path of each group and direction
 set paths [open $::env(PATHS) w]
-puts $paths "top $::env(DESIGN_DATA), clocks $::env(CLOCKS), mean clock arrival [format %.1f $mean] ps, setup uncertainty taken off"
+puts $paths "top $::env(DESIGN_DATA), clocks $::env(CLOCKS), wires $parasitics, mean clock arrival [format %.1f $mean] ps, uncertainty taken off"
 close $paths
 dict for {pattern sides} $groups {
   dict for {direction entry} $sides {
@@ -132,6 +148,32 @@ dict for {pattern sides} $groups {
     report_checks -through $pin -path_delay max -digits 1 >> $::env(PATHS)
   }
 }
-puts [format "measured %d pins on %d copies of %s at %s, mean clock arrival %.1f ps, period %.1f ps" \
-  [dict size $terms] [llength $copies] $::env(BLOCK) $corner $mean $period]
+# the earliest path of each group and direction
+dict for {pattern sides} $early_groups {
+  dict for {direction entry} $sides {
+    lassign $entry early pin
+    set paths [open $::env(PATHS) a]
+    puts $paths "\n$pattern, [string tolower $direction], [get_full_name $pin], minimum $early ps"
+    close $paths
+    report_checks -through $pin -path_delay min -digits 1 >> $::env(PATHS)
+  }
+}
+# pins asked for by name, both ways
+if {[info exists ::env(TRACE_PINS)]} {
+  foreach name $::env(TRACE_PINS) {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      fail "traced pin $name is not in the design"
+      continue
+    }
+    foreach delay {max min} {
+      set paths [open $::env(PATHS) a]
+      puts $paths "\ntraced, [get_full_name $pin], $delay"
+      close $paths
+      report_checks -through $pin -path_delay $delay -digits 1 >> $::env(PATHS)
+    }
+  }
+}
+puts [format "measured %d pins on %d copies of %s at %s, wires %s, mean clock arrival %.1f ps, period %.1f ps" \
+  [dict size $terms] [llength $copies] $::env(BLOCK) $corner $parasitics $mean $period]
 finish slice_ports
