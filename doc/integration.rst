@@ -140,8 +140,9 @@ slice-budgets`` measures them on the four copies in the routed top. The
 maximum is taken at SS, as the latest arrival at an input pin or the period
 less the required time at an output pin. The minimum is taken at FF, as the
 earliest arrival at an input pin or the mean arrival less the hold required
-time at an output pin. The top's wires are estimated from its placement for
-this, not read from its SPEF. The proposal rounds the maximum up to 5 ps and
+time at an output pin. On a routed top the timer reads the top's extracted
+parasitics (its SPEF); on a placed one the wires are estimated from the
+placement. The proposal rounds the maximum up to 5 ps and
 takes 10 ps off the minimum. The budgets that are timed are those of
 ``constraints/dcc_slice.sdc``, read back by the timer for the table. The
 sign-off configuration (``signoff/dcc_slice.toml``) bounds them, so the SDC's
@@ -151,20 +152,48 @@ the period, not from a measurement.
 
 .. include:: generated/slice_budgets.rst
 
-On T17 every input group arrives within its budget, but three output groups
-ask more of the slice than its budgets give. The write lanes' outputs need
-274.4 ps outside the slice at SS against a budget of 245 ps, and the scan
-outputs 354.8 ps against 315 ps. On T14 they needed 244.7 and 226.8 ps;
-T17 changed the top's placement (the held port buffer) and added hold repair
-after routing, and which of its changes moved these two groups has not been
-traced. The write lanes' and ``slot_free`` outputs must hold
-8.0 and 20.3 ps longer than their minimum delay of 0 asks. Outputs keep a
-minimum delay of 0 because a negative one made hold repair load 21 lane
-outputs with delay cells beyond the slew limit (run S13). The top is timed
-with the slices' own timing views of the routed slice, not with these
-budgets, and flat timing across both levels covers all of them: on T17 it
-gives +2.69 ps of setup at SS (in the order tracker) and +8.90 ps of hold
-at FF (``make flat-timing``, 25 s).
+On T17, with the top's extracted wires (run Q2), every input group arrives
+within its budget, but three output groups ask more of the slice than its
+budgets give. The write lanes' outputs need 267.8 ps outside the slice at SS
+against a budget of 245 ps, and the scan outputs 349.3 ps against 315 ps;
+the write lanes' and ``slot_free`` outputs must hold 16.3 and 3.5 ps longer
+than their minimum delay of 0 asks. With the wires estimated from the
+placement, as the table was measured before, the same layout gave 274.4,
+354.8, 8.0 and 20.3 ps. Outputs keep a minimum delay of 0 because a negative
+one made hold repair load 21 lane outputs with delay cells beyond the slew
+limit (run S13).
+
+Q2 traced the worst pins through the timer (``make slice-budgets`` with
+``BUDGET_TRACE_PINS``) and the saved databases (``make cells-by-stage``):
+
+* The maximum of both output groups is delay cells that the top's hold
+  repair at global route put after the slice pins: five on
+  ``u_slice3/wr_out_data[102]`` (240.5 ps at SS), and four behind the port
+  buffer of ``u_slice1/scan_out[1]`` (207.0 ps). All nine stand in the
+  database saved after global route and none in the one saved after the
+  clock tree, so the repair after routing added none of them. The paths keep
+  290.8 and 253.4 ps of setup slack at SS, because the slice's outputs
+  arrive 150.4 and 106.3 ps after the mean clock arrival, long before the
+  464 and 394 ps that the budgets allow. At FF the same paths hold by 122.9
+  and 102.4 ps without uncertainty, so the cells give about 75 to 95 ps more
+  than the repair's margin of 20 ps and the 8 ps of uncertainty ask. Why
+  the repair at global route put in that much has not been traced; it
+  worked from global-route parasitics, and the extracted ones came later.
+* The minimum is set by the top's registers that take the lanes, which are
+  clocked after the mean arrival: ``u_east_stations.channel[3].payload[0][18]``
+  at 210.9 ps at FF against a mean of 191.7 ps, and
+  ``u_walk_sequencer.freed_slot[2]`` at 197.2 ps. The slice's outputs change
+  92.5 and 63.7 ps after the mean, so these paths hold by 76.3 and 60.2 ps
+  without uncertainty.
+
+The top therefore relies on the slices' outputs coming earlier than their
+budgets allow: a slice that used the whole of its write-lane budget at SS
+would miss setup at the top by about 23 ps, and one that used all of its
+scan-out budget by about 34 ps. The top is signed off with the slices' own
+timing views of the routed slice, not with these budgets, and flat timing
+across both levels covers all of them: on T17 it gives +2.69 ps of setup
+at SS (in the order tracker) and +8.90 ps of hold at FF (``make
+flat-timing``, 25 s).
 
 Resets and start-up
 -------------------

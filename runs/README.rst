@@ -490,6 +490,22 @@ Sign-off runs
      - CI's steps on a clean checkout with an empty home, beside F2
      - 15 of 15 steps pass in 32 min (flow 622 s, hand-off 400 s, the top's
        ``--only lock,design,bench,mutants,coverage`` 808 s)
+   * - Q2
+     - 65d7c69
+     - ``make slice-budgets-doc`` on T17 with the top's extracted wires, and
+       ``make slice-budgets BUDGET_TRACE_PINS="u_slice3/wr_out_data[102]
+       u_slice1/scan_out[1]"`` and ``make cells-by-stage`` on the paths'
+       cells
+     - write-lane and scan outputs need 267.8 and 349.3 ps at SS against
+       245 and 315; their worst paths carry 240.5 and 207.0 ps of delay
+       cells from the hold repair at global route and keep 290.8 and 253.4
+       ps of setup slack; write-lane and ``slot_free`` outputs must hold
+       16.3 and 3.5 ps, and hold by 76.3 and 60.2 ps at FF
+       (``doc/integration.rst``)
+   * - C6
+     - 65d7c69
+     - CI's steps on a clean checkout with an empty home, beside V3
+     - 15 of 15 steps pass in 21 min
    * - S16
      - 1cd95f4
      - ``signoff run --record`` in full on the slice, in F2, 24 min
