@@ -411,11 +411,12 @@ open.
      - Figure
      - Run
    * - Slice budgets that the routed top exceeds
-     - write and scan outputs need 274.4 and 354.8 ps outside the slice
-       against 245 and 315 ps; write and ``slot_free`` outputs must hold
-       8.0 and 20.3 ps longer than their minimum of 0; flat timing covers
-       them (+2.69 / +8.90 ps)
-     - T17, F2
+     - write and scan outputs need 267.8 and 349.3 ps outside the slice
+       against 245 and 315 ps, from delay cells of the top's hold repair
+       at global route; write and ``slot_free`` outputs must hold 16.3 and
+       3.5 ps longer than their minimum of 0; flat timing covers them
+       (+2.69 / +8.90 ps)
+     - Q2, F2
    * - Port timing in ``shift`` mode
      - not reported by ``scripts/top_ports.tcl``, which times ``func``
        mode only; sign-off times it (S17: setup +491 ps, hold +14.7 ps)
