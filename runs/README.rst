@@ -506,6 +506,11 @@ Sign-off runs
      - 65d7c69
      - CI's steps on a clean checkout with an empty home, beside V3
      - 15 of 15 steps pass in 21 min
+   * - C7
+     - c85b5a8
+     - CI's steps on a clean checkout with an empty home, alone
+     - 15 of 15 steps pass in 28 min (flow 521 s, hand-off 356 s, the
+       top's ``--only lock,design,bench,mutants,coverage`` 684 s)
    * - S16
      - 1cd95f4
      - ``signoff run --record`` in full on the slice, in F2, 24 min
