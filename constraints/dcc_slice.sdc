@@ -52,21 +52,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Minimum input delays are the earliest arrival at each pin from the mean
-# clock arrival, measured in the routed top at FF less 10 ps, the lower of
-# runs T10 and T11 (make slice-budgets). Lanes come from the station
-# registers of the next slice, so their earliest arrival is that register's
-# clock to output and the channel's wire (24 to 33 ps at FF, run T13).
-# Outputs keep a minimum delay of 0. A negative one, taken from the next
-# slice's hold needs, made hold repair drive 21 lane outputs with delay
-# cells, over the slew limit (run S13), and flat timing at FF checks the
-# lanes as a whole.
+# clock arrival, measured in the routed top at FF less 10 ps (make
+# slice-budgets). Lanes come from the station registers of the next slice,
+# so their earliest arrival is that register's clock to output and the
+# channel's wire (32 to 41 ps at FF, runs T19 to T22). A minimum output
+# delay below 0 is the hold that the top's register behind the pin needs
+# after the mean clock arrival, its uncertainty and hold time included:
+# 16 to 29 ps for the write lanes at the east column's stations and 6 to
+# 14 ps for slot release (runs T19 to T22). Taken at the pin, it made hold
+# repair drive 21 lane outputs with delay cells over the slew limit once
+# (run S13), so the read and credit lanes keep 0, and flat timing at FF
+# checks the lanes between slices as a whole.
 set lane_in_min {rd_in_* 20 wr_in_* 20 cr_in* 10}
-set lane_out_min {rd_out_* 0 wr_out_* 0 cr_out* 0}
+set lane_out_min {rd_out_* 0 wr_out_* -30 cr_out* 0}
 set snoop_min 0
 set report_min 0
 set dispatch_in_min 10
-set dispatch_out_min 0
-set reset_min 75
+set dispatch_out_min -20
+set reset_min 40
 set scan_in_min -15
 set scan_out_min 0
 
@@ -96,14 +99,15 @@ if {$timing_mode eq "shift"} {
 
   # Dispatch and slot release go to the sequencer at the west end of the top
   # strip. The routed top brings dispatch to the pins 403 ps after the mean
-  # clock arrival (run T11) and takes slot release up to 333 ps before the
-  # next edge (run T13).
+  # clock arrival (run T11) and takes slot release up to 370 ps before the
+  # next edge (run T19).
   set dispatch_in_budget 405
-  set dispatch_out_budget 335
+  set dispatch_out_budget 375
 
   # The reset comes from the core reset synchronizer in the top strip over a
-  # tree that spans the die, 442 ps after the mean clock arrival (run T11).
-  set reset_budget 445
+  # tree that spans the die, up to 452 ps after the mean clock arrival and
+  # as early as 54 ps (runs T21 and T22).
+  set reset_budget 455
 
   # The slice's scan pins join the top's scan ports and the other chains
   # through the top's port buffers and the bottom row band. In the routed

@@ -252,22 +252,262 @@ the west column for slice 0, the row band or the top strip under and over
 the channels for the others. ``doc/bus_plan.rst`` gives the channels' routes
 and latencies.
 
-The slice's clock enters at the middle of its north edge and reaches 11,921
-register clock pins. Routed and extracted (run R7), the insertion delay at
-SS is 192.0 to 212.0 ps (mean 202.3 ps), so registers are 20.0 ps apart, and
-every one of the 3,324 port registers is within 10.2 ps of the mean. Lane
-inputs take a minimum input delay of 20 ps (credits 10 ps) against the mean
-clock arrival, the earliest arrival in the routed top at FF less 10 ps
-(``runs/outline.rst``). With a minimum of 0 each lane input carried about
-45 ps of hold delay and 4,007 delay cells stood behind the input pins (R4);
-with the measured minima 2,116 of the slice's 8,524 delay cells stand there
-(R7). The views that the top uses are written from the routed slice, one
-corner at a time.
+The views that the top uses are written from the routed slice, one corner
+at a time. The clock structure of both levels is given under Clocking.
 
 Each scan chain shifts its input through unchanged: ``scan_out[k]`` equals
 ``scan_in[k]`` delayed by the chain's length. Chains 0 to 23 are the slices'
 (bits 6k to 6k + 5 for slice k), chains 24 to 34 the top's core chains and
 chain 35 the ``apb_pclk`` domain's.
+
+Clocking
+--------
+
+``clk`` enters each level at a pin in the middle of its north edge, and the
+flow builds one tree from it. ``apb_pclk`` has a tree of its own in the top,
+for the 84 registers of the APB slave. Each tree is built and repaired on
+wire estimates that follow the extraction rules, at the tree and again at
+global route. With the platform's layer values at global route, the top's
+clock wires far from the root read up to 55 ps late at FF, and hold repair
+padded the paths into them, which routing then left with up to 100 ps of
+hold to spare (run T18). No step after routing changes a tree, so the tree
+that hold was repaired against is the one that is signed off.
+
+Slice
+~~~~~
+
+The tree serves these groups. Arrivals are routed and extracted at SS and
+counted from the mean arrival at the 11,913 registers (run R16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock pins
+     - Place
+     - From the mean, ps
+   * - west lane stations
+     - 740
+     - west edge, behind the read and write lane inputs
+     - -1.9
+   * - east lane stations
+     - 955
+     - east edge, behind the credit inputs and ahead of the lane outputs
+     - -1.6
+   * - intake
+     - 541
+     - beside the intake register files on the west edge
+     - 0.0
+   * - encoder
+     - 7,183
+     - middle of the slice
+     - -0.4
+   * - output queue
+     - 1,185
+     - beside the output-queue register files on the east edge
+     - +1.9
+   * - block table, commit, encode queue, snoop match
+     - 1,308
+     - north of the encoder, under the dispatch and snoop pins
+     - -1.8 to +5.2
+   * - register files
+     - 16 (write and read clock of 8 files)
+     - behind their own clock gates, on both edges
+     - -43.3
+   * - clock gates
+     - 57
+     - next to the registers that they gate
+     - -59.3
+
+The tree is built of LVT buffers (BUFx4f to BUFx24) on M4 to M6, and its
+root levels take the flow's non-default rule of double width and spacing.
+The register files are clocked about 43 ps early, through their clock gates,
+because their 240 ps clock to output binds the read paths and their input
+hold is checked against a 55 ps requirement in their typical view. The
+early clock costs input hold, which the 551 delay cells before their inputs
+pay.
+
+Every clock gate stands next to its registers, so its enable is timed to a
+clock pin that is earlier than its registers by the gated branch, up to
+about 60 ps at SS. The enable is launched at the mean and has the period
+less that offset and the gate's setup, which the flow and sign-off time as
+a setup check at the gate.
+
+Registers that drive each other directly are the scan hops: in both modes
+each scan flip-flop's QN drives the next one's SI with no logic between.
+A hop's hold slack is the clock to output of SDFHx1 (about 20 ps at FF) less
+the SI hold time, the 8 ps uncertainty, the margin and the amount by which
+the capture clock comes after the launch clock. A chain stitched by
+location alone crosses a leaf net at most hops (7,728 of 11,901), and each
+such hop sees the tree's skew. Once the tree is built, each chain is
+therefore stitched again so that the registers of one leaf net follow each
+other (``flow/scan_order.tcl``). The chains keep their registers, lengths
+and ends, and only the order inside a chain changes. In R16, 761 hops cross
+a leaf net, the capture clock is less than 5 ps after the launch clock on
+11,835 of the 11,907 hops, and the worst hop is 14.1 ps at SS. Shift mode
+uses the same registers over the same tree, and hold does not depend on the
+period, so the hops' hold is the same in both modes.
+
+Lanes between copies run from a station register of one slice to a station
+register of its neighbour. Their hold is the launch station's clock to
+output and the channel, against the minimum input delay of 20 ps (credits
+10 ps). The capture station may be late by its own offset from the mean
+and by the difference between the two copies' clock pins. The routed top
+brings the earliest lane at FF 39.1 ps after the mean clock arrival, so
+the budget leaves 19 ps for both.
+
+Top
+~~~
+
+The tree spans the strip, the west column with ``west_stations``, the east
+column with ``east_stations``, the three SRAMs behind their clock gates and
+the four slice clock pins. The tree builder reads each slice's insertion
+delay from the slice's timing view and drives the slice's clock pin that
+much earlier, so that the slice's registers are clocked with the top's.
+A new slice view moves the slice pins by the change in its insertion, so
+the top's tree is built again on every new slice, and the slice's budgets
+are measured again on that top (``make slice-budgets``). Arrivals at SS,
+from the mean arrival at the top's 20,690 registers (run T23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock pins
+     - From the mean, ps
+   * - order tracker, walk sequencer, dirty queue, APB registers (strip)
+     - 15,040
+     - -1.6 to +3.8
+   * - west stations
+     - 2,684
+     - +4.2
+   * - east stations
+     - 2,964
+     - +0.7
+   * - SRAMs
+     - 3
+     - -0.8 to +3.4
+   * - slice clock pins
+     - 4
+     - -187.7, within 4.5 ps of each other (10.1 ps at FF)
+   * - clock gates
+     - 100
+     - -47.6
+
+The four slice pins must stay within 15 ps of each other at FF, which the
+lane budget above leaves. The top's tree uses LVT and SLVT buffers on M4
+to M7, with the non-default rule on its root levels and on the long nets to
+the end columns and the slices (292 of 1,118 clock nets).
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Insertion at the registers, ps
+     - Port registers from the mean, ps
+     - Scan hops, capture after launch, worst, ps
+   * - ``dcc_slice`` (R16)
+     - SS
+     - 195.6 to 216.3, mean 205.3
+     - 11.0
+     - 14.1
+   * - ``dcc_slice`` (R16)
+     - FF
+     - 113.7 to 131.8, mean 123.5
+     - not measured
+     - 11.8
+   * - ``dcc_walker`` (T23)
+     - SS
+     - 321.6 to 343.8, mean 332.8
+     - see ``doc/integration.rst``
+     - 11.9
+   * - ``dcc_walker`` (T23)
+     - FF
+     - 189.8 to 219.7, mean 201.4
+     - not measured
+     - 14.7
+
+Port registers must lie within 5% of the period (35.45 ps) of the mean,
+which ``make metrics-slice-clock`` and ``make metrics-walker-clock`` check
+at SS. ``scripts/clock_groups.tcl`` reports the groups and the scan hops
+of a routed level at either corner.
+
+Hold margin
+~~~~~~~~~~~
+
+The flow repairs hold to the 8 ps uncertainty plus a margin that covers
+what its own timing does not see. For the slice that is 1.4 ps to sign-off
+(R7 read +8.66 ps, its sign-off S16 +7.3 ps) and 3.2 ps to flat timing with
+the top (T14 read +5.45 ps on the slice's own paths), so the margin is 6 ps.
+For the top it is 4.0 ps to sign-off (T17 +18.72 ps against +14.7 ps in Q1)
+and the 3 ps by which flat timing reads the slices' hops below their own
+flow, so the margin is 8 ps. Release 1.0 repaired to 10 and 20 ps.
+
+Delay cells by cause
+~~~~~~~~~~~~~~~~~~~~
+
+``make hold-causes`` follows each delay cell, and each buffer that hold
+repair put in, back to the driver of its chain and forward to its loads,
+and counts it under the first cause that fits. Release 1.0 is runs R7 and
+T17, this build R16 and T23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Slice, R7
+     - Slice, R16
+     - Top, T17
+     - Top, T23
+   * - scan hops
+     - 5,805
+     - 444
+     - 13,048
+     - 199
+   * - input ports against their minimum budget
+     - 2,099
+     - 2,314
+     - 4,112
+     - 3,773
+   * - outputs (top: slice outputs into the top's registers)
+     - 9
+     - 466
+     - 1,200 (3,869)
+     - 1,260 (175)
+   * - register file or SRAM inputs
+     - 523
+     - 551
+     - 322
+     - 368
+   * - registers to registers, directly or through logic
+     - 59
+     - 182
+     - 1,424
+     - 522
+   * - other
+     - 17 and 50
+     - 18 and 73
+     - 39 and 288
+     - 34 and 179
+   * - total
+     - 8,562
+     - 4,048
+     - 24,302
+     - 6,510
+
+The scan hops fell with the stitch along the leaves. The slice outputs
+into the top's registers fell at the top with the estimates at global
+route, since the east column's stations were the latest clocks in those
+estimates. What remains is mostly at ports. Lane inputs must hold 20 ps
+from the mean at both corners, while the lane stations' clock to output is
+larger at SS, and the top's inputs have a minimum input delay of 0. The
+slice's write-lane outputs hold 30 ps after the mean clock arrival for the
+east column's stations (see the slice's budgets), which put 466 delay cells
+before them.
 
 Top units
 ---------

@@ -5,8 +5,17 @@ read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 
 # repair
+# Where HOLD_AFTER_GLOBAL_ROUTE is set, hold waits for global route, whose
+# estimates follow the extraction rules.
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(HOLD_AFTER_GLOBAL_ROUTE)] && $::env(HOLD_AFTER_GLOBAL_ROUTE)} {
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) -100
+  repair_timing_helper -setup
+  set ::env(HOLD_SLACK_MARGIN) $hold_margin
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

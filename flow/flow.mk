@@ -94,12 +94,12 @@ SLICE_RESULTS = build/flow/dcc_slice/results/asap7/dcc_slice/base
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
-$(SLICE_RESULTS)/4_cts.odb: build/flow/dcc_slice/placed.def
+$(SLICE_RESULTS)/4_cts.odb: build/flow/dcc_slice/placed.def tools/cts_estimates.tcl flow/clock_wires.tcl
 	$(call flow_stage,dcc_slice,do-cts)
 
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb tools/route_estimates.tcl
 	$(call flow_stage,dcc_slice,do-5_1_grt)
 
 slice-route: $(SLICE_RESULTS)/5_route.odb
@@ -148,12 +148,12 @@ $(WALKER_RESULTS)/4_cts.odb: build/flow/dcc_walker/placed.def tools/cts_estimate
 
 walker-grt: $(WALKER_RESULTS)/5_1_grt.odb
 
-$(WALKER_RESULTS)/5_1_grt.odb: $(WALKER_RESULTS)/4_cts.odb
+$(WALKER_RESULTS)/5_1_grt.odb: $(WALKER_RESULTS)/4_cts.odb tools/route_estimates.tcl
 	$(call flow_stage,dcc_walker,do-5_1_grt)
 
 walker-route: $(WALKER_RESULTS)/5_route.odb
 
-$(WALKER_RESULTS)/5_route.odb: $(WALKER_RESULTS)/5_1_grt.odb tools/clock_repair.tcl
+$(WALKER_RESULTS)/5_route.odb: $(WALKER_RESULTS)/5_1_grt.odb
 	$(call flow_stage,dcc_walker,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 walker-gds: $(WALKER_RESULTS)/6_final.gds

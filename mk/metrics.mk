@@ -223,3 +223,29 @@ cells-by-stage:
 	    || { tail -3 build/metrics/stages/$$(basename $$database .odb).log; exit 1; }; \
 	  grep -e "present\|absent\|^cells_by_stage\|^FAIL" build/metrics/stages/$$(basename $$database .odb).log; \
 	done
+
+# delay cells by cause and clock groups of the routed levels, reported
+.PHONY: hold-causes clock-groups
+
+hold-causes:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/hold_causes.tcl,build/metrics/slice_hold_causes.log,\
+	  DATABASE=$(METRICS_SLICE_DB) DETAIL=build/metrics/slice_hold_cells.tsv)
+	$(call metrics_script,scripts/hold_causes.tcl,build/metrics/walker_hold_causes.log,\
+	  DATABASE=$(METRICS_WALKER_RESULTS)/6_final.odb DETAIL=build/metrics/walker_hold_cells.tsv)
+
+CLOCK_GROUPS_SLICE = DESIGN_DATA=$(METRICS_SLICE_DB) SPEF=$(METRICS_SLICE_SPEF) SDC=constraints/dcc_slice.func.sdc \
+  CLOCK=clk LIBERTY="$(METRICS_SLICE_MACROS)"
+CLOCK_GROUPS_WALKER = DESIGN_DATA=$(METRICS_WALKER_RESULTS)/6_final.odb SPEF=$(METRICS_WALKER_RESULTS)/6_final.spef \
+  SDC=constraints/dcc_walker.func.sdc CLOCK=clk
+
+clock-groups:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/clock_groups.tcl,build/metrics/slice_clock_groups_slow.log,\
+	  $(CLOCK_GROUPS_SLICE) CORNER=slow)
+	$(call metrics_script,scripts/clock_groups.tcl,build/metrics/slice_clock_groups_fast.log,\
+	  $(CLOCK_GROUPS_SLICE) CORNER=fast)
+	$(call metrics_script,scripts/clock_groups.tcl,build/metrics/walker_clock_groups_slow.log,\
+	  $(CLOCK_GROUPS_WALKER) CORNER=slow LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib")
+	$(call metrics_script,scripts/clock_groups.tcl,build/metrics/walker_clock_groups_fast.log,\
+	  $(CLOCK_GROUPS_WALKER) CORNER=fast LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_fast.lib")

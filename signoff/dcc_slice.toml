@@ -26,12 +26,12 @@ name = "fakeram7_2048x39"
 name = "fakeram7_256x256"
 
 # Port budgets measured at the slice pins of the routed top, clocks
-# propagated (make slice-budgets on runs T10 to T14): the larger maximum at
-# SS rounded up to 5 ps, the lower minimum at FF less 10 ps rounded down to
-# 5 ps. Outputs keep a minimum delay of 0 (see the SDC). The SDC gives each
-# group at least these, and shift mode keeps the minimum delays, since the
-# same registers launch over the same tree. On T14 the snoop and dispatch
-# arrive 2 and 9 ps past their budgets, which flat timing covers.
+# propagated and wires extracted (make slice-budgets on runs T10 to T14,
+# and T19 to T22 for the write lanes' and slot release's outputs and the
+# reset): the larger maximum at SS rounded up to 5 ps, the lower minimum at
+# FF less 10 ps rounded down to 5 ps. The SDC gives each group at least
+# these, and shift mode keeps the minimum delays, since the same registers
+# launch over the same tree.
 [[timing.port]]
 name = ["rd_*"]
 modes = ["func", "shift"]
@@ -42,7 +42,7 @@ output_ns = [0.000, 0.245]
 name = ["wr_*"]
 modes = ["func", "shift"]
 input_ns = [0.020, 0.310]
-output_ns = [0.000, 0.245]
+output_ns = [-0.030, 0.245]
 
 [[timing.port]]
 name = ["cr_*"]
@@ -58,12 +58,12 @@ input_ns = [0.000, 0.460]
 [[timing.port]]
 name = ["rpt_*"]
 modes = ["func", "shift"]
-output_ns = [0.000, 0.400]
+output_ns = [0.000, 0.410]
 
 [[timing.port]]
 name = ["rst"]
 modes = ["func", "shift"]
-input_ns = [0.075, 0.445]
+input_ns = [0.040, 0.455]
 
 [[timing.port]]
 name = ["disp_*"]
@@ -73,7 +73,7 @@ input_ns = [0.010, 0.405]
 [[timing.port]]
 name = ["slot_free_*"]
 modes = ["func", "shift"]
-output_ns = [0.000, 0.335]
+output_ns = [-0.020, 0.375]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -37,15 +37,16 @@ export POST_DETAIL_PLACE_TCL = $(here)/place_ports.tcl
 export SCAN_CHAINS = clk 0 5
 
 # clock tree
-export PRE_CTS_TCL = $(project)/flow/clock_wires.tcl
+export PRE_CTS_TCL = $(project)/tools/cts_estimates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(project)/flow/cts_repair.tcl
-# The routed slice kept 2.9 ps of hold at FF with a margin of 5 ps, and
-# 4.8 ps with 10 ps, for about 1,000 more hold cells.
-export HOLD_SLACK_MARGIN = 10
+export POST_CTS_TCL = $(here)/clock.tcl
+# The margin covers what the flow's hold misses: 1.4 ps to sign-off (R7
+# against S16) and 3.2 ps to flat timing with the top (T14), rounded up.
+export HOLD_SLACK_MARGIN = 6
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = $(here)/route_capacity.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(project)/tools/route_estimates.tcl
+export ROUTE_CAPACITY_TCL = $(here)/route_capacity.tcl

@@ -44,11 +44,11 @@ export SCAN_CHAINS = clk 24 34 apb_pclk 35 35
 # clock tree
 export PRE_CTS_TCL = $(project)/tools/cts_estimates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(project)/flow/cts_repair.tcl
-# With 10 ps, sign-off read hold 17 ps worse than the flow at SS on the
-# long wire from scan_in[30] to its first flop in the strip (-6.7 ps, run
-# T7), so hold is repaired to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+export POST_CTS_TCL = $(here)/clock.tcl
+# The margin covers what the flow's hold misses: 4.0 ps to sign-off (T17
+# against Q1) and the slices' own scan hops, which flat timing reads 3 ps
+# below the slice's flow (T14), rounded up.
+export HOLD_SLACK_MARGIN = 8
 # Repair after the tree and after global route aims 25 ps past the period:
 # without it, routing left one path of the order tracker's snoop compare at
 # -9.67 ps, the router's detours on a long AND4x1 net (runs/top-route.rst).
@@ -58,7 +58,7 @@ export SETUP_SLACK_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export POST_DETAIL_ROUTE_TCL = $(project)/tools/clock_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(project)/tools/route_estimates.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(here)/layer_rc.tcl
