@@ -67,3 +67,24 @@ detailed_placement
 check_placement -verbose
 
 source [file join [file dirname [info script]] .. place_repair.tcl]
+
+# Each output's port buffer and its wire to the pin are held, so that hold
+# repair puts its delay cells ahead of the buffer. Placed behind it, or put
+# in the buffer's place, an HB1xp67 drove the pin's 8 fF at up to 286 ps of
+# slew, over the 250 ps limit (12 write-lane outputs in run S18, with their
+# minimum output delay of -30 ps, and 22 in R17 with the wire alone held).
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^output[0-9]+$} [[$iterm getInst] getName]]} {
+      $net setDoNotTouch 1
+      [$iterm getInst] setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "place_ports: $held output wires held"
