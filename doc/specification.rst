@@ -195,7 +195,8 @@ row under the top strip. Its width and height follow from the slice:
        1.08, on the 0.27 um row grid
      - 276.21
    * - slice width
-     - (cells + macros) / 54.5% / core height + 2 x 1.08
+     - 1,773 sites of 0.054 um + 2 x 1.08, frozen from R7's netlist at
+       (cells + macros) / 54.5% / core height
      - 97.90
    * - slice height
      - 646 rows x 0.27 + 2 x 1.08
@@ -206,8 +207,10 @@ the outline's ratio is set by the slice's rows alone, and it is 2:1 at about
 177 um. 646 rows give a slice of 97.90 x 176.58 um and a die of 548.96 x
 276.21 um, 1.99:1 and 151,630 um2 against the goal of 152,000 um2 (runs R7
 and T14; T11 had 98.01 and 549.40 um from a netlist of slightly more
-area). The floorplan check holds the top to 1.9:1 to 2.1:1 and both levels to
-their die area goals. The plan's outline was 580 x 290 um, and at RTL freeze
+area). The slice's width is frozen at R7's 1,773 sites, because new slice
+budgets move the synthesized area (R14 to R18 came out 0.11 um narrower
+and moved the top by 0.43 um). The floorplan check holds the top to 1.9:1
+to 2.1:1 and both levels to their die area goals. The plan's outline was 580 x 290 um, and at RTL freeze
 the slice kept the plan's 822 rows, which gave a slice of 77.49 x 224.10 um
 and a die of 467.32 x 323.73 um (1.44:1, run T7).
 
@@ -322,27 +325,28 @@ counted from the mean arrival at the 11,913 registers (run R16).
 The tree is built of LVT buffers (BUFx4f to BUFx24) on M4 to M6, and its
 root levels take the flow's non-default rule of double width and spacing.
 The register files are clocked about 43 ps early, through their clock gates,
-because their 240 ps clock to output binds the read paths and their input
-hold is checked against a 55 ps requirement in their typical view. The
-early clock costs input hold, which the 551 delay cells before their inputs
-pay.
+which gives their 240 ps clock to output more of the period on the read
+paths and takes as much from the setup of their inputs. An earlier capture
+clock eases the inputs' hold, but the 55 ps hold that the files' typical-only
+view asks (an estimate) still puts 551 delay cells before their inputs.
 
 Every clock gate stands next to its registers, so its enable is timed to a
 clock pin that is earlier than its registers by the gated branch, up to
 about 60 ps at SS. The enable is launched at the mean and has the period
-less that offset and the gate's setup, which the flow and sign-off time as
-a setup check at the gate.
+less that offset, the 21 ps setup uncertainty, the derates and the gate's
+setup, which the flow and sign-off time as a setup check at the gate.
 
 Registers that drive each other directly are the scan hops: in both modes
 each scan flip-flop's QN drives the next one's SI with no logic between.
 A hop's hold slack is the clock to output of SDFHx1 (about 20 ps at FF) less
 the SI hold time, the 8 ps uncertainty, the margin and the amount by which
 the capture clock comes after the launch clock. A chain stitched by
-location alone crosses a leaf net at most hops (7,728 of 11,901), and each
+location alone crosses a leaf net at most hops (7,728 of 11,907), and each
 such hop sees the tree's skew. Once the tree is built, each chain is
 therefore stitched again so that the registers of one leaf net follow each
 other (``flow/scan_order.tcl``). The chains keep their registers, lengths
-and ends, and only the order inside a chain changes. In R16, 761 hops cross
+and ends, and only the order inside a chain changes. Each hop inverts, so a
+chain of odd length ends in an inverter before its ``scan_out`` pin. In R16, 761 hops cross
 a leaf net, the capture clock is less than 5 ps after the launch clock on
 11,835 of the 11,907 hops, and the worst hop is 14.1 ps at SS. Shift mode
 uses the same registers over the same tree, and hold does not depend on the
@@ -394,8 +398,11 @@ from the mean arrival at the top's 20,690 registers (run T23):
      - 100
      - -47.6
 
-The four slice pins must stay within 15 ps of each other at FF, which the
-lane budget above leaves. The top's tree uses LVT and SLVT buffers on M4
+The slice pins are 187.7 ps before the top's mean at SS while the slice's
+mean insertion is 205.3 ps, so the slices' registers are clocked 17.6 ps
+after the top's (9.3 ps at FF). The four slice pins must stay within 15 ps
+of each other at FF, and the crossings between copies are judged by flat
+timing with both levels' derates. The top's tree uses LVT and SLVT buffers on M4
 to M7, with the non-default rule on its root levels and on the long nets to
 the end columns and the slices (292 of 1,118 clock nets).
 
@@ -423,7 +430,7 @@ Insertion and skew
    * - ``dcc_walker`` (T23)
      - SS
      - 321.6 to 343.8, mean 332.8
-     - see ``doc/integration.rst``
+     - 11.3
      - 11.9
    * - ``dcc_walker`` (T23)
      - FF

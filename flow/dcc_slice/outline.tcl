@@ -47,13 +47,22 @@ foreach bterm [$block getBTerms] {
 set cell_area [expr {$cell_area + $ports * $buffer_area}]
 
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set needed_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+
+# The outline is frozen at the 1,773 sites that R7's netlist needed, so the
+# die and the top keep their size when synthesis moves the cell area. A
+# netlist that needs more stops here.
+set frozen_sites 1773
+set core_width [expr {$frozen_sites * $site_width}]
+if {$needed_width > $core_width} {
+  error [format "slice outline: the netlist needs a core %.2f um wide, more than the frozen %.2f um" \
+    $needed_width $core_width]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "slice outline: cells %.0f um2, macros %.0f um2, %d ports, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $ports $core_width $core_height $die_width $die_height]
+puts [format "slice outline: cells %.0f um2, macros %.0f um2, %d ports, needs a core %.2f um wide, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $ports $needed_width $core_width $core_height $die_width $die_height]
