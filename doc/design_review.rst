@@ -484,3 +484,111 @@ testbenches, placement and the mutants, and were reviewed the same way.
        evened out (``runs/outline.rst``).
      - sign-off electrical and slack (Q1, S17), ``make flat-timing``
      - fixed (T17: ``rebuffer5086`` on the port, flat hold +8.90 ps)
+
+Clock plan review
+-----------------
+
+The clocking section of the specification was reviewed the same way, from
+the requirements, the specification and the plan that the section answers,
+with concrete cases: a lane crossing between copies whose clocks arrive at
+different times, a scan hop in shift mode, a clock gate's enable at SS and
+the top's tree after a slice view changes. The review worked the figures of
+R16 and T23 and did not run the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 32 18 10
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - A lane between copies has 19.1 ps over its 20 ps minimum budget at FF
+       (earliest arrival 39.1 ps). The slices' clock pins may differ by up
+       to the plan's 15 ps, a capture station may sit 11 ps after its mean,
+       and 5% OCV on the launching copy's tree and clock to output takes
+       about 7 ps, which the slice alone never sees. At the bound this is
+       -3.1 ps.
+     - serious
+     - The crossing is judged by flat timing, which times both netlists
+       with their derates; the pin bound is to be derived from the lane's
+       headroom less OCV and the latest capture station at each corner.
+     - ``make flat-timing`` (hold at FF, +8.43 ps on T23); flat hold at SS
+       is not run
+     - open (flat hold at SS, bound not derived)
+   * - At SS the slice pins arrive 187.7 ps before the top's mean and the
+       slice's insertion is 205.3 ps, so the slices' registers are clocked
+       17.6 ps after the top's (9.3 ps at FF). Flat, a slice port register
+       can then be about 31 ps from the top's mean, near the 35.45 ps bound,
+       which neither level's clock check measures.
+     - minor
+     - The offset is to be reported at both corners and bounded, and the
+       insertion value that the tree builder reads from the view stated.
+     - ``make clock-groups`` reports both means; flat timing at SS and FF
+     - open
+   * - The hold margins are sums of worst-slack differences from release
+       1.0 (R7, S16, T14, T17, Q1), so an endpoint that the flow read 15 ps
+       and sign-off 7.3 ps fits both figures and would sign off at -1.7 ps
+       with a 6 ps margin. The loss between repair and the routed result
+       (about 1.3 ps) is left out, which puts the top's sum at 8.3 ps
+       against its 8 ps margin, and no figure names its corner.
+     - serious
+     - The differences are to be measured per endpoint and per corner on
+       the current build, and the margin taken from them.
+     - sign-off slack at SS and FF on R16 and T23 (whole sign-off run)
+     - open
+   * - The flat terms of the margins are taken on the slices' own paths
+       (3.2 ps) and on the slices' scan hops (3 ps), which the top's repair
+       cannot change, and not on the paths between the top and the slices.
+     - minor
+     - The top's term is to be measured as flat timing against the top's
+       flow on the paths into and out of the slices.
+     - ``make flat-timing``
+     - open
+   * - After a new slice build the slice pins move, the top is rebuilt and
+       the budgets are measured again, but the pins' spread at FF (4.5 ps
+       at SS, 10.1 ps at FF on T23) and the earliest lane per neighbour pair
+       are in no check, and no rule says when the two levels have settled.
+     - minor
+     - The FF spread and the earliest lane per pair are to join the top's
+       clock check, and a budget measured tighter than the slice's is to
+       fail it.
+     - ``make slice-budgets`` reports the budgets; ``runs/clock-plan.rst``
+       gives four rounds (T19 to T23)
+     - open
+   * - The scan hop report leaves out the hops at the scan ports, and the
+       scan ports' budgets in shift mode are not tabulated at either level.
+       With a minimum input delay of 0 at the top and the first slice
+       register 17.6 ps after the top's mean, such a hop needs 34 to 44 ps
+       of delay at SS.
+     - minor
+     - Shift mode keeps the functional minimum delays at both levels (the
+       SDC); the port hops are to join the hop report.
+     - sign-off hold in ``shift`` mode at both levels; ``make scan-shift-*``
+     - open (report)
+   * - A chain of odd length inverts, since each hop runs QN to SI.
+     - minor
+     - The stitch ends an odd chain in an inverter (``flow/scan_stitch.tcl``),
+       so every chain shifts its input through unchanged; the specification
+       now says so.
+     - ``make scan-shift-slice``, ``make scan-shift-walker``
+     - fixed in the document
+   * - The specification said the register files' early clock costs input
+       hold. An earlier capture clock eases hold and costs the inputs'
+       setup; their 55 ps hold requirement comes from a typical-only view
+       and is an estimate.
+     - minor
+     - Sentence corrected, and the figure marked as an estimate.
+     - the document
+     - fixed in the document
+   * - The clock gates' enable budget leaves out the 21 ps setup
+       uncertainty and OCV: 709 - 59.3 - 21 ps less the gate's setup in
+       the slice, and about 31 ps less again for an enable from the far end
+       of the top. No worst enable slack is reported.
+     - minor
+     - The enable is timed by the flow and by sign-off as a setup check at
+       the gate, with uncertainty and derates; the budget is stated in the
+       specification with these terms.
+     - sign-off slack at SS (whole sign-off run)
+     - open (worst enable slack not reported)

@@ -10,13 +10,12 @@ test at the south edge. Signals are routed up to M7. M8 and M9 hold only the
 supply grid, and the M9 straps are the block's supply pins.
 
 Each figure below names the run that made it. The tables are generated
-from the final routed layout of both levels, run T17 (commit ca4593a), by
+from the routed layout of both levels of run T25 (commit 0454421), by
 ``make integration-doc`` and ``make slice-budgets-doc`` (see `Rebuilding the
-figures`_), and each names T17 in its title. The die is 548.96 x 276.21 um,
-about 2:1, and each slice is 97.90 x 176.58 um (the slice's DEF in T17,
-the same as R7's).
-Power and IR drop come from the sign-off runs of F2 (S16 and S17, commit
-1cd95f4), on the same layouts.
+figures`_), and each names T25 in its title. The die is 548.96 x 276.21 um,
+about 2:1, and each slice is 97.90 x 176.58 um (R19). Power and IR drop
+come from the sign-off runs of F2 (S16 and S17, commit 1cd95f4), on
+release 1.0's layouts, since the top has not been signed off on T25.
 
 Outline and pins
 ----------------
@@ -110,16 +109,16 @@ Because the budgets count from the mean arrival, the GPU's clock tree must
 treat each copy's ``clk`` pin as a sink whose insertion delay is the mean of
 the tables above. The tree must bring the block's mean arrival level with
 the registers of the crossbar, the combiner and the render backend that
-share its channels. On T17 the mean moves by 104 ps between SS and FF
-(295.7 and 191.7 ps), so any part of that change that the GPU's tree does
+share its channels. On T25 the mean moves by 120 ps between SS and FF
+(320.7 and 201.1 ps), so any part of that change that the GPU's tree does
 not follow at its neighbours' registers appears as skew, and comes out of
 the slack above. ``apb_pclk`` is handled the same way at 10 ns, where the
 budgets leave ample room.
 
 The port registers are the first registers behind each interface's inputs
 and the last ones before its outputs. Their spread from the mean is already
-in the slack above. On T17 the east interface's last registers come nearest
-the bound of the project's clock check, 10.6 ps from the mean at SS against
+in the slack above. On T25 the east interface's last registers come nearest
+the bound of the project's clock check, 10.7 ps from the mean at SS against
 5% of the period (35.45 ps).
 
 .. include:: generated/port_registers_slow.rst
@@ -152,48 +151,26 @@ the period, not from a measurement.
 
 .. include:: generated/slice_budgets.rst
 
-On T17, with the top's extracted wires (run Q2), every input group arrives
-within its budget, but three output groups ask more of the slice than its
-budgets give. The write lanes' outputs need 267.8 ps outside the slice at SS
-against a budget of 245 ps, and the scan outputs 349.3 ps against 315 ps;
-the write lanes' and ``slot_free`` outputs must hold 16.3 and 3.5 ps longer
-than their minimum delay of 0 asks. With the wires estimated from the
-placement, as the table was measured before, the same layout gave 274.4,
-354.8, 8.0 and 20.3 ps. Outputs keep a minimum delay of 0 because a negative
-one made hold repair load 21 lane outputs with delay cells beyond the slew
-limit (run S13).
+On T25, with the top's extracted wires, every group of the four copies lies
+within its budget but one: the reports must hold 0.4 ps after the mean
+clock arrival at FF for the tracker's receive registers, where their
+minimum output delay of 0 gives nothing. The write lanes' and slot
+release's outputs hold 17.7 and 10.8 ps (budgets 30 and 20 ps), the
+earliest read lane arrives 27.2 ps after the mean (budget 20 ps), and the
+snoop, at 412.9 ps, comes nearest to its maximum (460). The write lanes,
+slot release, reports and the reset took new budgets from the runs before,
+and each new slice moved the top's arrivals by up to 90 ps
+(``runs/clock-plan.rst``).
 
-Q2 traced the worst pins through the timer (``make slice-budgets`` with
-``BUDGET_TRACE_PINS``) and the saved databases (``make cells-by-stage``):
-
-* The maximum of both output groups is delay cells that the top's hold
-  repair at global route put after the slice pins: five on
-  ``u_slice3/wr_out_data[102]`` (240.5 ps at SS), and four behind the port
-  buffer of ``u_slice1/scan_out[1]`` (207.0 ps). All nine stand in the
-  database saved after global route and none in the one saved after the
-  clock tree, so the repair after routing added none of them. The paths keep
-  290.8 and 253.4 ps of setup slack at SS, because the slice's outputs
-  arrive 150.4 and 106.3 ps after the mean clock arrival, long before the
-  464 and 394 ps that the budgets allow. At FF the same paths hold by 122.9
-  and 102.4 ps without uncertainty, so the cells give about 75 to 95 ps more
-  than the repair's margin of 20 ps and the 8 ps of uncertainty ask. Why
-  the repair at global route put in that much has not been traced; it
-  worked from global-route parasitics, and the extracted ones came later.
-* The minimum is set by the top's registers that take the lanes, which are
-  clocked after the mean arrival: ``u_east_stations.channel[3].payload[0][18]``
-  at 210.9 ps at FF against a mean of 191.7 ps, and
-  ``u_walk_sequencer.freed_slot[2]`` at 197.2 ps. The slice's outputs change
-  92.5 and 63.7 ps after the mean, so these paths hold by 76.3 and 60.2 ps
-  without uncertainty.
-
-The top therefore relies on the slices' outputs coming earlier than their
-budgets allow: a slice that used the whole of its write-lane budget at SS
-would miss setup at the top by about 23 ps, and one that used all of its
-scan-out budget by about 34 ps. The top is signed off with the slices' own
-timing views of the routed slice, not with these budgets, and flat timing
-across both levels covers all of them: on T17 it gives +2.69 ps of setup
-at SS (in the order tracker) and +8.90 ps of hold at FF (``make
-flat-timing``, 25 s).
+The budgets that release 1.0 exceeded on T17 (write lanes 267.8 ps and scan
+outputs 349.3 ps at SS, against 245 and 315) came from delay cells that the
+top's hold repair put after the slice pins at global route, where the
+clock wires were priced by the platform's layer values and the east
+column's clocks read 55 ps late. With estimates that follow the extraction
+rules those cells are gone: the write lanes need 204.4 ps and the scan
+outputs 260.1 ps on T25. The top is timed with the slices' own timing
+views, and flat timing across both levels gives +13.53 ps of setup at SS
+and +7.98 ps of hold at FF on T25 (``make flat-timing``).
 
 Resets and start-up
 -------------------
@@ -364,7 +341,7 @@ Only the flip-flops of the two reset synchronizers are left out of the chains.
      - south-west, beside the APB port
 
 The lengths below are traced through the routed netlists of both levels of
-T17 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
+T25 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
 shift cycles, 19.86 us at 10 ns.
 
 .. include:: generated/scan_chains.rst
@@ -394,15 +371,16 @@ routing tracks for M4 to M7. Each copy needs a separate ``clk`` branch,
 balanced as described under `Clock`_, an ``rst_n`` shared with the channel
 ends of its slice pair, and a separate ``apb_psel``. Its 36 chains are
 separate from those of the other copies. The six copies cover 909,774 um2
-on T17 (6 x 151,629 um2).
+on T25 (6 x 151,629 um2).
 
 Open items
 ----------
 
-Both levels are signed off: ``make signoff`` on a clean checkout of
-1cd95f4 (F2) gave SIGNOFF PASS at the slice (S16) and at the top (S17), and
-every own check passed; ``signoff/pending`` is empty. The items below stay
-open.
+Release 1.0's layouts are signed off: ``make signoff`` on a clean checkout
+of 1cd95f4 (F2) gave SIGNOFF PASS at the slice (S16) and at the top (S17),
+and every own check passed. The layouts with the new clock structure (R19
+and T25) are not signed off at the top (``README.rst``). The items below
+stay open.
 
 .. list-table::
    :header-rows: 1
@@ -410,13 +388,6 @@ open.
    * - Item
      - Figure
      - Run
-   * - Slice budgets that the routed top exceeds
-     - write and scan outputs need 267.8 and 349.3 ps outside the slice
-       against 245 and 315 ps, from delay cells of the top's hold repair
-       at global route; write and ``slot_free`` outputs must hold 16.3 and
-       3.5 ps longer than their minimum of 0; flat timing covers them
-       (+2.69 / +8.90 ps)
-     - Q2, F2
    * - Port timing in ``shift`` mode
      - not reported by ``scripts/top_ports.tcl``, which times ``func``
        mode only; sign-off times it (S17: setup +491 ps, hold +14.7 ps)
@@ -427,8 +398,8 @@ Rebuilding the figures
 
 The tables are written from a routed layout of both levels with::
 
-   make integration-doc INTEGRATION_RUN="T17, commit ca4593a"
-   make slice-budgets-doc INTEGRATION_RUN="T17, commit ca4593a"
+   make integration-doc INTEGRATION_RUN="T25, commit 0454421"
+   make slice-budgets-doc INTEGRATION_RUN="T25, commit 0454421"
 
 where ``INTEGRATION_RUN`` names the run of the layout that is read. Each
 table carries it in its title and each fragment in its first line, and the
@@ -470,8 +441,8 @@ are not part of ``make ci``.
        ``constraints/dcc_slice.func.sdc``, ``signoff/dcc_slice.toml``
      - ``doc/generated/slice_budgets.rst``
 
-On T17 the three targets ``integration-doc``, ``slice-budgets-doc`` and
-``bus-plan-doc`` took 40 s together. Each script fails, and writes no table, on a missing input, an
+On T25 the three targets ``integration-doc``, ``slice-budgets-doc`` and
+``bus-plan-doc`` took 57 s together. Each script fails, and writes no table, on a missing input, an
 unparsed line, a port that belongs to no group or interface, or a budgeted
 port without both delays. ``scripts/doc_fragments.py`` also fails on a table
 of another run and on a table that no fragment takes. ``make

@@ -280,7 +280,7 @@ Slice
 ~~~~~
 
 The tree serves these groups. Arrivals are routed and extracted at SS and
-counted from the mean arrival at the 11,913 registers (run R16).
+counted from the mean arrival at the 11,913 registers (run R19).
 
 .. list-table::
    :header-rows: 1
@@ -290,45 +290,45 @@ counted from the mean arrival at the 11,913 registers (run R16).
      - Place
      - From the mean, ps
    * - west lane stations
-     - 740
+     - 764
      - west edge, behind the read and write lane inputs
-     - -1.9
+     - -3.7
    * - east lane stations
-     - 955
+     - 931
      - east edge, behind the credit inputs and ahead of the lane outputs
-     - -1.6
+     - 0.0
    * - intake
      - 541
      - beside the intake register files on the west edge
-     - 0.0
+     - -2.3
    * - encoder
      - 7,183
      - middle of the slice
-     - -0.4
+     - +0.3
    * - output queue
      - 1,185
      - beside the output-queue register files on the east edge
-     - +1.9
+     - +2.2
    * - block table, commit, encode queue, snoop match
      - 1,308
      - north of the encoder, under the dispatch and snoop pins
-     - -1.8 to +5.2
+     - -6.9 to +1.2
    * - register files
      - 16 (write and read clock of 8 files)
      - behind their own clock gates, on both edges
-     - -43.3
+     - -46.1
    * - clock gates
      - 57
      - next to the registers that they gate
-     - -59.3
+     - -62.0
 
 The tree is built of LVT buffers (BUFx4f to BUFx24) on M4 to M6, and its
 root levels take the flow's non-default rule of double width and spacing.
-The register files are clocked about 43 ps early, through their clock gates,
+The register files are clocked about 46 ps early, through their clock gates,
 which gives their 240 ps clock to output more of the period on the read
 paths and takes as much from the setup of their inputs. An earlier capture
 clock eases the inputs' hold, but the 55 ps hold that the files' typical-only
-view asks (an estimate) still puts 551 delay cells before their inputs.
+view asks (an estimate) still puts 530 delay cells before their inputs (R19).
 
 Every clock gate stands next to its registers, so its enable is timed to a
 clock pin that is earlier than its registers by the gated branch, up to
@@ -341,14 +341,15 @@ each scan flip-flop's QN drives the next one's SI with no logic between.
 A hop's hold slack is the clock to output of SDFHx1 (about 20 ps at FF) less
 the SI hold time, the 8 ps uncertainty, the margin and the amount by which
 the capture clock comes after the launch clock. A chain stitched by
-location alone crosses a leaf net at most hops (7,728 of 11,907), and each
+location alone crosses a leaf net at most hops (7,876 of 11,907 in R19), and each
 such hop sees the tree's skew. Once the tree is built, each chain is
 therefore stitched again so that the registers of one leaf net follow each
 other (``flow/scan_order.tcl``). The chains keep their registers, lengths
 and ends, and only the order inside a chain changes. Each hop inverts, so a
-chain of odd length ends in an inverter before its ``scan_out`` pin. In R16, 761 hops cross
-a leaf net, the capture clock is less than 5 ps after the launch clock on
-11,835 of the 11,907 hops, and the worst hop is 14.1 ps at SS. Shift mode
+chain of odd length ends in an inverter before its ``scan_out`` pin. In
+R19, 726 hops cross a leaf net, the capture clock is less than 5 ps after
+the launch clock on 11,811 of the 11,907 hops, and the worst hop is
+15.2 ps at SS. Shift mode
 uses the same registers over the same tree, and hold does not depend on the
 period, so the hops' hold is the same in both modes.
 
@@ -357,8 +358,9 @@ register of its neighbour. Their hold is the launch station's clock to
 output and the channel, against the minimum input delay of 20 ps (credits
 10 ps). The capture station may be late by its own offset from the mean
 and by the difference between the two copies' clock pins. The routed top
-brings the earliest lane at FF 39.1 ps after the mean clock arrival, so
-the budget leaves 19 ps for both.
+brings the earliest lane at FF 27.2 ps after the slice's mean clock
+arrival (T25), so the budget leaves 7 ps for both, and flat timing, which
+reads both netlists with their derates, judges these crossings.
 
 Top
 ~~~
@@ -371,7 +373,7 @@ much earlier, so that the slice's registers are clocked with the top's.
 A new slice view moves the slice pins by the change in its insertion, so
 the top's tree is built again on every new slice, and the slice's budgets
 are measured again on that top (``make slice-budgets``). Arrivals at SS,
-from the mean arrival at the top's 20,690 registers (run T23):
+from the mean arrival at the top's 20,690 registers (run T25):
 
 .. list-table::
    :header-rows: 1
@@ -381,30 +383,30 @@ from the mean arrival at the top's 20,690 registers (run T23):
      - From the mean, ps
    * - order tracker, walk sequencer, dirty queue, APB registers (strip)
      - 15,040
-     - -1.6 to +3.8
+     - -3.9 to -0.7
    * - west stations
      - 2,684
-     - +4.2
+     - +1.2
    * - east stations
      - 2,964
-     - +0.7
+     - +4.0
    * - SRAMs
      - 3
-     - -0.8 to +3.4
+     - +2.6 to +3.2
    * - slice clock pins
      - 4
-     - -187.7, within 4.5 ps of each other (10.1 ps at FF)
+     - -191.1, within 11.0 ps of each other (14.3 ps at FF)
    * - clock gates
      - 100
-     - -47.6
+     - -41.8
 
-The slice pins are 187.7 ps before the top's mean at SS while the slice's
-mean insertion is 205.3 ps, so the slices' registers are clocked 17.6 ps
-after the top's (9.3 ps at FF). The four slice pins must stay within 15 ps
+The slice pins are 191.1 ps before the top's mean at SS while the slice's
+mean insertion is 208.1 ps, so the slices' registers are clocked 17.0 ps
+after the top's (4.3 ps at FF). The four slice pins must stay within 15 ps
 of each other at FF, and the crossings between copies are judged by flat
 timing with both levels' derates. The top's tree uses LVT and SLVT buffers on M4
 to M7, with the non-default rule on its root levels and on the long nets to
-the end columns and the slices (292 of 1,118 clock nets).
+the end columns and the slices (212 of 832 clock nets in T25).
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -417,26 +419,26 @@ Insertion and skew
      - Insertion at the registers, ps
      - Port registers from the mean, ps
      - Scan hops, capture after launch, worst, ps
-   * - ``dcc_slice`` (R16)
+   * - ``dcc_slice`` (R19)
      - SS
-     - 195.6 to 216.3, mean 205.3
-     - 11.0
+     - 198.5 to 217.2, mean 208.1
+     - 9.6
+     - 15.2
+   * - ``dcc_slice`` (R19)
+     - FF
+     - 116.1 to 133.9, mean 124.6
+     - not measured
      - 14.1
-   * - ``dcc_slice`` (R16)
-     - FF
-     - 113.7 to 131.8, mean 123.5
-     - not measured
-     - 11.8
-   * - ``dcc_walker`` (T23)
+   * - ``dcc_walker`` (T25)
      - SS
-     - 321.6 to 343.8, mean 332.8
-     - 11.3
-     - 11.9
-   * - ``dcc_walker`` (T23)
+     - 310.4 to 332.4, mean 320.7
+     - 10.7
+     - 20.3
+   * - ``dcc_walker`` (T25)
      - FF
-     - 189.8 to 219.7, mean 201.4
+     - 191.2 to 211.4, mean 201.1
      - not measured
-     - 14.7
+     - 13.2
 
 Port registers must lie within 5% of the period (35.45 ps) of the mean,
 which ``make metrics-slice-clock`` and ``make metrics-walker-clock`` check
@@ -460,51 +462,51 @@ Delay cells by cause
 ``make hold-causes`` follows each delay cell, and each buffer that hold
 repair put in, back to the driver of its chain and forward to its loads,
 and counts it under the first cause that fits. Release 1.0 is runs R7 and
-T17, this build R16 and T23.
+T17, this build R19 and T25.
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
      - Slice, R7
-     - Slice, R16
+     - Slice, R19
      - Top, T17
-     - Top, T23
+     - Top, T25
    * - scan hops
      - 5,805
-     - 444
+     - 475
      - 13,048
-     - 199
+     - 248
    * - input ports against their minimum budget
      - 2,099
-     - 2,314
+     - 2,093
      - 4,112
-     - 3,773
+     - 2,995
    * - outputs (top: slice outputs into the top's registers)
      - 9
-     - 466
+     - 532
      - 1,200 (3,869)
-     - 1,260 (175)
+     - 1,267 (40)
    * - register file or SRAM inputs
      - 523
-     - 551
+     - 530
      - 322
-     - 368
+     - 288
    * - registers to registers, directly or through logic
      - 59
-     - 182
+     - 194
      - 1,424
-     - 522
+     - 697
    * - other
      - 17 and 50
-     - 18 and 73
+     - 20 and 82
      - 39 and 288
-     - 34 and 179
+     - 30 and 260
    * - total
      - 8,562
-     - 4,048
+     - 3,926
      - 24,302
-     - 6,510
+     - 5,825
 
 The scan hops fell with the stitch along the leaves. The slice outputs
 into the top's registers fell at the top with the estimates at global
@@ -513,8 +515,8 @@ estimates. What remains is mostly at ports. Lane inputs must hold 20 ps
 from the mean at both corners, while the lane stations' clock to output is
 larger at SS, and the top's inputs have a minimum input delay of 0. The
 slice's write-lane outputs hold 30 ps after the mean clock arrival for the
-east column's stations (see the slice's budgets), which put 466 delay cells
-before them.
+east column's stations (see the slice's budgets), which put 532 delay cells
+before them, ahead of their held port buffers.
 
 Top units
 ---------

@@ -330,6 +330,226 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``outline.rst``
+   * - R8
+     - ec67758 at stage: the chains stitched again along the leaves, margin 6 ps
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +15.21
+     - 0
+     - not read
+     - 0
+     - 0
+     - 97.90 x 176.58
+     - ``clock-plan.rst``
+   * - R9
+     - R8 with the tree's skew held to 12 ps, not kept
+     - ``dcc_slice``
+     - global route; slack after the tree's repair
+     - +8.43
+     - 0
+     - +6.02
+     - not read
+     - not run
+     - 97.90 x 176.58
+     - ``clock-plan.rst``
+   * - R10
+     - R8 with the tree's skew held to 30 ps, not kept
+     - ``dcc_slice``
+     - global route; slack after the tree's repair
+     - +14.13
+     - 0
+     - +6.05
+     - not read
+     - not run
+     - 97.90 x 176.58
+     - ``clock-plan.rst``
+   * - R11
+     - R8 with the lane input registers built 20 ps early, not kept
+     - ``dcc_slice``
+     - global route; slack after the tree's repair
+     - +4.81
+     - 0
+     - +7.00
+     - not read
+     - not run
+     - 97.90 x 176.58
+     - ``clock-plan.rst``
+   * - R12
+     - R8 with estimates that follow the extraction rules at the tree and global route
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +13.37
+     - 0
+     - +8.01
+     - 0
+     - 0
+     - 97.90 x 176.58
+     - ``clock-plan.rst``
+   * - R13
+     - R12 with hold repaired only at global route, not kept
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +12.37
+     - 0
+     - -1.85
+     - 0
+     - 0
+     - 97.90 x 176.58
+     - ``clock-plan.rst``
+   * - R14
+     - R12 with the first budgets from T19
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +21.68
+     - 0
+     - +6.23
+     - 0
+     - 0
+     - 97.79 x 176.58
+     - ``clock-plan.rst``
+   * - R15
+     - R14 with the budgets from T21
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +18.54
+     - 0
+     - +6.08
+     - 0
+     - 0
+     - 97.79 x 176.58
+     - ``clock-plan.rst``
+   * - R16
+     - ec67758 (R15 with the reset's minimum from T22)
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +18.54
+     - 0
+     - +6.08
+     - 0
+     - 0
+     - 97.79 x 176.58
+     - ``clock-plan.rst``
+   * - T18
+     - ec67758 at stage: chains along the leaves, margin 8 ps, no step after routing, with R7
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +18.05
+     - 0
+     - +8.22
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
+   * - T19
+     - T18 with estimates that follow the extraction rules at global route, with R12
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +39.74
+     - 0
+     - +13.98
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
+   * - T20
+     - T19 with hold repaired only at global route, not kept
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +29.58
+     - 0
+     - +14.06
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
+   * - T21
+     - T19 with R14
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +37.34
+     - 0
+     - +13.97
+     - 0
+     - 0
+     - 548.53 x 276.21
+     - ``clock-plan.rst``
+   * - T22
+     - T19 with R15
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +24.13
+     - 0
+     - +11.94
+     - 0
+     - 0
+     - 548.53 x 276.21
+     - ``clock-plan.rst``
+   * - T23
+     - ec67758 with R16, T22's DEF bit for bit
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +24.13
+     - 0
+     - +11.94
+     - 0
+     - 0
+     - 548.53 x 276.21
+     - ``clock-plan.rst``
+   * - R17
+     - R16 with the wire from each output's port buffer to its pin held, not kept
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +11.97
+     - 0
+     - +6.37
+     - 0
+     - 0
+     - 97.79 x 176.58
+     - ``clock-plan.rst``
+   * - R18
+     - f03dd30 (the port buffers of the outputs held with their wires)
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +16.61
+     - 0
+     - +5.65
+     - 0
+     - 0
+     - 97.79 x 176.58
+     - ``clock-plan.rst``
+   * - R19
+     - 0454421 (R18 with the outline frozen at R7's 1,773 sites)
+     - ``dcc_slice``
+     - detailed route, fill, GDS
+     - +11.27
+     - 0
+     - +8.08
+     - 0
+     - 0
+     - 97.90 x 176.58
+     - ``clock-plan.rst``
+   * - T24
+     - f03dd30 with R18
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +31.84
+     - 0
+     - +15.06
+     - 0
+     - 0
+     - 548.53 x 276.21
+     - ``clock-plan.rst``
+   * - T25
+     - 0454421 with R19
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +9.16
+     - 0
+     - +14.84
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
 
 Sign-off runs
 -------------
@@ -553,6 +773,47 @@ Sign-off runs
      - ``signoff run --release -j 6`` in full on the top, after V4, 135 min
      - SIGNOFF PASS, 30 checks with the record, 356.6 mW with the slices;
        ``runs/release-1.0.rst``
+   * - C8
+     - f167f46
+     - CI's steps on a clean checkout with an empty home, beside F3
+     - 15 of 15 steps pass in 31 min
+   * - S18
+     - f167f46
+     - ``signoff run --record`` in full on the slice (R16), in ``make
+       signoff`` on a clean checkout (F3), 28 min
+     - SIGNOFF FAIL on ``electrical`` alone: 12 write-lane outputs over the
+       250 ps slew limit (worst ``wr_out_data[458]``, 281.2 ps), each driven
+       by a delay cell that hold repair put behind the port buffer for the
+       new minimum output delay of -30 ps; 26 checks pass
+       (``clock-plan.rst``)
+   * - F3
+     - f167f46
+     - ``make signoff`` on a clean checkout with an empty home
+     - rebuilt R16 and T23 bit for bit in 476 s; the slice's run (S18)
+       failed electrical; the top's run was stopped by the machine after
+       2,423 s (exit 137, out of memory, beside S20 and a build), having
+       passed slack, power, bench, coverage, rtl, equiv, lvs, macros and
+       nine more, and failed electrical on 6 read-lane pins of the slices
+       (worst ``u_slice1/rd_in_data[459]``, 356.4 ps against 275.3 ps); the
+       own checks after it were not run (``clock-plan.rst``)
+   * - S20
+     - f03dd30
+     - ``signoff run --record`` in full on the slice (R18), on a clean
+       checkout outside ``/work``, 26 min
+     - SIGNOFF PASS, 27 checks (setup +22.6 ps, hold +4.2 ps at FF,
+       70.29 mW, static drop 0.61%); lock not applicable, as that checkout
+       had no lock to compare
+   * - S21
+     - 0454421
+     - ``signoff run --record`` in full on the slice (R19), on a clean
+       checkout that rebuilt R19 bit for bit, 26 min
+     - SIGNOFF PASS, 28 checks with lock (setup +18.5 ps, hold +7.8 ps,
+       70.38 mW with 5.44 mW in the clock tree, static drop 0.61%,
+       17,287.5 um2); the slice's rows of ``runs/signoff.csv`` are its record
+   * - C9
+     - f03dd30
+     - CI's steps on a clean checkout with an empty home, beside S20
+     - 15 of 15 steps pass
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records

@@ -8,18 +8,18 @@ dcc_slice,bench_snoop_latency_max,4
 dcc_slice,bench_snoop_latency_min,4
 dcc_slice,bench_west_latency_max,6
 dcc_slice,bench_west_latency_min,6
-dcc_slice,cell_area_um2,7497.56
+dcc_slice,cell_area_um2,7217.26
 dcc_slice,core_area_um2,16699.3
 dcc_slice,die_area_um2,17287.5
 dcc_slice,excepted_endpoints,0
 dcc_slice,exceptions,2
-dcc_slice,hold_slack_ns,0.0073
+dcc_slice,hold_slack_ns,0.007797
 dcc_slice,period_ns,0.709
-dcc_slice,power_mw,70.7221
-dcc_slice,setup_slack_ns,0.023451
-dcc_slice,synth_cells,34660
+dcc_slice,power_mw,70.3848
+dcc_slice,setup_slack_ns,0.018542
+dcc_slice,synth_cells,34627
 dcc_slice,timed_endpoints,53064
-dcc_slice,wire_length_um,426633
+dcc_slice,wire_length_um,432311
 dcc_walker,bench_cycles_per_block,2.018
 dcc_walker,bench_east_latency_max,6
 dcc_walker,bench_east_latency_min,6
