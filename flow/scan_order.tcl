@@ -3,7 +3,8 @@
 # every chain is stitched again so that the registers of one clock leaf net
 # follow each other, and only the hops between leaves see the tree's skew.
 # Chain membership, length and end drivers stay as the first stitch made
-# them.
+# them. Where repair has hung loads of the logic on an end driver's output,
+# those loads keep the old last register through a copy of the driver.
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -62,6 +63,63 @@ proc has_loads {net} {
   return 0
 }
 
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Whether a net reaches a port through repeaters alone.
+proc reaches_port {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]
+        && [reaches_port [repeater_output [$iterm getInst]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The loads of a net that are not on its way to a port: logic, and
+# repeaters whose own loads never reach one.
+proc loads_off_port_path {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_repeater $inst] || ![reaches_port [repeater_output $inst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The nets from a chain's end driver to its scan_out port, through the
+# repeaters that repair put on the way.
+proc port_path_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      set output [repeater_output [$iterm getInst]]
+      if {[reaches_port $output]} {
+        lappend nets {*}[port_path_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -83,6 +141,8 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 set report [open $::env(REPORTS_DIR)/scan_order.txt w]
+set logic_loads 0
+set logic_copies 0
 set old_drivers {}
 set total_before 0
 set total_after 0
@@ -161,6 +221,28 @@ dict for {chain flops} $chains {
   }
   set end_pin [$end_driver findITerm A]
   set end_net [$end_pin getNet]
+
+  # Repair after the first stitch may have given the end driver's output
+  # loads of the logic, since the driver buffers the last register's output.
+  # Those loads keep that register through a copy of the driver, before the
+  # driver is moved to the new last register.
+  set end_output [repeater_output $end_driver]
+  set kept_loads [loads_off_port_path $end_output]
+  if {[llength $kept_loads] > 0} {
+    set copy [odb::dbInst_create $block [$end_driver getMaster] "scan_out_driver_${chain}_logic"]
+    lassign [$end_driver getLocation] copy_x copy_y
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $end_net
+    set copy_net [odb::dbNet_create $block "scan_out_driver_${chain}_logic"]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $kept_loads {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr logic_loads [llength $kept_loads]
+    incr logic_copies
+  }
   if {$end_net ne "NULL"} {
     foreach iterm [$end_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -173,6 +255,15 @@ dict for {chain flops} $chains {
   set last_box [[lindex $order end] getBBox]
   $end_driver setLocation [$last_box xMin] [$last_box yMin]
   $end_driver setPlacementStatus PLACED
+
+  # Past the end driver, the way to the port must carry no load of the
+  # logic, or the logic would now see the new last register.
+  foreach net [port_path_nets [repeater_output $end_driver]] {
+    set stray [loads_off_port_path $net]
+    if {[llength $stray] > 0} {
+      error "scan order: chain $chain: [llength $stray] loads of the logic on [$net getName], on the way to scan_out, would see the new last register"
+    }
+  }
 
   puts $report "chain $chain length [llength $order] leaves [dict size $members] wire before [format %.0f [expr {$before / $scale}]] um after [format %.0f [expr {$after / $scale}]] um"
   foreach inst $order {
@@ -218,4 +309,5 @@ while {[llength $pending] > 0} {
 close $report
 
 puts "scan order: [dict size $chains] chains, hops across leaves $leaf_hops_before before, $leaf_hops_after after"
+puts "scan order: $logic_loads loads of the logic behind $logic_copies end drivers kept on their register by a copy of the driver"
 puts "scan order: chain wire [format %.0f [expr {$total_before / $scale}]] um before, [format %.0f [expr {$total_after / $scale}]] um after, $removed repeaters taken out"
