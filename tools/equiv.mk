@@ -69,6 +69,18 @@ sed -e "s|@netlist@|$(4)|" -e "s|@top@|$(3)|g" -e "s|@name@|$(2)|" \
   -e "s|@threads@|$(EQUIV_THREADS)|" -e "s|@wall@|$(EQUIV_WALL)|" tools/equiv_job.yaml > $(1)/$(2).yaml
 endef
 
+# $(call equiv_paired_job,FOLDER,NAME,TOP,GOLDEN,NETLIST,MEMORIES,CLOCKS,LOW)
+# A proof of NETLIST against the synthesized GOLDEN, register by register
+# with equal names, from the first clock edge. GOLDEN and NETLIST are given
+# from FOLDER, and LOW names the inputs held at 0.
+define equiv_paired_job
+sed -e "s|@golden@|$(4)|" -e "s|@netlist@|$(5)|" -e "s|@top@|$(3)|g" -e "s|@name@|$(2)|" \
+  -e "s|@liberty@|$(call equiv_quote,$(EQUIV_LIBERTY) $(patsubst %,$(EQUIV_LIBRARIES)/%.lib,$(6)))|" \
+  -e "s|@clocks@|$(call equiv_quote,$(7))|" -e "s|@control_rule@|$(if $(word 2,$(7)),off,on)|" \
+  -e "s|@constants@|$(subst ~, ,$(call equiv_join,$(addsuffix :~0,$(8))))|" \
+  -e "s|@threads@|$(EQUIV_THREADS)|" -e "s|@wall@|$(EQUIV_WALL)|" tools/equiv_paired_job.yaml > $(1)/$(2).yaml
+endef
+
 # $(call equiv_run,FOLDER,NAME,STATUS)
 # The check refuses paths through a symbolic link, so it runs in the
 # resolved folder. STATUS is the exit code that counts as the expected
