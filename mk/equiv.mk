@@ -10,7 +10,7 @@ EQUIV_WALKER_NETLIST ?= $(EQUIV_BUILD)/dcc_walker/placed/dcc_walker.v
 EQUIV_SLICE = $(EQUIV_BUILD)/dcc_slice
 EQUIV_WALKER = $(EQUIV_BUILD)/dcc_walker
 
-.PHONY: equiv-slice equiv-walker equiv-case equiv-walker-case
+.PHONY: equiv-slice equiv-walker equiv-walker-paired equiv-case equiv-walker-case equiv-walker-paired-case
 
 # slice
 $(EQUIV_SLICE)/synth/dcc_slice.v: $(FLOW_RTL_FILES) constraints/dcc_slice.sdc constraints/dcc_slice.func.sdc tools/synth.tcl
@@ -55,6 +55,19 @@ equiv-walker: $(EQUIV_WALKER)/synth/boxed/ladder.txt $(EQUIV_WALKER)/ref/ref.v $
 	  scan_en scan_mode,synth/boxed,dont_care)
 	$(call equiv_run,$(EQUIV_WALKER),walker,0)
 
+# The routed top against its synthesized netlist, register by register with
+# equal names. Where the proof from the RTL gives no answer, this one names
+# the registers that differ: on T25 it named the two whose loads the scan
+# chains' second stitch had moved.
+$(EQUIV_WALKER)/synth/paired/dcc_walker.v: $(EQUIV_WALKER)/synth/dcc_walker.v
+	$(call equiv_netlist,dcc_walker,$<,$@,scan_out)
+
+equiv-walker-paired: $(EQUIV_WALKER)/synth/paired/dcc_walker.v $(EQUIV_WALKER)/ref/ref.v $(EQUIV_WALKER_NETLIST)
+	$(call equiv_netlist,dcc_walker,$(EQUIV_WALKER_NETLIST),$(EQUIV_WALKER)/netlist/dcc_walker.v,scan_out)
+	$(call equiv_paired_job,$(EQUIV_WALKER),paired,dcc_walker,synth/paired/dcc_walker.v,netlist/dcc_walker.v,\
+	  $(EQUIV_WALKER_MEMORIES),clk apb_pclk,scan_en scan_mode)
+	$(call equiv_run,$(EQUIV_WALKER),paired,0)
+
 # The proof must find the slice's netlist with one gate changed unequal.
 equiv-case: $(EQUIV_SLICE)/synth/dcc_slice.v $(EQUIV_SLICE)/ref/ref.v
 	$(call equiv_netlist,dcc_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE)/case/dcc_slice.v,scan_out)
@@ -71,3 +84,13 @@ equiv-walker-case: $(EQUIV_WALKER)/synth/boxed/ladder.txt $(EQUIV_WALKER)/ref/re
 	  scan_en scan_mode,synth/boxed,dont_care)
 	$(call equiv_run,$(EQUIV_WALKER),case,1)
 	@echo "the top's proof fails on tests/cases/equiv_bad as expected"
+
+# The paired proof must find the top's netlist with one gate's input moved
+# to another register unequal.
+equiv-walker-paired-case: $(EQUIV_WALKER)/synth/paired/dcc_walker.v $(EQUIV_WALKER)/ref/ref.v $(EQUIV_WALKER_NETLIST)
+	$(call equiv_netlist,dcc_walker,$(EQUIV_WALKER_NETLIST),$(EQUIV_WALKER)/case/dcc_walker.v,scan_out)
+	python3 tests/cases/equiv_bad/swap_load.py $(EQUIV_WALKER)/case/dcc_walker.v $(EQUIV_WALKER)/case/swapped.v
+	$(call equiv_paired_job,$(EQUIV_WALKER),paired_case,dcc_walker,synth/paired/dcc_walker.v,case/swapped.v,\
+	  $(EQUIV_WALKER_MEMORIES),clk apb_pclk,scan_en scan_mode)
+	$(call equiv_run,$(EQUIV_WALKER),paired_case,1)
+	@echo "the top's paired proof fails on tests/cases/equiv_bad as expected"

@@ -83,14 +83,14 @@ step metrics make -k metrics-slice metrics-walker
 step flat_timing make flat-timing
 step scan_shift make -k scan-shift GATESIM_WALKER_NETLIST=build/flow/dcc_walker/final/dcc_walker.v
 step reset_x make -k reset-x GATESIM_WALKER_NETLIST=build/flow/dcc_walker/final/dcc_walker.v
-step equiv make -k equiv-slice equiv-walker
+step equiv make -k equiv-slice equiv-walker equiv-walker-paired
 
 # hand-off views of both levels, read back, and the read-back's bad case
 step handoff make handoff handoff-readback handoff-readback-case
 
 # each own check must fail on its bad input
 step check_cases make -k check-floorplan-case flow-check-case metrics-cases gatesim-cases latency-check-case \
-  equiv-case equiv-walker-case integration-cases signoff-summary-case bench-cases
+  equiv-case equiv-walker-case equiv-walker-paired-case integration-cases signoff-summary-case bench-cases
 
 finish_background
 

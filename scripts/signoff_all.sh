@@ -53,6 +53,8 @@ step equiv-slice "read_passes '^slice: exit 0 after [0-9]+ s$' 1" "make equiv-sl
 # rule makes, so a source edited during the run cannot start the flow again.
 step equiv-walker "read_passes '^walker: exit 0 after [0-9]+ s$' 1" \
   "make equiv-walker EQUIV_SLICE_VIEWS=$PWD/build/flow/dcc_slice/final"
+step equiv-walker-paired "read_passes '^paired: exit 0 after [0-9]+ s$' 1" \
+  "make equiv-walker-paired EQUIV_SLICE_VIEWS=$PWD/build/flow/dcc_slice/final"
 step latency-check "read_passes '^PASS latency ' 1" "make latency-check"
 
 # readers
