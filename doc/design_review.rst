@@ -485,6 +485,24 @@ testbenches, placement and the mutants, and were reviewed the same way.
      - sign-off electrical and slack (Q1, S17), ``make flat-timing``
      - fixed (T17: ``rebuffer5086`` on the port, flat hold +8.90 ps)
 
+   * - The scan chains are stitched again after the tree
+       (``flow/scan_order.tcl``), which moves each chain's end driver to the
+       chain's new last register. In T25 repair had hung two gates of the
+       logic on the driver ``scan_out_driver_31``, a buffer of
+       ``u_walk_sequencer.lookup_line[33]``, and after the move they read
+       ``u_order_tracker.u_blocks.g_entry[16].high[19]``: the routed top
+       was not equal to its RTL. The proof from the RTL gave no answer
+       after 830 s (C10) rather than naming a difference.
+     - serious
+     - Loads of the logic on an end driver move to a copy of the driver on
+       the old register, and a load of the logic further on the way to the
+       port stops the flow. A proof of the routed top against its
+       synthesized netlist, register by register, runs in CI and ``make
+       signoff``; on T25 it named the two registers in 9 s.
+     - ``make equiv-walker``, ``make equiv-walker-paired`` and its bad case
+       (``tests/cases/equiv_bad/swap_load.py``)
+     - fixed (T26: both proofs pass, 71 s and 11 s)
+
 Clock plan review
 -----------------
 
@@ -556,7 +574,8 @@ R16 and T23 and did not run the flow.
        fail it.
      - ``make slice-budgets`` reports the budgets; ``runs/clock-plan.rst``
        gives four rounds (T19 to T23)
-     - open
+     - open; on T26 the pins lie 19.4 ps apart at FF, over the plan's
+       15 ps (``signoff/pending``)
    * - The scan hop report leaves out the hops at the scan ports, and the
        scan ports' budgets in shift mode are not tabulated at either level.
        With a minimum input delay of 0 at the top and the first slice

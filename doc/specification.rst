@@ -358,8 +358,8 @@ register of its neighbour. Their hold is the launch station's clock to
 output and the channel, against the minimum input delay of 20 ps (credits
 10 ps). The capture station may be late by its own offset from the mean
 and by the difference between the two copies' clock pins. The routed top
-brings the earliest lane at FF 27.2 ps after the slice's mean clock
-arrival (T25), so the budget leaves 7 ps for both, and flat timing, which
+brings the earliest lane at FF 27.4 ps after the slice's mean clock
+arrival (T26), so the budget leaves 7 ps for both, and flat timing, which
 reads both netlists with their derates, judges these crossings.
 
 Top
@@ -373,7 +373,7 @@ much earlier, so that the slice's registers are clocked with the top's.
 A new slice view moves the slice pins by the change in its insertion, so
 the top's tree is built again on every new slice, and the slice's budgets
 are measured again on that top (``make slice-budgets``). Arrivals at SS,
-from the mean arrival at the top's 20,690 registers (run T25):
+from the mean arrival at the top's 20,690 registers (run T26):
 
 .. list-table::
    :header-rows: 1
@@ -383,28 +383,29 @@ from the mean arrival at the top's 20,690 registers (run T25):
      - From the mean, ps
    * - order tracker, walk sequencer, dirty queue, APB registers (strip)
      - 15,040
-     - -3.9 to -0.7
+     - -1.9 to +4.7
    * - west stations
      - 2,684
-     - +1.2
+     - +7.8
    * - east stations
      - 2,964
-     - +4.0
+     - -1.3
    * - SRAMs
      - 3
-     - +2.6 to +3.2
+     - -0.6 to +8.3
    * - slice clock pins
      - 4
-     - -191.1, within 11.0 ps of each other (14.3 ps at FF)
+     - -190.2, within 16.0 ps of each other (19.4 ps at FF)
    * - clock gates
      - 100
-     - -41.8
+     - -39.3
 
-The slice pins are 191.1 ps before the top's mean at SS while the slice's
-mean insertion is 208.1 ps, so the slices' registers are clocked 17.0 ps
-after the top's (4.3 ps at FF). The four slice pins must stay within 15 ps
+The slice pins are 190.2 ps before the top's mean at SS while the slice's
+mean insertion is 208.1 ps, so the slices' registers are clocked 17.9 ps
+after the top's (4.9 ps at FF). The four slice pins must stay within 15 ps
 of each other at FF, and the crossings between copies are judged by flat
-timing with both levels' derates. The top's tree uses LVT and SLVT buffers on M4
+timing with both levels' derates. T26 misses that bound by 4.4 ps, and the
+miss is listed in ``signoff/pending``. The top's tree uses LVT and SLVT buffers on M4
 to M7, with the non-default rule on its root levels and on the long nets to
 the end columns and the slices (212 of 832 clock nets in T25).
 
@@ -429,16 +430,16 @@ Insertion and skew
      - 116.1 to 133.9, mean 124.6
      - not measured
      - 14.1
-   * - ``dcc_walker`` (T25)
+   * - ``dcc_walker`` (T26)
      - SS
-     - 310.4 to 332.4, mean 320.7
-     - 10.7
-     - 20.3
-   * - ``dcc_walker`` (T25)
+     - 305.9 to 341.2, mean 319.8
+     - 21.3
+     - 19.7
+   * - ``dcc_walker`` (T26)
      - FF
-     - 191.2 to 211.4, mean 201.1
+     - 187.3 to 216.1, mean 200.7
      - not measured
-     - 13.2
+     - 13.0
 
 Port registers must lie within 5% of the period (35.45 ps) of the mean,
 which ``make metrics-slice-clock`` and ``make metrics-walker-clock`` check
@@ -462,7 +463,7 @@ Delay cells by cause
 ``make hold-causes`` follows each delay cell, and each buffer that hold
 repair put in, back to the driver of its chain and forward to its loads,
 and counts it under the first cause that fits. Release 1.0 is runs R7 and
-T17, this build R19 and T25.
+T17, this build R19 and T26.
 
 .. list-table::
    :header-rows: 1
@@ -471,42 +472,42 @@ T17, this build R19 and T25.
      - Slice, R7
      - Slice, R19
      - Top, T17
-     - Top, T25
+     - Top, T26
    * - scan hops
      - 5,805
      - 475
      - 13,048
-     - 248
+     - 249
    * - input ports against their minimum budget
      - 2,099
      - 2,093
      - 4,112
-     - 2,995
+     - 3,591
    * - outputs (top: slice outputs into the top's registers)
      - 9
      - 532
      - 1,200 (3,869)
-     - 1,267 (40)
+     - 1,276 (37)
    * - register file or SRAM inputs
      - 523
      - 530
      - 322
-     - 288
+     - 356
    * - registers to registers, directly or through logic
      - 59
      - 194
      - 1,424
-     - 697
+     - 648
    * - other
      - 17 and 50
      - 20 and 82
      - 39 and 288
-     - 30 and 260
+     - 28 and 230
    * - total
      - 8,562
      - 3,926
      - 24,302
-     - 5,825
+     - 6,415
 
 The scan hops fell with the stitch along the leaves. The slice outputs
 into the top's registers fell at the top with the estimates at global

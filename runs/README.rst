@@ -550,6 +550,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``clock-plan.rst``
+   * - T26
+     - 7d70f00 with R19
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +29.66
+     - 0
+     - +14.72
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
 
 Sign-off runs
 -------------
@@ -814,6 +825,24 @@ Sign-off runs
      - f03dd30
      - CI's steps on a clean checkout with an empty home, beside S20
      - 15 of 15 steps pass
+   * - C10
+     - 0454421
+     - CI's steps on a clean checkout with an empty home
+     - 14 of 15 steps pass; equiv fails, the proof of the routed top
+       (T25) against its RTL gave no answer after 830 s
+       (``clock-plan.rst``)
+   * - E1
+     - 0454421
+     - the routed top (T25) proved against its synthesized netlist,
+       register by register
+     - NOT-EQUIVALENT in 9 s: two gates behind a scan chain's end driver
+       read the wrong register (``clock-plan.rst``)
+   * - E2
+     - 7d70f00
+     - ``make equiv-walker``, ``equiv-walker-paired`` and both bad cases on
+       T26
+     - EQUIVALENT in 71 s and 11 s; the bad cases are found unequal in
+       306 s and 10 s
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records

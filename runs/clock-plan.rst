@@ -1,4 +1,4 @@
-Clock plan, hold at its cause and the slice's budgets (runs R8 to R16, T18 to T23)
+Clock plan, hold at its cause and the slice's budgets (runs R8 to R19, T18 to T26)
 ==================================================================================
 
 Release 1.0 carried 8,562 delay cells and hold buffers in the slice and
@@ -176,6 +176,70 @@ SS is 222.0 ps (``u_slice1/rd_in_data[229]``), read in the timer on T25's
 extracted wires. Its budgets hold but one: the reports must hold 0.4 ps
 after the mean clock arrival at FF, where their budget gives 0.
 
+Equivalence of T25 and the chains' second stitch (T26)
+------------------------------------------------------
+
+CI on 0454421 (C10) failed one step of 15: the proof of the routed top
+against its RTL (``make equiv-walker``) ended without an answer after
+830 s, asking for the reset to be named. A proof of T25's routed netlist
+against its synthesized netlist, register by register with equal names
+(run E1, 9 s), found the two differ:
+
+.. code-block:: text
+
+   Found difference for PO: u_walk_sequencer.lookup_line[33]$_DFFE_PP_:data
+   diagnosis: suspect: scan_out_driver_31 (BUFx3_ASAP7_75t_SL) net net15126
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The first stitch ends each chain in a driver of its ``scan_out`` port,
+here a buffer of ``u_walk_sequencer.lookup_line[33]``. Repair before the
+tree had hung two gates of the logic (an OR2 and an OAI22 of the sequencer's
+next-line logic) on that buffer's output. The second stitch after the tree
+(``flow/scan_order.tcl``) moved the buffer's input to the chain's new last
+register, ``u_order_tracker.u_blocks.g_entry[16].high[19]``, so those two
+gates read the wrong register: the routed top was not equal to its RTL.
+No other end driver of either level had such loads (read from both routed
+netlists by script). The second stitch now moves such loads to a copy of
+the driver on the old register (``scan_out_driver_31_logic`` in T26), and
+stops the flow if any load of the logic sits further on the way to the
+port.
+
+The slice's DEF and views came out R19's bit for bit. T26 is T25's
+placement (the same placed DEF) with the copy, built again from the tree
+on:
+
+- ``make equiv-walker``: EQUIVALENT in 71 s; the proof paired register by
+  register against the synthesized netlist (``make equiv-walker-paired``,
+  new in CI and ``make signoff``): EQUIVALENT in 11 s, and NOT-EQUIVALENT
+  in 10 s on its bad case, which moves one gate's input to another
+  register (``tests/cases/equiv_bad/swap_load.py``); the top's other bad
+  case, an inverted port buffer, NOT-EQUIVALENT in 306 s.
+- 0 router violations, flow setup +29.66 ps and hold +14.72 ps; flat
+  timing +13.53 ps at SS and +8.08 ps at FF; scan shift 36 chains, 0
+  failed; four-state reset 0 control outputs unknown 400 cycles after
+  release; SLVT 9.99% of standard cells.
+- 6,415 delay cells and hold buffers (5,825 in T25), of which 3,591 behind
+  input ports with a minimum budget, 1,276 at output ports, 249 on scan
+  hops, 369 through logic into a register and 14 on direct register to
+  register paths.
+- Every slice budget is met at SS and FF (``make slice-budgets`` on T26's
+  extracted wires). The reports' minimum reads +3.5 ps against their
+  budget of 0 (T25: -0.4 ps), the write lanes' -11.1 ps against -30 and
+  slot release's -15.8 ps against -20. The nearest maximum is the
+  dispatch inputs' 366.1 ps against 405.
+- The four slice clock pins lie within 16.0 ps of each other at SS (123.8
+  to 139.8 ps) and 19.4 ps at FF (73.6 to 93.0 ps), where T25 had 11.0 and
+  14.3 ps and the plan asks for 15 ps at FF. Both trees were built on the
+  same placement; the repair after the tree and the routing differ, and
+  moved the pins by up to 5 ps. The earliest lane into a slice arrives 27.4 ps after the
+  slice's mean at FF (budget 20), and flat hold at FF, which times the
+  crossings between copies with both netlists, is +8.08 ps. The bound is
+  not met and stands in ``signoff/pending`` (``slice_clock_pins``).
+- Port registers lie within 21.3 ps of the mean at SS
+  (``u_order_tracker.u_header_buffer.header_address[29]``, bound
+  35.45 ps), registers 305.9 to 341.2 ps, worst scan hop 19.7 ps at SS and
+  13.0 ps at FF.
+
 Figures
 -------
 
@@ -187,42 +251,51 @@ Figures
      - R19
      - T17
      - T25
+     - T26
    * - delay cells and hold buffers
      - 8,562
      - 3,926
      - 24,302
      - 5,825
+     - 6,415
    * - flow's final setup / hold, ps
      - +21.36 / +8.66
      - +11.27 / +8.08
      - +2.69 / +18.72
      - +9.16 / +14.84
+     - +29.66 / +14.72
    * - flat timing, setup at SS / hold at FF, ps
      - 
      - 
      - +2.69 / +8.90
      - +13.53 / +7.98
+     - +13.53 / +8.08
    * - insertion at SS, ps
      - 192.0 to 212.0
      - 198.5 to 217.2
      - 284.7 to 306.3
      - 310.4 to 332.4
+     - 305.9 to 341.2
    * - port registers from the mean at SS, ps
      - 10.2
      - 9.6
      - 10.6
      - 10.7
+     - 21.3
    * - SLVT share of standard cells
      - 4.93%
      - 4.49%
      - 9.91%
      - 11.05%
+     - 9.99%
    * - utilization at the start of placement
      - 55.55%
      - 55.97%
      - 
      - 
+     - 
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -232,9 +305,10 @@ Figures
      - 70.38 mW (S21)
      - 
      - 
+     - 
 
-The figures of R19 and T25 were read with the project's own checks on the
-build that made T25. Not run on R19 and T25: the top's sign-off, and with
-it the top's power, IR drop and DRC. The slice's sign-off on R19 (S21)
-gave SIGNOFF PASS with 28 checks and 70.38 mW, 5.44 mW of it in the clock
-tree; release 1.0's clock share was not recorded.
+The figures of R19, T25 and T26 were read with the project's own checks
+on the builds that made T25 and T26 (T26 on commit 7d70f00). The top's
+sign-off was not run on T25. The slice's sign-off on R19 (S21) gave
+SIGNOFF PASS with 28 checks and 70.38 mW, 5.44 mW of it in the clock tree;
+release 1.0's clock share was not recorded.
