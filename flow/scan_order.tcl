@@ -234,7 +234,7 @@ dict for {chain flops} $chains {
     $copy setLocation $copy_x $copy_y
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $end_net
-    set copy_net [odb::dbNet_create $block "scan_out_driver_${chain}_logic"]
+    set copy_net [odb::dbNet_create $block "scan_logic_${chain}"]
     [$copy findITerm Y] connect $copy_net
     foreach iterm $kept_loads {
       $iterm disconnect
