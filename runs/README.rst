@@ -561,6 +561,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``clock-plan.rst``
+   * - T27
+     - dc63ab6 with R19
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +29.66
+     - 0
+     - +14.72
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
 
 Sign-off runs
 -------------
@@ -843,6 +854,18 @@ Sign-off runs
        T26
      - EQUIVALENT in 71 s and 11 s; the bad cases are found unequal in
        306 s and 10 s
+   * - H4
+     - dc63ab6
+     - ``make handoff handoff-readback`` on T27
+     - every view of both levels written and read back; the top's ``func``
+       mode +29.68 ps of setup at SS and +8.27 ps of hold at FF (T26's
+       hand-off on 7d70f00 had failed the top's timing read-back,
+       ``clock-plan.rst``)
+   * - C11
+     - 5970fc3
+     - CI's steps on a clean checkout with an empty home, beside F5
+     - 15 of 15 steps pass in 55 min; the flow rebuilt R19 and T27 bit for
+       bit
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records

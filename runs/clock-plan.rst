@@ -229,9 +229,29 @@ on:
   dispatch inputs' 366.1 ps against 405.
 - The four slice clock pins lie within 16.0 ps of each other at SS (123.8
   to 139.8 ps) and 19.4 ps at FF (73.6 to 93.0 ps), where T25 had 11.0 and
-  14.3 ps and the plan asks for 15 ps at FF. Both trees were built on the
-  same placement; the repair after the tree and the routing differ, and
-  moved the pins by up to 5 ps. The earliest lane into a slice arrives 27.4 ps after the
+  14.3 ps and the plan asks for 15 ps at FF. The end copies (``u_slice0``
+  and ``u_slice3``) are late from the tree on, and each stage widens the
+  spread:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - T26, slice clock pins apart
+       - SS, ps
+       - FF, ps
+     * - after the tree, the tree builder's estimates
+       - 7.6
+       - 10.9
+     * - global route, its estimates
+       - 11.6
+       - 14.9
+     * - routed, extracted
+       - 16.0
+       - 19.4
+
+  Each pin has a leaf buffer of its own within 55 um, so the difference
+  lies in the branches above. Delaying the middle copies would take as much
+  from the lanes' minimum margin, so a fix needs the slice budgets as well. The earliest lane into a slice arrives 27.4 ps after the
   slice's mean at FF (budget 20), and flat hold at FF, which times the
   crossings between copies with both netlists, is +8.08 ps. The bound is
   not met and stands in ``signoff/pending`` (``slice_clock_pins``).
@@ -239,6 +259,23 @@ on:
   (``u_order_tracker.u_header_buffer.header_address[29]``, bound
   35.45 ps), registers 305.9 to 341.2 ps, worst scan hop 19.7 ps at SS and
   13.0 ps at FF.
+
+The read-back of T26's hand-off (``make handoff-readback`` on a clean
+checkout of 7d70f00) passed the slice and the top's layout, and failed the
+top's timing:
+
+.. code-block:: text
+
+   FAIL dcc_walker_rc0.spef was not read cleanly
+     Warning 1652: ... line 1842170, pin scan_out_driver_31_logic:17 not found.
+   FAIL no mode, corner and parasitics to time
+
+The copy of the end driver and its output net had been given the same
+name, so a node of the net in the SPEF read as a pin of the instance. The
+net is now ``scan_logic_31``, and no other net of either level shares an
+instance's name (read from both DEFs). T27 is T26 with that net renamed:
+its DEF has every net's wires as T26 (compared net by net), so T26's
+figures above stand for T27.
 
 Figures
 -------
