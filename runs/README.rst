@@ -866,6 +866,49 @@ Sign-off runs
      - CI's steps on a clean checkout with an empty home, beside F5
      - 15 of 15 steps pass in 55 min; the flow rebuilt R19 and T27 bit for
        bit
+   * - O1
+     - 74a4e26
+     - the own checks of ``make signoff`` (``SIGNOFF_ONLY``, every step but
+       the flow and the two sign-off runs) on R19 and T27 in the working
+       build, while F5 ran
+     - 18 of 18 pass: floorplan, flow checks, utilization, SLVT, clocks,
+       flat timing (+13.53 / +8.08 ps), scan shift, four-state reset, the
+       three proofs (slice 24 s, top 76 s, top against synthesis 12 s) and
+       latency
+   * - S22
+     - 5970fc3
+     - ``signoff run --record`` in full on the slice (R19), in ``make
+       signoff`` on a clean checkout (F5), beside C11, 43 min
+     - SIGNOFF PASS, 28 checks (setup +18.5 ps, hold +7.8 ps, 70.38 mW with
+       5.44 mW in the clock tree)
+   * - S23
+     - 5970fc3
+     - ``signoff run --record -j 6`` in full on the top (T27), in ``make
+       signoff`` on a clean checkout (F5)
+     - no verdict when the records were written: 20 checks passed (lock,
+       size, design, structure, placement, grid, crossings, equiv, bench,
+       rtl, lvs, parasitics, slack, corners, coverage, power, macros, ir,
+       gatesim 24 of 24, routing) and none failed after 2 h 40 min, with drc
+       and the timing audits still running
+   * - F5
+     - 5970fc3
+     - ``make signoff`` on a clean checkout with an empty home
+     - rebuilt R19 and T27 bit for bit in 1,087 s beside C11; the slice
+       signed off (S22); the top's run (S23) had no verdict when the records
+       were written, so the own checks after it had not run (O1 ran them
+       on the same layouts)
+   * - W1
+     - 604e226
+     - release 1.0's slice rebuilt on a clean checkout (R7),
+       ``signoff run --only power``
+     - 70.72 mW at TT on the workload, 5.64 mW of it in the clock tree
+   * - W2
+     - 604e226
+     - release 1.0's top rebuilt on the same checkout (T17),
+       ``signoff run --only power -j 4``, with no slice run in the slice's
+       default folder
+     - 73.75 mW for the top's own cells and SRAMs, 13.50 mW of it in the
+       clock tree; with four slices at W1's 70.72 mW, 356.64 mW
    * - MC2
      - 05c7446
      - ``make model``, the pipeline model of the 32 records

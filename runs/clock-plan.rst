@@ -337,15 +337,23 @@ Figures
      - 0
      - 0
      - 0
-   * - slice power at TT, sign-off
-     - 70.7 mW (S16)
-     - 70.38 mW (S21)
+   * - slice power at TT, sign-off, of it clock tree
+     - 70.72 / 5.64 mW (W1)
+     - 70.38 / 5.44 mW (S21, S22)
      - 
      - 
      - 
+   * - top's own power at TT, of it clock tree
+     - 
+     - 
+     - 73.75 / 13.50 mW (W2)
+     - 
+     - not recorded (S23 gave no verdict)
 
 The figures of R19, T25 and T26 were read with the project's own checks
 on the builds that made T25 and T26 (T26 on commit 7d70f00). The top's
-sign-off was not run on T25. The slice's sign-off on R19 (S21) gave
+sign-off was not run on T25. On T27, ``make signoff`` (F5) signed off the
+slice (S22) and the top's run (S23) had passed 20 checks and failed none
+when these records were written, without a verdict yet. The slice's sign-off on R19 (S21) gave
 SIGNOFF PASS with 28 checks and 70.38 mW, 5.44 mW of it in the clock tree;
 release 1.0's clock share was not recorded.
