@@ -885,11 +885,11 @@ Sign-off runs
      - 5970fc3
      - ``signoff run --record -j 6`` in full on the top (T27), in ``make
        signoff`` on a clean checkout (F5)
-     - no verdict when the records were written: 20 checks passed (lock,
+     - no verdict when the records were written: 21 checks passed (lock,
        size, design, structure, placement, grid, crossings, equiv, bench,
        rtl, lvs, parasitics, slack, corners, coverage, power, macros, ir,
-       gatesim 24 of 24, routing) and none failed after 2 h 40 min, with drc
-       and the timing audits still running
+       gatesim 24 of 24, routing, mutants) and none failed after 3 h, with
+       drc and the timing audits still running
    * - F5
      - 5970fc3
      - ``make signoff`` on a clean checkout with an empty home

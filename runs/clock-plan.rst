@@ -353,7 +353,7 @@ Figures
 The figures of R19, T25 and T26 were read with the project's own checks
 on the builds that made T25 and T26 (T26 on commit 7d70f00). The top's
 sign-off was not run on T25. On T27, ``make signoff`` (F5) signed off the
-slice (S22) and the top's run (S23) had passed 20 checks and failed none
+slice (S22) and the top's run (S23) had passed 21 checks and failed none
 when these records were written, without a verdict yet. The slice's sign-off on R19 (S21) gave
 SIGNOFF PASS with 28 checks and 70.38 mW, 5.44 mW of it in the clock tree;
 release 1.0's clock share was not recorded.
