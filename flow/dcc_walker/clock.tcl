@@ -8,6 +8,13 @@ source [file join $here .. clock_groups.tcl]
 source [file join $here .. scan_order.tcl]
 
 set_propagated_clock [all_clocks]
+# The slices' own clock branch (slice_clock.tcl) is built where
+# SLICE_CLOCK_BRANCH is 1; it is off by default until both levels have
+# signed off with it.
+if {[info exists ::env(SLICE_CLOCK_BRANCH)] && $::env(SLICE_CLOCK_BRANCH)} {
+  estimate_parasitics -placement
+  source [file join $here slice_clock.tcl]
+}
 report_clock_groups "dcc_walker after the tree" [list \
   "west stations" [register_clock_pins u_west_stations.*] \
   "east stations" [register_clock_pins u_east_stations.*] \
