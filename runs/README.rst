@@ -572,6 +572,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``clock-plan.rst``
+   * - T28
+     - 4862c40 with R19, ``SLICE_CLOCK_BRANCH=1``
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +25.24
+     - 0
+     - +7.44
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
 
 Sign-off runs
 -------------
@@ -897,6 +908,28 @@ Sign-off runs
        signed off (S22); the top's run (S23) had no verdict when the records
        were written, so the own checks after it had not run (O1 ran them
        on the same layouts)
+   * - S24
+     - 2954fae
+     - ``signoff run --record`` in full on the slice (R19), in ``make
+       signoff`` on a clean checkout (F6), 40 min
+     - SIGNOFF PASS, 28 checks
+   * - S25
+     - 2954fae
+     - ``signoff run --record -j 6`` in full on the top (T27), in ``make
+       signoff`` on a clean checkout (F6), 4 h 15 min
+     - SIGNOFF FAIL: the timing audit in func mode at SS had not finished
+       after 180 minutes, so clocks, sdc, constrained and exceptions ended
+       in error; 25 checks passed (slack with setup +29.75 ps and hold
+       +6.85 ps, power 354.49 mW for the top with its slices, drc, lvs,
+       routing, equiv, gatesim, mutants and the rest); listed in
+       ``signoff/pending`` as ``walker_timing_audit``
+   * - F6
+     - 2954fae
+     - ``make signoff`` on a clean checkout with an empty home
+     - rebuilt R19 bit for bit (its DEF compared with the working copy's;
+       the top's DEF was not compared); the slice signed off (S24), the top did not
+       (S25); the own checks after it had started when the records were
+       written and are not recorded here
    * - W1
      - 604e226
      - release 1.0's slice rebuilt on a clean checkout (R7),

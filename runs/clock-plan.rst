@@ -357,3 +357,47 @@ slice (S22) and the top's run (S23) had passed 21 checks and failed none
 when these records were written, without a verdict yet. The slice's sign-off on R19 (S21) gave
 SIGNOFF PASS with 28 checks and 70.38 mW, 5.44 mW of it in the clock tree;
 release 1.0's clock share was not recorded.
+
+T28: a clock branch of the slices' own
+--------------------------------------
+
+The tree builder hangs each slice clock pin on a leaf of its own at the
+second level of the top's tree. In T27 the end copies' leaves hang behind
+branch wires of 108 to 128 um (``clknet_1_0_0_clk``, ``clknet_1_1_0_clk``)
+and the middle copies' behind a buffer beside the root, so the pins lie
+16.0 ps apart at SS and 19.4 ps at FF once extracted (read on T27's routed
+database by a trace of each pin's drivers: ``u_slice0`` 100.2 ps,
+``u_slice1`` 79.7, ``u_slice2`` 81.1, ``u_slice3`` 89.1 ps at FF, latest
+arrival).
+
+``flow/dcc_walker/slice_clock.tcl`` (on with ``SLICE_CLOCK_BRANCH=1``)
+builds the pins an H-tree after the tree and before repair: the pins stand
+in one row at a pitch of 108 um, so one buffer midway between the two
+halves drives a buffer midway between each pair, and every pin sees the
+same wire. From the lowest shared net (the root buffer's output) the
+pins came 20 ps late, so the script may start on any shared net up to the
+clock port, and keeps the start net and cells whose mean arrival, from the
+registers' mean, is nearest the tree builder's (-201.8 ps at SS on its
+estimates); with the slew at the pins within 60 ps. It chose the clock
+port, ``BUFx24`` and ``BUFx16f`` (-202.8 ps), and removed the five clock
+cells left without loads.
+
+T28 (``make walker-final SLICE_CLOCK_BRANCH=1`` on 4862c40, slice R19):
+
+- slice clock pins 139.3 to 139.6 ps at SS and 89.3 to 89.7 ps at FF
+  extracted (``make clock-groups``), 189.9 and 116.7 ps before the top's
+  register mean of 329.4 and 206.3 ps; the extra load on the clock port
+  moved the registers' mean about 8 ps later;
+- 0 router violations, flow setup +25.24 ps, hold +7.44 ps;
+- flat timing +13.53 ps at SS and +7.76 ps at FF (``make flat-timing``);
+- 5,882 delay cells and hold buffers in the top (``make hold-causes``;
+  T27: 6,415);
+- ``make slice-budgets`` on the routed top: every budget met but the
+  reports' minimum output, -4.2 ps against 0 at ``u_slice3/rpt_id[7]``
+  (T27: +3.5 ps); the nearest others are slot release's -18.1 ps against
+  -20 and the scan inputs' -8.7 ps against -15.
+
+The branch stays off by default: the reports' budget must first be derived
+again (the script proposes -15 ps, which the slice's reports meet by their
+clock to output), the slice built on it, and both levels signed off with
+the branch. T28 was not signed off, and its hand-off was not written.
