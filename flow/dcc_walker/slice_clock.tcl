@@ -11,13 +11,13 @@
 # The pins are found by query (every copy of the slice, with its clock pin
 # on the tree), sorted west to east and halved until each buffer
 # drives two pins; each buffer stands midway between the groups that it
-# drives, on the row above the pins. The branch starts on the lowest net
-# that all the pins' paths share, so it does not lengthen the path to any
-# pin. Its buffers are the tree builder's own cells: the one whose mean
-# arrival at the pins comes nearest to the mean that the tree builder gave
-# them is kept, so that the copies keep their balance against the top's
-# registers. The leaves and branches that no longer drive anything are
-# removed. Timing is repaired after this step, on the new branch.
+# drives, on the row above the pins. The branch starts on a net that all
+# the pins' paths share, and its buffers are cells that the tree builder
+# used: the start net and the cell of each level are chosen so that the
+# pins' mean arrival, from the registers' mean, comes nearest to what the
+# tree builder gave them, and the copies keep their balance against the
+# top's registers. The leaves and branches that no longer drive anything
+# are removed. Timing is repaired after this step, on the new branch.
 set ::block [ord::get_db_block]
 set scale [expr {double([$::block getDbUnitsPerMicron])}]
 
