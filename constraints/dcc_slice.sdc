@@ -62,11 +62,15 @@ set outside [at_mean_arrival clk]
 # 14 ps for slot release (runs T19 to T22). Taken at the pin, it made hold
 # repair drive 21 lane outputs with delay cells over the slew limit once
 # (run S13), so the read and credit lanes keep 0, and flat timing at FF
-# checks the lanes between slices as a whole.
+# checks the lanes between slices as a whole. The reports take -15 ps: with
+# the slices' own clock branch in the top, the tracker's report register is
+# clocked about 17 ps after the mean and its path from rpt_id[7] of the
+# fourth copy needs 4.2 ps (run T28); the reports leave registers, whose
+# clock to output meets that bound without repair.
 set lane_in_min {rd_in_* 20 wr_in_* 20 cr_in* 10}
 set lane_out_min {rd_out_* 0 wr_out_* -30 cr_out* 0}
 set snoop_min 0
-set report_min 0
+set report_min -15
 set dispatch_in_min 10
 set dispatch_out_min -20
 set reset_min 40

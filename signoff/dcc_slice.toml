@@ -28,7 +28,7 @@ name = "fakeram7_256x256"
 # Port budgets measured at the slice pins of the routed top, clocks
 # propagated and wires extracted (make slice-budgets on runs T10 to T14,
 # and T19 to T22 for the write lanes' and slot release's outputs and the
-# reset): the larger maximum at SS rounded up to 5 ps, the lower minimum at
+# reset, T28 for the reports' minimum): the larger maximum at SS rounded up to 5 ps, the lower minimum at
 # FF less 10 ps rounded down to 5 ps. The SDC gives each group at least
 # these, and shift mode keeps the minimum delays, since the same registers
 # launch over the same tree.
@@ -58,7 +58,7 @@ input_ns = [0.000, 0.460]
 [[timing.port]]
 name = ["rpt_*"]
 modes = ["func", "shift"]
-output_ns = [0.000, 0.410]
+output_ns = [-0.015, 0.410]
 
 [[timing.port]]
 name = ["rst"]

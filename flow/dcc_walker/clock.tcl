@@ -9,8 +9,7 @@ source [file join $here .. scan_order.tcl]
 
 set_propagated_clock [all_clocks]
 # The slices' own clock branch (slice_clock.tcl) is built where
-# SLICE_CLOCK_BRANCH is 1; it is off by default until both levels have
-# signed off with it.
+# SLICE_CLOCK_BRANCH is 1, the default.
 if {[info exists ::env(SLICE_CLOCK_BRANCH)] && $::env(SLICE_CLOCK_BRANCH)} {
   estimate_parasitics -placement
   source [file join $here slice_clock.tcl]

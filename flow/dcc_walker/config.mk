@@ -45,8 +45,9 @@ export SCAN_CHAINS = clk 24 34 apb_pclk 35 35
 export PRE_CTS_TCL = $(project)/tools/cts_estimates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(here)/clock.tcl
-# 1 builds the slices' clock pins a branch of their own (slice_clock.tcl)
-export SLICE_CLOCK_BRANCH ?= 0
+# 1 builds the slices' clock pins a branch of their own (slice_clock.tcl);
+# 0 leaves them on the tree builder's leaves, as in release 1.0
+export SLICE_CLOCK_BRANCH ?= 1
 # The margin covers what the flow's hold misses: 4.0 ps to sign-off (T17
 # against Q1) and the slices' own scan hops, which flat timing reads 3 ps
 # below the slice's flow (T14), rounded up.
