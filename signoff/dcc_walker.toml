@@ -1,8 +1,12 @@
 include = "signoff/dcc_walker.limits.toml"
 design = "designs/dcc_walker.json"
 # The clock check took 2 hours on the routed top (run C1), past its
-# time-out at the default patience.
-patience = 3
+# time-out at the default patience. The timing audit behind the clocks,
+# sdc, constrained and exceptions checks makes one path search per port
+# before and one after the exceptions, 5,808 on this top at one thread,
+# about 2.8 s each in run S25 (it had made 3,606 after 170 minutes): about
+# 4.8 hours, against 3 hours at a patience of 3.
+patience = 6
 
 [files]
 synth = "build/flow/dcc_walker/synth/dcc_walker.v"
