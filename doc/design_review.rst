@@ -574,8 +574,9 @@ R16 and T23 and did not run the flow.
        fail it.
      - ``make slice-budgets`` reports the budgets; ``runs/clock-plan.rst``
        gives four rounds (T19 to T23)
-     - open; on T26 the pins lie 19.4 ps apart at FF, over the plan's
-       15 ps (``signoff/pending``)
+     - open; the pins lay 19.4 ps apart at FF on T26, over the plan's
+       15 ps; with the slices' own clock branch they lie 0.4 ps apart on
+       T29 (``make clock-groups``), but the spread is still in no check
    * - The scan hop report leaves out the hops at the scan ports, and the
        scan ports' budgets in shift mode are not tabulated at either level.
        With a minimum input delay of 0 at the top and the first slice

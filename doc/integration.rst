@@ -10,12 +10,12 @@ test at the south edge. Signals are routed up to M7. M8 and M9 hold only the
 supply grid, and the M9 straps are the block's supply pins.
 
 Each figure below names the run that made it. The tables are generated
-from the routed layout of both levels of run T26 (commit 7d70f00), by
+from the routed layout of both levels of run T29 (commit 9b9edd6), by
 ``make integration-doc`` and ``make slice-budgets-doc`` (see `Rebuilding the
-figures`_), and each names T26 in its title. The die is 548.96 x 276.21 um,
+figures`_), and each names T29 in its title. The die is 548.96 x 276.21 um,
 about 2:1, and each slice is 97.90 x 176.58 um (R19). Power and IR drop
 come from the sign-off runs of F2 (S16 and S17, commit 1cd95f4), on
-release 1.0's layouts. The top's sign-off on T26 is not yet recorded.
+release 1.0's layouts. The top's sign-off on T29 is not yet recorded.
 
 Outline and pins
 ----------------
@@ -109,17 +109,17 @@ Because the budgets count from the mean arrival, the GPU's clock tree must
 treat each copy's ``clk`` pin as a sink whose insertion delay is the mean of
 the tables above. The tree must bring the block's mean arrival level with
 the registers of the crossbar, the combiner and the render backend that
-share its channels. On T26 the mean moves by 119 ps between SS and FF
-(319.8 and 200.7 ps), so any part of that change that the GPU's tree does
+share its channels. On T29 the mean moves by 123 ps between SS and FF
+(329.4 and 206.3 ps), so any part of that change that the GPU's tree does
 not follow at its neighbours' registers appears as skew, and comes out of
 the slack above. ``apb_pclk`` is handled the same way at 10 ns, where the
 budgets leave ample room.
 
 The port registers are the first registers behind each interface's inputs
 and the last ones before its outputs. Their spread from the mean is already
-in the slack above. On T26 the east interface's last registers come nearest
-the bound of the project's clock check, 21.3 ps from the mean at SS against
-5% of the period (35.45 ps).
+in the slack above. On T29 the tracker's snoop registers come nearest the
+bound of the project's clock check, 9.0 ps from the mean at SS against 5%
+of the period (35.45 ps).
 
 .. include:: generated/port_registers_slow.rst
 
@@ -151,13 +151,15 @@ the period, not from a measurement.
 
 .. include:: generated/slice_budgets.rst
 
-On T26, with the top's extracted wires, every group of the four copies lies
-within its budgets at SS and FF. The reports come nearest to their minimum,
-with 3.5 ps at FF for the tracker's receive registers against a minimum
-output delay of 0. The write lanes' and slot release's outputs hold 11.1
-and 15.8 ps (budgets 30 and 20 ps), the earliest read lane arrives 27.4 ps
-after the mean (budget 20 ps), and the dispatch inputs, at 366.1 ps, come
-nearest to their maximum (405). The write lanes, slot release, reports and
+On T29, with the top's extracted wires, every group of the four copies lies
+within its budgets at SS and FF. Slot release comes nearest to its minimum:
+its outputs must hold 18.1 ps after the mean at FF against a minimum output
+delay of -20 ps. The write lanes' outputs hold 24.7 ps (budget 30 ps), the
+reports 4.2 ps (budget 15 ps, set from T28, where the slices got their own
+clock branch and the tracker's report register came 17 ps after the mean),
+the earliest read lane arrives 34.2 ps after the mean (budget 20 ps), and
+the dispatch inputs, at 366.1 ps, come nearest to their maximum (405).
+The write lanes, slot release, reports and
 the reset took new budgets from the runs before, and each new slice moved
 the top's arrivals by up to 90 ps (``runs/clock-plan.rst``).
 
@@ -166,10 +168,10 @@ outputs 349.3 ps at SS, against 245 and 315) came from delay cells that the
 top's hold repair put after the slice pins at global route, where the
 clock wires were priced by the platform's layer values and the east
 column's clocks read 55 ps late. With estimates that follow the extraction
-rules those cells are gone: the write lanes need 204.0 ps and the scan
-outputs 164.0 ps on T26. The top is timed with the slices' own timing
+rules those cells are gone: the write lanes need 196.3 ps and the scan
+outputs 182.7 ps on T29. The top is timed with the slices' own timing
 views, and flat timing across both levels gives +13.53 ps of setup at SS
-and +8.08 ps of hold at FF on T26 (``make flat-timing``).
+and +7.76 ps of hold at FF on T29 (``make flat-timing``).
 
 Resets and start-up
 -------------------
@@ -340,7 +342,7 @@ Only the flip-flops of the two reset synchronizers are left out of the chains.
      - south-west, beside the APB port
 
 The lengths below are traced through the routed netlists of both levels of
-T26 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
+T29 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
 shift cycles, 19.86 us at 10 ns.
 
 .. include:: generated/scan_chains.rst
@@ -370,14 +372,14 @@ routing tracks for M4 to M7. Each copy needs a separate ``clk`` branch,
 balanced as described under `Clock`_, an ``rst_n`` shared with the channel
 ends of its slice pair, and a separate ``apb_psel``. Its 36 chains are
 separate from those of the other copies. The six copies cover 909,774 um2
-on T26 (6 x 151,629 um2).
+on T29 (6 x 151,629 um2).
 
 Open items
 ----------
 
 Release 1.0's layouts are signed off: ``make signoff`` on a clean checkout
 of 1cd95f4 (F2) gave SIGNOFF PASS at the slice (S16) and at the top (S17),
-and every own check passed. The top's sign-off on T26 is not yet
+and every own check passed. The top's sign-off on T29 is not yet
 recorded. The items below stay open.
 
 .. list-table::
@@ -396,8 +398,8 @@ Rebuilding the figures
 
 The tables are written from a routed layout of both levels with::
 
-   make integration-doc INTEGRATION_RUN="T26, commit 7d70f00"
-   make slice-budgets-doc INTEGRATION_RUN="T26, commit 7d70f00"
+   make integration-doc INTEGRATION_RUN="T29, commit 9b9edd6"
+   make slice-budgets-doc INTEGRATION_RUN="T29, commit 9b9edd6"
 
 where ``INTEGRATION_RUN`` names the run of the layout that is read. Each
 table carries it in its title and each fragment in its first line, and the

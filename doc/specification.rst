@@ -358,22 +358,27 @@ register of its neighbour. Their hold is the launch station's clock to
 output and the channel, against the minimum input delay of 20 ps (credits
 10 ps). The capture station may be late by its own offset from the mean
 and by the difference between the two copies' clock pins. The routed top
-brings the earliest lane at FF 27.4 ps after the slice's mean clock
-arrival (T26), so the budget leaves 7 ps for both, and flat timing, which
+brings the earliest lane at FF 34.2 ps after the slice's mean clock
+arrival (T29), so the budget leaves 14 ps for both, and flat timing, which
 reads both netlists with their derates, judges these crossings.
 
 Top
 ~~~
 
 The tree spans the strip, the west column with ``west_stations``, the east
-column with ``east_stations``, the three SRAMs behind their clock gates and
-the four slice clock pins. The tree builder reads each slice's insertion
+column with ``east_stations`` and the three SRAMs behind their clock gates.
+The four slice clock pins get a branch of their own
+(``flow/dcc_walker/slice_clock.tcl``): an H-tree from the clock port whose
+buffers stand midway between the pins they drive, so that every copy sees
+the same clock at its lanes. The tree builder reads each slice's insertion
 delay from the slice's timing view and drives the slice's clock pin that
 much earlier, so that the slice's registers are clocked with the top's.
 A new slice view moves the slice pins by the change in its insertion, so
 the top's tree is built again on every new slice, and the slice's budgets
-are measured again on that top (``make slice-budgets``). Arrivals at SS,
-from the mean arrival at the top's 20,690 registers (run T26):
+are measured again on that top (``make slice-budgets``). The branch keeps
+the offset from the registers' mean that the tree builder would give the
+pins: it chooses its start net and cells for that. Arrivals at SS, from
+the mean arrival at the top's 20,690 registers (run T29):
 
 .. list-table::
    :header-rows: 1
@@ -383,29 +388,31 @@ from the mean arrival at the top's 20,690 registers (run T26):
      - From the mean, ps
    * - order tracker, walk sequencer, dirty queue, APB registers (strip)
      - 15,040
-     - -1.9 to +4.7
+     - -3.7 to -0.1 (group means)
    * - west stations
      - 2,684
-     - +7.8
+     - +1.0
    * - east stations
      - 2,964
-     - -1.3
+     - +1.9
    * - SRAMs
      - 3
-     - -0.6 to +8.3
+     - -1.8 to +6.2
    * - slice clock pins
      - 4
-     - -190.2, within 16.0 ps of each other (19.4 ps at FF)
+     - -189.9, within 0.3 ps of each other (0.4 ps at FF)
    * - clock gates
      - 100
-     - -39.3
+     - -41.2
 
-The slice pins are 190.2 ps before the top's mean at SS while the slice's
-mean insertion is 208.1 ps, so the slices' registers are clocked 17.9 ps
-after the top's (4.9 ps at FF). The four slice pins must stay within 15 ps
+The slice pins are 189.9 ps before the top's mean at SS while the slice's
+mean insertion is 208.1 ps, so the slices' registers are clocked 18.2 ps
+after the top's (7.8 ps at FF). The four slice pins must stay within 15 ps
 of each other at FF, and the crossings between copies are judged by flat
-timing with both levels' derates. T26 misses that bound by 4.4 ps, and the
-miss is listed in ``signoff/pending``. The top's tree uses LVT and SLVT buffers on M4
+timing with both levels' derates. Without the branch, the tree builder
+left them 16.0 ps apart at SS and 19.4 ps at FF (T26): the end copies hung
+behind branch wires of 108 to 128 um and the middle copies behind a buffer
+beside the root. The top's tree uses LVT and SLVT buffers on M4
 to M7, with the non-default rule on its root levels and on the long nets to
 the end columns and the slices (212 of 832 clock nets in T25).
 
@@ -430,16 +437,16 @@ Insertion and skew
      - 116.1 to 133.9, mean 124.6
      - not measured
      - 14.1
-   * - ``dcc_walker`` (T26)
+   * - ``dcc_walker`` (T29)
      - SS
-     - 305.9 to 341.2, mean 319.8
-     - 21.3
+     - 318.3 to 342.1, mean 329.4
+     - 9.0
      - 19.7
-   * - ``dcc_walker`` (T26)
+   * - ``dcc_walker`` (T29)
      - FF
-     - 187.3 to 216.1, mean 200.7
+     - 196.2 to 216.4, mean 206.3
      - not measured
-     - 13.0
+     - 12.6
 
 Port registers must lie within 5% of the period (35.45 ps) of the mean,
 which ``make metrics-slice-clock`` and ``make metrics-walker-clock`` check
@@ -463,7 +470,7 @@ Delay cells by cause
 ``make hold-causes`` follows each delay cell, and each buffer that hold
 repair put in, back to the driver of its chain and forward to its loads,
 and counts it under the first cause that fits. Release 1.0 is runs R7 and
-T17, this build R19 and T26.
+T17, this build R19 and T29.
 
 .. list-table::
    :header-rows: 1
@@ -472,42 +479,42 @@ T17, this build R19 and T26.
      - Slice, R7
      - Slice, R19
      - Top, T17
-     - Top, T26
+     - Top, T29
    * - scan hops
      - 5,805
      - 475
      - 13,048
-     - 249
+     - 266
    * - input ports against their minimum budget
      - 2,099
      - 2,093
      - 4,112
-     - 3,591
+     - 2,994
    * - outputs (top: slice outputs into the top's registers)
      - 9
      - 532
      - 1,200 (3,869)
-     - 1,276 (37)
+     - 1,270 (39)
    * - register file or SRAM inputs
      - 523
      - 530
      - 322
-     - 356
+     - 357
    * - registers to registers, directly or through logic
      - 59
      - 194
      - 1,424
-     - 648
+     - 602
    * - other
      - 17 and 50
      - 20 and 82
      - 39 and 288
-     - 28 and 230
+     - 26 and 328
    * - total
      - 8,562
      - 3,926
      - 24,302
-     - 6,415
+     - 5,882
 
 The scan hops fell with the stitch along the leaves. The slice outputs
 into the top's registers fell at the top with the estimates at global

@@ -401,3 +401,79 @@ The branch stays off by default: the reports' budget must first be derived
 again (the script proposes -15 ps, which the slice's reports meet by their
 clock to output), the slice built on it, and both levels signed off with
 the branch. T28 was not signed off, and its hand-off was not written.
+
+T29: the branch on by default
+-----------------------------
+
+The reports' minimum output delay of the slice is now -15 ps
+(``constraints/dcc_slice.sdc``, ``signoff/dcc_slice.toml``): the top's
+report register ``u_order_tracker.report_rows`` is clocked about 17 ps
+after the mean and its path from ``u_slice3/rpt_id[7]`` needs 4.2 ps
+(T28), and the reports leave registers whose clock to output meets the
+bound without repair. ``SLICE_CLOCK_BRANCH`` is 1 by default.
+
+T29 (``make walker-final`` on 9b9edd6): both levels rebuilt from synthesis.
+
+- the slice's DEF is R19's bit for bit (md5 fa11ad6e2038d9abc1bebd652d73c0e0),
+  so the new bound put no cell in the slice;
+- the top's flow figures are T28's: 0 router violations, setup +25.24 ps,
+  hold +7.44 ps; slice clock pins 139.3 to 139.6 ps at SS and 89.3 to
+  89.7 ps at FF; 5,882 delay cells and hold buffers;
+- flat timing +13.53 ps at SS and +7.76 ps at FF;
+- ``make metrics-walker-clock``: registers 318.3 to 342.1 ps at SS, mean
+  329.4 ps; the 2,946 port registers within 9.0 ps of the mean (limit
+  35.45 ps);
+- ``make slice-budgets`` on the routed top (``BUDGET_TOP_DB`` at its
+  ``6_final.odb``): every budget met, maximum and minimum; the nearest are
+  slot release's minimum output (-18.1 ps against -20), the write lanes'
+  (-24.7 against -30) and the reports' (-4.2 against -15).
+
+P1: why the top's timing audit takes hours
+------------------------------------------
+
+Run S25 failed because signoff's timing audit of the top, one openroad
+session at one thread for func mode at SS, had not finished after 180
+minutes. Read from its script and its output (``audit.tsv``): it traces
+each of the 2,904 ports on its own, once before and once after the
+exceptions are applied, with one path search each (5,808 in all). At the
+time-out it had written 2,904 rows before and 702 after, so each search
+took about 2.8 s and the whole audit needs about 4.8 hours.
+
+A probe of the project's own (the same libraries, S25's database and SS
+parasitics, ``constraints/dcc_walker.func.sdc``, one thread, beside a build
+and other probes) timed single searches from one port (``apb_psel``,
+``apb_paddr[3]``, ``l2_req_addr[3]``, ``l2_ret1_data[3]`` and others):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Clock records
+     - Path records
+     - One search, s
+   * - as the SDC gives it
+     - 41,576
+     - 19,529,151
+     - 5.3 to 6.7
+   * - exceptions left out
+     - not counted
+     - not counted
+     - 4.6 to 6.3
+   * - ``-reference_pin`` left out of the port delays
+     - 41,576
+     - 19,529,151
+     - 5.3 to 6.4
+   * - clock reconvergence pessimism removal off
+     - 10
+     - 1,954,860
+     - 0.46
+
+The probe's searches took longer than the audit's, which ran beside the
+other checks. A search from a port walks every endpoint's path records
+(52,011 endpoints). With clock reconvergence pessimism removal on, the timer keeps
+a clock record for each register clock pin (20,690 registers and 100 clock
+gates, rise and fall), so paths from different registers are never merged.
+The removal stays on in sign-off (it gives the worst hold path at FF 15.1 ps,
+``make flat-timing`` on T29), and the registers and ports are the RTL's. The top's
+sign-off therefore runs at a patience of 6, and its whole run takes about
+6 hours.
