@@ -532,9 +532,9 @@ R16 and T23 and did not run the flow.
      - The crossing is judged by flat timing, which times both netlists
        with their derates; the pin bound is to be derived from the lane's
        headroom less OCV and the latest capture station at each corner.
-     - ``make flat-timing`` (hold at FF, +8.43 ps on T23); flat hold at SS
-       is not run
-     - open (flat hold at SS, bound not derived)
+     - ``make flat-timing`` (hold at FF, +8.43 ps on T23; at FF +7.76 ps
+       and at SS +9.46 ps on T29)
+     - open (bound not derived)
    * - At SS the slice pins arrive 187.7 ps before the top's mean and the
        slice's insertion is 205.3 ps, so the slices' registers are clocked
        17.6 ps after the top's (9.3 ps at FF). Flat, a slice port register
@@ -574,9 +574,11 @@ R16 and T23 and did not run the flow.
        fail it.
      - ``make slice-budgets`` reports the budgets; ``runs/clock-plan.rst``
        gives four rounds (T19 to T23)
-     - open; the pins lay 19.4 ps apart at FF on T26, over the plan's
-       15 ps; with the slices' own clock branch they lie 0.4 ps apart on
-       T29 (``make clock-groups``), but the spread is still in no check
+     - open for the earliest lane per pair; the pins lay 19.4 ps apart
+       at FF on T26, over the plan's 15 ps; with the slices' own clock
+       branch they lie 0.3 ps apart at SS and 0.4 ps at FF on T29, and
+       ``make metrics-walker-clock`` and ``metrics-walker-clock-fast`` now
+       fail a spread over 15 ps at either corner
    * - The scan hop report leaves out the hops at the scan ports, and the
        scan ports' budgets in shift mode are not tabulated at either level.
        With a minimum input delay of 0 at the top and the first slice

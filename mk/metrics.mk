@@ -2,7 +2,8 @@ include tools/metrics.mk
 
 .PHONY: metrics-slice metrics-walker metrics-cases flat-timing slice-budgets bus-routes bus-routes-case \
   metrics-slice-utilization metrics-slice-slvt metrics-slice-clock metrics-walker-slvt metrics-walker-clock \
-  metrics-utilization-case metrics-slvt-case metrics-clock-case flat-timing-case slice-budgets-case
+  metrics-utilization-case metrics-slvt-case metrics-clock-case metrics-clock-spread-case flat-timing-case \
+  slice-budgets-case metrics-walker-clock-fast
 
 METRICS_SLICE_RESULTS ?= build/flow/dcc_slice/results/asap7/dcc_slice/base
 METRICS_WALKER_RESULTS ?= build/flow/dcc_walker/results/asap7/dcc_walker/base
@@ -22,6 +23,9 @@ METRICS_UTILIZATION_LIMIT = 56
 METRICS_SLVT_LIMIT = 25
 METRICS_PORT_SKEW_PCT = 5
 METRICS_REGISTER_SKEW_PCT = 10
+# The copies of the slice meet at their lanes: the clock plan allows their
+# clock pins 15 ps apart at either corner (doc/specification.rst).
+METRICS_MACRO_SPREAD_PS = 15
 
 # slice
 METRICS_SLICE_PLACED ?= $(METRICS_SLICE_RESULTS)/3_place.odb
@@ -52,7 +56,7 @@ metrics-slice-clock:
 METRICS_WALKER_DB ?= $(lastword $(wildcard $(addprefix $(METRICS_WALKER_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))
 METRICS_WALKER_SPEF ?= $(if $(filter %6_final.odb,$(METRICS_WALKER_DB)),$(METRICS_WALKER_RESULTS)/6_final.spef)
 
-metrics-walker: metrics-walker-slvt metrics-walker-clock
+metrics-walker: metrics-walker-slvt metrics-walker-clock metrics-walker-clock-fast
 
 metrics-walker-slvt:
 	mkdir -p build/metrics
@@ -64,7 +68,17 @@ metrics-walker-clock:
 	$(call metrics_script,scripts/metrics_clock.tcl,build/metrics/walker_clock.log,\
 	  DESIGN_DATA=$(METRICS_WALKER_DB) SPEF=$(METRICS_WALKER_SPEF) SDC=constraints/dcc_walker.func.sdc CLOCK=clk \
 	  LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib" \
-	  PORT_SKEW_PCT=$(METRICS_PORT_SKEW_PCT) REGISTER_SKEW_PCT=$(METRICS_REGISTER_SKEW_PCT))
+	  PORT_SKEW_PCT=$(METRICS_PORT_SKEW_PCT) REGISTER_SKEW_PCT=$(METRICS_REGISTER_SKEW_PCT) \
+	  MACRO_SPREAD_PS=$(METRICS_MACRO_SPREAD_PS))
+
+# the same at FF, with the slice's fast view
+metrics-walker-clock-fast:
+	mkdir -p build/metrics
+	$(call metrics_script,scripts/metrics_clock.tcl,build/metrics/walker_clock_fast.log,\
+	  DESIGN_DATA=$(METRICS_WALKER_DB) SPEF=$(METRICS_WALKER_SPEF) SDC=constraints/dcc_walker.func.sdc CLOCK=clk \
+	  CORNER=fast LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_fast.lib" \
+	  PORT_SKEW_PCT=$(METRICS_PORT_SKEW_PCT) REGISTER_SKEW_PCT=$(METRICS_REGISTER_SKEW_PCT) \
+	  MACRO_SPREAD_PS=$(METRICS_MACRO_SPREAD_PS))
 
 # flat timing across the levels
 # Until the top is routed, its netlist and estimated parasitics are written
@@ -102,8 +116,8 @@ flat_timing = CORNER=$(1) TOP=dcc_walker TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPE
   BLOCK_INSTANCES="$(FLAT_SLICES)" SDC=$(2) CLOCKS=$(FLAT_CLOCKS) REPORT=$(3:.log=.rpt) \
   LIBERTY="$(METRICS_SLICE_MACROS) $(METRICS_WALKER_MACROS)"
 
-# setup at SS and hold at FF, one corner a session, both run before a miss
-# fails; a miss passes only where the pending list names it
+# setup at SS, hold at FF and hold at SS, one corner a session, all run
+# before a miss fails; a miss passes only where the pending list names it
 FLAT_PENDING ?= signoff/pending
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	mkdir -p build/metrics/flat
@@ -111,6 +125,8 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	  $(call flat_timing,slow,$(FLAT_SDC),build/metrics/flat/setup_slow.log)); setup=$$?; \
 	  $(call metrics_script,scripts/flat_timing.tcl,build/metrics/flat/hold_fast.log,\
 	  $(call flat_timing,fast,$(FLAT_SDC),build/metrics/flat/hold_fast.log)); hold=$$?; \
+	  $(call metrics_script,scripts/flat_timing.tcl,build/metrics/flat/hold_slow.log,\
+	  SIDE=min $(call flat_timing,slow,$(FLAT_SDC),build/metrics/flat/hold_slow.log)) || hold=1; \
 	  if [ $$setup -ne 0 ] && grep -q "^flat_timing_setup " $(FLAT_PENDING); then \
 	    echo "listed: the setup miss is pending as flat_timing_setup"; setup=0; fi; \
 	  if [ $$hold -ne 0 ] && grep -q "^flat_timing_hold " $(FLAT_PENDING); then \
@@ -155,8 +171,8 @@ slice-budgets:
 	  --text build/metrics/slice_budgets.txt --toml build/metrics/slice_budgets.toml
 
 # Each check must fail on its bad input in tests/cases.
-metrics-cases: metrics-utilization-case metrics-slvt-case metrics-clock-case flat-timing-case slice-budgets-case \
-  bus-routes-case
+metrics-cases: metrics-utilization-case metrics-slvt-case metrics-clock-case metrics-clock-spread-case \
+  flat-timing-case slice-budgets-case bus-routes-case
 
 metrics-utilization-case:
 	mkdir -p build/metrics/cases
@@ -182,6 +198,17 @@ metrics-clock-case:
 	grep "^FAIL" build/metrics/cases/clock.log | diff tests/cases/metrics_clock_bad/expected.txt -
 	@echo "metrics_clock fails on tests/cases/metrics_clock_bad as expected"
 
+# two copies of one memory, one on the root and one behind five buffers
+metrics-clock-spread-case:
+	mkdir -p build/metrics/cases
+	$(call metrics_case,scripts/metrics_clock.tcl,build/metrics/cases/clock_spread.log,\
+	  LEFS="$(METRICS_CASE_LEFS) $(METRICS_LEF)/fakeram7_256x256.lef" \
+	  DESIGN_DATA=tests/cases/metrics_clock_spread_bad/placed.def SDC=tests/cases/metrics_clock_spread_bad/case.sdc \
+	  CLOCK=clk LIBERTY=$(METRICS_LIB)/fakeram7_256x256.lib PORT_SKEW_PCT=$(METRICS_PORT_SKEW_PCT) \
+	  REGISTER_SKEW_PCT=$(METRICS_REGISTER_SKEW_PCT) MACRO_SPREAD_PS=$(METRICS_MACRO_SPREAD_PS))
+	grep "^FAIL" build/metrics/cases/clock_spread.log | diff tests/cases/metrics_clock_spread_bad/expected.txt -
+	@echo "metrics_clock fails on tests/cases/metrics_clock_spread_bad as expected"
+
 # The bad input is a setup uncertainty that no path can meet, on the same
 # netlists and parasitics as flat-timing.
 flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
@@ -191,6 +218,11 @@ flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 	grep "^FAIL" build/metrics/cases/flat.log | sed 's/-[0-9.]* ps/NEGATIVE ps/' \
 	  | diff tests/cases/metrics_flat_bad/expected.txt -
 	@echo "flat_timing fails on tests/cases/metrics_flat_bad as expected"
+	$(call metrics_case,scripts/flat_timing.tcl,build/metrics/cases/flat_hold.log,\
+	  SIDE=min $(call flat_timing,slow,tests/cases/metrics_flat_hold_bad/func.sdc,build/metrics/cases/flat_hold.log))
+	grep "^FAIL" build/metrics/cases/flat_hold.log | sed 's/-[0-9.]* ps/NEGATIVE ps/' \
+	  | diff tests/cases/metrics_flat_hold_bad/expected.txt -
+	@echo "flat_timing fails on tests/cases/metrics_flat_hold_bad as expected"
 
 bus-routes-case:
 	mkdir -p build/metrics/cases

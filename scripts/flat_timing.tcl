@@ -3,7 +3,15 @@ require {CORNER TOP TOP_NETLIST TOP_SPEF TOP_PARASITICS BLOCK_NETLIST BLOCK_SPEF
 require_files [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_NETLIST) $::env(BLOCK_SPEF) $::env(SDC)]
 set_thread_count 2
 set corner $::env(CORNER)
+# setup at SS and hold at FF unless SIDE (max or min) asks for the other
 set side [dict get {slow max fast min} $corner]
+if {[info exists ::env(SIDE)] && $::env(SIDE) ne ""} {
+  if {$::env(SIDE) ni {max min}} {
+    puts "FAIL SIDE is $::env(SIDE), not max or min"
+    exit 1
+  }
+  set side $::env(SIDE)
+}
 set start [clock milliseconds]
 
 read_corner_libraries $corner

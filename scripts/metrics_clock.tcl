@@ -1,7 +1,14 @@
 source [file join [file dirname [info script]] metrics_common.tcl]
 require {DESIGN_DATA SDC CLOCK PORT_SKEW_PCT REGISTER_SKEW_PCT}
 set_thread_count 2
-read_corner_libraries slow
+# CORNER is slow (the default) or fast
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {$corner ni {slow fast}} {
+  puts "FAIL CORNER is $corner, not slow or fast"
+  exit 1
+}
+set process [dict get {slow SS fast FF} $corner]
+read_corner_libraries $corner
 read_design $::env(DESIGN_DATA)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
@@ -28,7 +35,7 @@ if {![llength $clock]} {
   exit 1
 }
 set period [get_property $clock period]
-puts "design [[ord::get_db_block] getName], $::env(DESIGN_DATA), SS, parasitics $source"
+puts "design [[ord::get_db_block] getName], $::env(DESIGN_DATA), $process, parasitics $source"
 
 lassign [clock_sinks $clock] registers macros untimed
 if {[llength $untimed]} {
@@ -110,6 +117,29 @@ foreach pin [lsort [dict keys $macros]] {
   lassign [dict get $macros $pin] arrival early late
   puts [format "macro %-40s insertion %.1f ps (%.1f to %.1f), %+.1f ps from the register mean" $pin $arrival $early $late \
     [expr {$arrival - $mean}]]
+}
+
+# Copies of one macro must see one clock: the slices meet each other at
+# their lanes, and the header buffer's two SRAM banks are read together. So
+# the clock pins of a master's copies must lie within MACRO_SPREAD_PS of
+# each other, where it is set.
+if {[info exists ::env(MACRO_SPREAD_PS)] && $::env(MACRO_SPREAD_PS) ne ""} {
+  set copies {}
+  foreach pin [dict keys $macros] {
+    set master [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+    dict lappend copies $master [lindex [dict get $macros $pin] 0]
+  }
+  foreach master [lsort [dict keys $copies]] {
+    set arrivals [lsort -real [dict get $copies $master]]
+    if {[llength $arrivals] < 2} continue
+    set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    puts [format "copies of %s: %d clock pins, %.1f ps apart, limit %.2f ps" $master [llength $arrivals] $spread \
+      $::env(MACRO_SPREAD_PS)]
+    if {$spread > $::env(MACRO_SPREAD_PS)} {
+      fail [format "the %d copies of %s have clock pins %.1f ps apart, more than %.2f ps" [llength $arrivals] $master \
+        $spread $::env(MACRO_SPREAD_PS)]
+    }
+  }
 }
 
 # Hardened blocks give their own tree's delay in their views.

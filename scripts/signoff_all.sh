@@ -41,7 +41,8 @@ step metrics-slice-slvt "read_passes '^metrics_slvt: passes$' 1" "make metrics-s
 step metrics-slice-clock "read_passes '^metrics_clock: passes$' 1" "make metrics-slice-clock"
 step metrics-walker-slvt "read_passes '^metrics_slvt: passes$' 1" "make metrics-walker-slvt"
 step metrics-walker-clock "read_passes '^metrics_clock: passes$' 1" "make metrics-walker-clock"
-step flat-timing "read_passes '^flat_timing: passes$' 2" "make flat-timing"
+step metrics-walker-clock-fast "read_passes '^metrics_clock: passes$' 1" "make metrics-walker-clock-fast"
+step flat-timing "read_passes '^flat_timing: passes$' 3" "make flat-timing"
 step scan-shift-slice "read_passes '^scan shift: .*, 0 chains failed$' 1" "make scan-shift-slice"
 step scan-shift-walker "read_passes '^scan shift: .*, 0 chains failed$' 1" \
   "make scan-shift-walker GATESIM_WALKER_NETLIST=build/flow/dcc_walker/final/dcc_walker.v"
