@@ -612,5 +612,7 @@ R16 and T23 and did not run the flow.
      - The enable is timed by the flow and by sign-off as a setup check at
        the gate, with uncertainty and derates; the budget is stated in the
        specification with these terms.
-     - sign-off slack at SS (whole sign-off run)
-     - open (worst enable slack not reported)
+     - sign-off slack at SS (whole sign-off run); ``make clock-groups``
+       reports the worst enable: +21.1 ps at SS in the slice (R19, 57
+       gates) and +37.6 ps in the top (T29, 100 gates)
+     - reported

@@ -83,6 +83,30 @@ foreach group [lsort [dict keys $groups]] {
     [tcl::mathfunc::min {*}$values] $group_mean [tcl::mathfunc::max {*}$values] [expr {$group_mean - $mean}]]
 }
 
+# The clock gates' enables are timed as setup checks at the gate, with the
+# uncertainty and the derates; the worst of them is reported.
+set enables 0
+set worst_enable ""
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [$pin instance]
+  if {![get_property $cell is_clock_gate]} continue
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $input is_clock]} continue
+    if {[sta::pin_sim_logic_value $input] in {0 1}} continue
+    set slack [get_property $input slack_max]
+    if {![string is double -strict $slack]} continue
+    incr enables
+    if {$worst_enable eq "" || $slack < [lindex $worst_enable 0]} {
+      set worst_enable [list $slack [get_full_name $input]]
+    }
+  }
+}
+if {$enables} {
+  puts [format "clock gate enables %d, worst setup slack %.1f ps at %s" $enables {*}$worst_enable]
+} else {
+  puts "clock gate enables 0 with a setup check"
+}
+
 # scan hops
 # Each scan input is followed back over buffers, delay cells and inverters
 # to the register that drives it. The hop's skew is the capture clock's
