@@ -544,7 +544,8 @@ R16 and T23 and did not run the flow.
      - The offset is to be reported at both corners and bounded, and the
        insertion value that the tree builder reads from the view stated.
      - ``make clock-groups`` reports both means; flat timing at SS and FF
-     - open
+     - open for the bound; the offset is stated in the specification at
+       both corners (T29: 18.2 ps at SS, 7.8 ps at FF)
    * - The hold margins are sums of worst-slack differences from release
        1.0 (R7, S16, T14, T17, Q1), so an endpoint that the flow read 15 ps
        and sign-off 7.3 ps fits both figures and would sign off at -1.7 ps
