@@ -588,8 +588,11 @@ R16 and T23 and did not run the flow.
      - minor
      - Shift mode keeps the functional minimum delays at both levels (the
        SDC); the port hops are to join the hop report.
-     - sign-off hold in ``shift`` mode at both levels; ``make scan-shift-*``
-     - open (report)
+     - sign-off hold in ``shift`` mode at both levels; ``make scan-shift-*``;
+       ``make clock-groups`` now gives each scan port's first or last
+       register from the mean (T29 at SS: inputs -2.5 to +4.0 ps, outputs
+       -8.2 to +5.6 ps; R19: -3.1 to +4.4 and -0.3 to +5.2 ps)
+     - open (the shift budgets are not tabulated)
    * - A chain of odd length inverts, since each hop runs QN to SI.
      - minor
      - The stitch ends an odd chain in an inverter (``flow/scan_stitch.tcl``),

@@ -112,7 +112,16 @@ if {$enables} {
 # to the register that drives it. The hop's skew is the capture clock's
 # arrival less the launch clock's, which hold has to cover.
 proc driver_register {pin} {
-  set net [$pin getNet]
+  trace_back [$pin getNet]
+}
+
+proc trace_back {net} {
+  lassign [trace_back_to $net] kind name
+  expr {$kind eq "register" ? $name : ""}
+}
+
+# {register NAME}, {block INSTANCE/PIN} or {} for what drives the net
+proc trace_back_to {net} {
   for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -125,8 +134,11 @@ proc driver_register {pin} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      return [list block "[string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"]
+    }
     if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
-      return [string map {\\ {}} [$inst getName]]
+      return [list register [string map {\\ {}} [$inst getName]]]
     }
     if {![string match "BUF*" $master] && ![string match "HB*" $master] && ![string match "INV*" $master]} {
       return ""
@@ -177,5 +189,80 @@ if {$hops == 0} {
     puts [format "  %-12s %7d" $bin $count]
   }
   puts [format "  worst %.1f ps, %s" $worst $worst_hop]
+}
+
+# Scan ports: each scan input is followed forward over buffers, delay cells
+# and inverters to the register or block pin that it reaches, and each scan
+# output back to its register. The port's budget counts from the mean, so
+# an input's hold needs the first register's offset from the mean, and an
+# output's the last register's.
+proc trace_forward {net} {
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[$master isBlock]} {
+        return [list block "$name/[[$iterm getMTerm] getName]"]
+      }
+      if {[string match "SDF*" [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list register $name]
+      }
+      if {[string match "BUF*" [$master getName]] || [string match "HB*" [$master getName]] ||
+          [string match "INV*" [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            set next [$out getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+foreach side {input output} {
+  set offsets {}
+  set blocks {}
+  set other {}
+  set lost {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match "scan_[string map {input in output out} $side]*" $port]} continue
+    if {$side eq "input"} {
+      set found [trace_forward [$bterm getNet]]
+    } else {
+      set found [trace_back_to [$bterm getNet]]
+    }
+    lassign $found kind name
+    if {$kind eq "block"} {
+      lappend blocks "$port, $name"
+    } elseif {$kind eq "register" && [dict exists $registers $name]} {
+      lappend offsets [list [expr {[lindex [dict get $registers $name] 0] - $mean}] $port $name]
+    } elseif {$kind eq "register"} {
+      lappend other "$port, $name"
+    } else {
+      lappend lost $port
+    }
+  }
+  if {[llength $offsets]} {
+    set offsets [lsort -real -index 0 $offsets]
+    set first [lindex $offsets 0]
+    set last [lindex $offsets end]
+    puts [format "scan %ss %d at registers, their clock from the mean %+.1f ps (%s, %s) to %+.1f ps (%s, %s)" \
+      $side [llength $offsets] {*}$first {*}$last]
+  }
+  if {[llength $blocks]} {
+    puts "scan ${side}s [llength $blocks] at block pins, whose registers the block's own report gives, first [lindex $blocks 0]"
+  }
+  if {[llength $other]} {
+    puts "scan ${side}s [llength $other] at registers of another clock, first [lindex $other 0]"
+  }
+  if {[llength $lost]} {
+    puts "scan ${side}s [llength $lost] reach no register or block pin, first [lindex $lost 0]"
+  }
 }
 finish clock_groups
