@@ -555,16 +555,22 @@ R16 and T23 and did not run the flow.
      - serious
      - The differences are to be measured per endpoint and per corner on
        the current build, and the margin taken from them.
-     - sign-off slack at SS and FF on R16 and T23 (whole sign-off run)
-     - open
+     - sign-off slack at SS and FF on R16 and T23 (whole sign-off run);
+       ``make hold-margins`` compares each level's own hold with flat
+       timing per endpoint at SS and FF (M1 on T29: no endpoint that the
+       top reads below 20 ps is read lower flat; the slice agrees within
+       0.25 ps)
+     - open for the term to sign-off, which is not measured per endpoint
    * - The flat terms of the margins are taken on the slices' own paths
        (3.2 ps) and on the slices' scan hops (3 ps), which the top's repair
        cannot change, and not on the paths between the top and the slices.
      - minor
      - The top's term is to be measured as flat timing against the top's
        flow on the paths into and out of the slices.
-     - ``make flat-timing``
-     - open
+     - ``make flat-timing``; ``make hold-margins`` (M1 on T29: flat reads
+       the top's outputs that start in a slice up to 19.1 ps lower at FF,
+       all with 18.9 ps or more)
+     - measured
    * - After a new slice build the slice pins move, the top is rebuilt and
        the budgets are measured again, but the pins' spread at FF (4.5 ps
        at SS, 10.1 ps at FF on T23) and the earliest lane per neighbour pair

@@ -172,7 +172,7 @@ slice-budgets:
 
 # Each check must fail on its bad input in tests/cases.
 metrics-cases: metrics-utilization-case metrics-slvt-case metrics-clock-case metrics-clock-spread-case \
-  flat-timing-case slice-budgets-case bus-routes-case
+  flat-timing-case slice-budgets-case bus-routes-case hold-margins-case
 
 metrics-utilization-case:
 	mkdir -p build/metrics/cases
@@ -281,3 +281,46 @@ clock-groups:
 	  $(CLOCK_GROUPS_WALKER) CORNER=slow LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_slow.lib")
 	$(call metrics_script,scripts/clock_groups.tcl,build/metrics/walker_clock_groups_fast.log,\
 	  $(CLOCK_GROUPS_WALKER) CORNER=fast LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_fast.lib")
+
+# hold per endpoint as each level's own timing reads it (its database,
+# extracted wires and constraints, the slices by their views) against flat
+# timing across both levels, at SS and FF, after routing; a report, in
+# build/metrics/margins/hold_margins.txt
+MARGINS = build/metrics/margins
+MARGINS_SLICE = DESIGN_DATA=$(METRICS_SLICE_RESULTS)/6_final.odb SPEF=$(METRICS_SLICE_RESULTS)/6_final.spef \
+  SDC=constraints/dcc_slice.func.sdc LIBERTY="$(METRICS_SLICE_MACROS)" SIDE=min
+MARGINS_WALKER = DESIGN_DATA=$(METRICS_WALKER_RESULTS)/6_final.odb SPEF=$(METRICS_WALKER_RESULTS)/6_final.spef \
+  SDC=constraints/dcc_walker.func.sdc SIDE=min
+hold-margins: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+	mkdir -p $(MARGINS)
+	for corner in slow fast; do \
+	  $(call metrics_script,scripts/endpoint_slack.tcl,$(MARGINS)/slice_$$corner.log,\
+	    CORNER=$$corner OUT=$(MARGINS)/slice_$$corner.txt $(MARGINS_SLICE)) || exit 1; \
+	  $(call metrics_script,scripts/endpoint_slack.tcl,$(MARGINS)/walker_$$corner.log,\
+	    CORNER=$$corner OUT=$(MARGINS)/walker_$$corner.txt $(MARGINS_WALKER) \
+	    LIBERTY="$(METRICS_WALKER_MACROS) $(METRICS_SLICE_VIEWS)/dcc_slice_$$corner.lib") || exit 1; \
+	  $(call metrics_script,scripts/flat_timing.tcl,$(MARGINS)/flat_$$corner.log,\
+	    SIDE=min ENDPOINTS_OUT=$(MARGINS)/flat_$$corner.txt \
+	    $(call flat_timing,$$corner,$(FLAT_SDC),$(MARGINS)/flat_$$corner.log)) || exit 1; \
+	done
+	rm -f $(MARGINS)/hold_margins.txt
+	for corner in slow fast; do \
+	  python3 scripts/hold_margins.py --level $(MARGINS)/walker_$$corner.txt --flat $(MARGINS)/flat_$$corner.txt \
+	    --margin $(HOLD_MARGIN_WALKER) --title "dcc_walker, hold at $$corner" >> $(MARGINS)/hold_margins.txt || exit 1; \
+	  python3 scripts/hold_margins.py --level $(MARGINS)/slice_$$corner.txt --flat $(MARGINS)/flat_$$corner.txt \
+	    --copies "$(FLAT_SLICES)" --margin $(HOLD_MARGIN_SLICE) --title "dcc_slice, hold at $$corner" \
+	    >> $(MARGINS)/hold_margins.txt || exit 1; \
+	done
+	cat $(MARGINS)/hold_margins.txt
+
+HOLD_MARGIN_WALKER = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/dcc_walker/config.mk)
+HOLD_MARGIN_SLICE = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/dcc_slice/config.mk)
+
+.PHONY: hold-margins hold-margins-case
+hold-margins-case:
+	mkdir -p build/metrics/cases
+	python3 scripts/hold_margins.py --level tests/cases/hold_margins_bad/level.txt \
+	  --flat tests/cases/hold_margins_bad/level.txt --margin 8 --title case > build/metrics/cases/hold_margins.log 2>&1; \
+	  test $$? -eq 1
+	grep "^FAIL" build/metrics/cases/hold_margins.log | diff tests/cases/hold_margins_bad/expected.txt -
+	@echo "hold_margins fails on tests/cases/hold_margins_bad as expected"

@@ -477,3 +477,34 @@ The removal stays on in sign-off (it gives the worst hold path at FF 15.1 ps,
 ``make flat-timing`` on T29), and the registers and ports are the RTL's. The top's
 sign-off therefore runs at a patience of 6, and its whole run takes about
 6 hours.
+
+M1: hold per endpoint, each level's own timing against flat timing
+------------------------------------------------------------------
+
+``make hold-margins`` on T29 and R19 times hold at
+every endpoint three ways at SS and at FF, one corner a session: the
+slice on its own routed database, wires and constraints; the top on its
+own, with the slices by their timing views; and both levels flat
+(``scripts/flat_timing.tcl``). ``scripts/hold_margins.py`` matches the
+endpoints by name, the slice's in each of its four copies, and reports
+how much lower flat timing reads each one.
+
+- The slice's own timing and flat timing agree within 0.25 ps at SS and
+  0.03 ps at FF on all 26,596 endpoints in each copy; no endpoint reads
+  within the slice's 6 ps margin.
+- At the top, half of the 43,517 matched endpoints read the same; flat
+  timing reads lower by up to 48.4 ps at SS and 19.1 ps at FF at 99.9%
+  of them, the largest at top outputs whose paths start in a slice
+  (``wc_blk2_data[248]`` 56.2 ps at SS, ``wc_hdr_data[13]`` 19.1 ps at
+  FF), where the slice's view gives a later earliest output than the
+  slice's own netlist; all of these keep 18.9 ps or more flat.
+- Where the top's own timing reads below 20 ps (one endpoint at SS, 7,674
+  at FF), flat timing reads none of them lower. The one endpoint under the
+  top's 8 ps margin, ``u_order_tracker.u_blocks.g_entry[22].low[12]`` at
+  its scan input, reads 5.26 ps at FF in this session (the flow reads its
+  worst at +7.44 ps) and 7.75 ps flat.
+- No endpoint has negative hold flat, at either corner.
+
+Sign-off's hold per endpoint is not part of this comparison, so the
+margins' term to sign-off is still the worst-slack difference of release
+1.0.

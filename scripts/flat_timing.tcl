@@ -138,5 +138,9 @@ puts [format "worst slack %s %.2f ps, total negative slack %.2f ps" $side $worst
 if {$worst < 0} {
   fail [format "%s slack %.2f ps at %s" [dict get {max setup min hold} $side] $worst [dict get {slow SS fast FF} $corner]]
 }
+if {[info exists ::env(ENDPOINTS_OUT)] && $::env(ENDPOINTS_OUT) ne ""} {
+  write_endpoint_slacks $side $::env(ENDPOINTS_OUT)
+  puts "endpoint slacks in $::env(ENDPOINTS_OUT)"
+}
 puts [format "run time %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 finish flat_timing

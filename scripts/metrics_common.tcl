@@ -113,3 +113,20 @@ proc mean_insertion {registers} {
   }
   expr {$total / [dict size $registers]}
 }
+
+# Writes "endpoint slack_ps" for every timing endpoint on SIDE (max or min)
+# to PATH, and the count of endpoints without a slack as a last line.
+proc write_endpoint_slacks {side path} {
+  set out [open $path w]
+  set unslacked 0
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      incr unslacked
+      continue
+    }
+    puts $out [format "%s %.3f" [get_full_name $pin] $slack]
+  }
+  puts $out "# endpoints without a slack: $unslacked"
+  close $out
+}
