@@ -598,7 +598,8 @@ R16 and T23 and did not run the flow.
        ``make clock-groups`` now gives each scan port's first or last
        register from the mean (T29 at SS: inputs -2.5 to +4.0 ps, outputs
        -8.2 to +5.6 ps; R19: -3.1 to +4.4 and -0.3 to +5.2 ps)
-     - open (the shift budgets are not tabulated)
+     - reported; the scan ports' budgets in both modes are tabulated in
+       the specification (Clocking, Slice)
    * - A chain of odd length inverts, since each hop runs QN to SI.
      - minor
      - The stitch ends an odd chain in an inverter (``flow/scan_stitch.tcl``),

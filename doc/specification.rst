@@ -353,6 +353,42 @@ the launch clock on 11,811 of the 11,907 hops, and the worst hop is
 uses the same registers over the same tree, and hold does not depend on the
 period, so the hops' hold is the same in both modes.
 
+The scan ports count their delays from the mean clock arrival, like every
+other port. In shift mode the clocks run at 10 ns and the maximum delays
+open to 4,000 ps, while the minimum delays stay those of func mode
+(``constraints/dcc_slice.sdc``, ``constraints/dcc_walker.sdc``). A port's
+hold is then set by its first or last register's offset from the mean,
+which ``make clock-groups`` reports (R19 and T29 at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, ports
+     - Input delay, max / min, ps
+     - Output delay, max / min, ps
+     - First and last registers from the mean, ps
+   * - ``dcc_slice``, ``scan_in``, ``scan_out`` (func)
+     - 215 / -15
+     - 315 / 0
+     - inputs -3.1 to +4.4, outputs -0.3 to +5.2
+   * - ``dcc_slice``, the same (shift)
+     - 4,000 / -15
+     - 4,000 / 0
+     - as in func mode
+   * - ``dcc_walker``, chains 0 to 34 (func)
+     - 100 / 0
+     - 100 / 0
+     - inputs -2.5 to +4.0, outputs -8.2 to +5.6 for the top's own 11
+       chains; chains 0 to 23 start and end at slice pins
+   * - ``dcc_walker``, chains 0 to 34 (shift)
+     - 4,000 / 0
+     - 4,000 / 0
+     - as in func mode
+   * - ``dcc_walker``, chain 35 on ``apb_pclk``
+     - 4,000 / 0
+     - 4,000 / 0
+     - on the APB clock's registers
+
 Lanes between copies run from a station register of one slice to a station
 register of its neighbour. Their hold is the launch station's clock to
 output and the channel, against the minimum input delay of 20 ps (credits
