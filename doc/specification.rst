@@ -500,6 +500,14 @@ For the top it is 4.0 ps to sign-off (T17 +18.72 ps against +14.7 ps in Q1)
 and the 3 ps by which flat timing reads the slices' hops below their own
 flow, so the margin is 8 ps. Release 1.0 repaired to 10 and 20 ps.
 
+These terms are worst-slack differences. ``make hold-margins`` measures
+the flat term per endpoint (run M1 on R19 and T29): the slice's own timing
+and flat timing agree within 0.25 ps at every endpoint of every copy, and
+no top endpoint that the top's own timing reads below 20 ps is read lower
+flat, at SS or FF. Flat timing reads lower only on the top's outputs whose
+paths start in a slice, by up to 19.1 ps at FF, where 18.9 ps or more
+remains. The term to sign-off is not measured per endpoint.
+
 Delay cells by cause
 ~~~~~~~~~~~~~~~~~~~~
 
