@@ -54,5 +54,5 @@ signoff-summary-case:
 	  equiv-slice 'FAIL, unreadable exit status' \
 	  latency-check pass > $(SIGNOFF_CASE)/expected.txt
 	grep -v -e '^$$' -e ' not run$$' $(SIGNOFF_CASE)/summary.txt | diff $(SIGNOFF_CASE)/expected.txt -
-	test $$(grep -c ' not run$$' $(SIGNOFF_CASE)/summary.txt) -eq 11
+	test $$(grep -c ' not run$$' $(SIGNOFF_CASE)/summary.txt) -eq 12
 	@echo "the sign-off summary fails on its bad logs as expected"
