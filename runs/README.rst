@@ -583,6 +583,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``clock-plan.rst``
+   * - T29
+     - 9b9edd6 with R19 (rebuilt from synthesis, the same DEF)
+     - ``dcc_walker``
+     - detailed route, fill, GDS, with the slice clock branch by default
+     - +25.24
+     - 0
+     - +7.44
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``clock-plan.rst``
 
 Sign-off runs
 -------------
@@ -930,6 +941,62 @@ Sign-off runs
        the top's DEF was not compared); the slice signed off (S24), the top did not
        (S25); the own checks after it had started when the records were
        written and are not recorded here
+   * - S26
+     - 9b9edd6
+     - ``signoff run --record`` in full on the slice (R19, the reports'
+       minimum output budget at -15 ps), in the working build, 45 min
+     - SIGNOFF PASS, 28 checks (setup +18.5 ps, hold +7.8 ps, 70.38 mW);
+       the slice's rows of ``runs/signoff.csv`` did not change
+   * - P1
+     - 466ca1e
+     - single path searches in openroad at one thread on S25's database
+       and SS parasitics, timed with the SDC as it is, without its
+       exceptions, without reference pins, and with clock reconvergence
+       pessimism removal off
+     - 5.3 to 6.7 s a search with 41,576 clock records and 19.5 million
+       path records; 0.46 s with the removal off (10 clock records); so
+       signoff's audit of 5,808 searches needs hours (``clock-plan.rst``)
+   * - S27
+     - 466ca1e (T29; later commits change records and own scripts only)
+     - ``signoff run --record -j 6`` in full on the top (T29) at a patience
+       of 6, in the working build, started after S26
+     - no verdict: when the records were written, 3 h 47 min in, 23 checks
+       had passed (lock, size, structure, design, placement, grid, equiv,
+       coverage, crossings, bench, lvs, rtl, electrical, parasitics,
+       slack, corners, power, macros, gatesim 24 of 24, ir, routing,
+       mutants, drc) and none had failed; signoff's own timing reports
+       read setup +30.7 ps (func, SS) and hold +3.3 ps (func, FF, from
+       ``scan_in[30]`` to its first register); the timing audit in func
+       mode had made all 2,904 searches before the exceptions and 48 of
+       the 2,904 after them (7.6 s a search beside drc and CI, then 1.1 s
+       before and 2.9 s after the exceptions); the run was stopped with the
+       working session (``clock-plan.rst``, P1)
+   * - C12
+     - 9b9edd6
+     - CI's steps on a clean checkout with an empty home, beside S26 and S27
+     - 15 of 15 steps pass in 56 min; the flow built R19 and T29
+   * - C13
+     - 59904bc
+     - CI's steps on a clean checkout with an empty home, beside S27
+     - 14 of 15 steps pass in 60 min; check_cases fails, as the sign-off
+       summary's bad case still counted 11 steps without a log where the
+       new clock check at FF makes 12 (fixed in 611dc33)
+   * - C14
+     - 611dc33
+     - CI's steps on a clean checkout with an empty home, beside S27
+     - 15 of 15 steps pass in 64 min
+   * - W3
+     - 611dc33 (T29)
+     - ``signoff run --only power -v -j 4`` on the top, with S26 in the
+       slice's default folder
+     - 354.38 mW for the top with its slices, 13.53 mW of it in the top's
+       clock tree (release 1.0, W2: 356.64 and 13.50 mW)
+   * - M1
+     - 88b9fa6
+     - ``make hold-margins`` on R19 and T29
+     - the slice's own hold and flat hold agree within 0.25 ps; flat reads
+       no top endpoint under 20 ps lower; top outputs that start in a
+       slice read up to 19.1 ps lower flat at FF (``clock-plan.rst``)
    * - W1
      - 604e226
      - release 1.0's slice rebuilt on a clean checkout (R7),

@@ -475,8 +475,14 @@ a clock record for each register clock pin (20,690 registers and 100 clock
 gates, rise and fall), so paths from different registers are never merged.
 The removal stays on in sign-off (it gives the worst hold path at FF 15.1 ps,
 ``make flat-timing`` on T29), and the registers and ports are the RTL's. The top's
-sign-off therefore runs at a patience of 6, and its whole run takes about
-6 hours.
+sign-off therefore runs at a patience of 6.
+
+In the top's whole run S27 on T29 the audit began 56 minutes in. Its
+searches took 7.6 s each while signoff's drc and a CI run shared the
+machine, then 1.1 s each for the rest of the searches before the
+exceptions and 2.9 s after them once both had ended. On a quiet machine
+the audit therefore needs about 3.5 hours and the top's whole run about
+4.5. S27 was stopped with the working session in the audit's second half.
 
 M1: hold per endpoint, each level's own timing against flat timing
 ------------------------------------------------------------------
