@@ -22,6 +22,7 @@ module apb_regs (
   output [311:0]    header_base,
   output [7:0]      retire_time,
   output [15:0]     writeout_age,
+  output            remap,
 
   // status
   input             idle,
@@ -290,6 +291,19 @@ module apb_regs (
     end
   endgenerate
 
+  // a rewrite of any surface's addresses, for the tracker
+  reg remap_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      remap_q <= 1'b0;
+    end else begin
+      remap_q <= pending & access_write & ~access_fault & descriptor
+               & ((field == FIELD_BLOCK_BASE) | (field == FIELD_HEADER_BASE_LO) | (field == FIELD_HEADER_BASE_HI));
+    end
+  end
+
+  assign remap = remap_q;
   assign enable = enable_q;
   assign surface_enable = surface_enable_q;
   assign retire_time = retire_time_q;

@@ -114,6 +114,7 @@ module dcc_walker (
   wire [311:0]  header_base;
   wire [7:0]    retire_time;
   wire [15:0]   writeout_age;
+  wire          remap;
   wire [7:0]    busy;
   wire          idle;
 
@@ -222,6 +223,7 @@ module dcc_walker (
     .header_base(header_base),
     .retire_time(retire_time),
     .writeout_age(writeout_age),
+    .remap(remap),
     .idle(idle),
     .busy(busy),
     .ev_rebuilt_2to1(ev_rebuilt_2to1),
@@ -307,6 +309,7 @@ module dcc_walker (
     .scan_en(scan_en),
     .retire_time(retire_time),
     .writeout_age(writeout_age),
+    .remap(remap),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
     .lk_addr(lk_addr),

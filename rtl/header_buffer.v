@@ -6,6 +6,7 @@ module header_buffer
   input          scan_en,
   input  [15:0]  writeout_age,
   input          flush,
+  input          remap,
 
   // snoop in the port register (stage 1); the answer is given in stage 3
   input          snoop_valid,
@@ -39,6 +40,7 @@ module header_buffer
   input  [63:0]  merge_ratio,
   input          merge_linked,
   input  [4:0]   merge_link,
+  input          merge_stale,
   output         merge_done,
   output         merge_abort,
 
@@ -60,6 +62,7 @@ module header_buffer
   reg  [31:0]   waiting;
   reg  [31:0]   sent;
   wire [31:0]   occupied = buffered | waiting | sent;
+  reg  [31:0]   stale;
   wire [959:0]  record_lines;
   wire [2047:0] record_pending;
 
@@ -367,6 +370,7 @@ module header_buffer
   reg         link_occupied;
   reg         link_open;
   reg         link_closed;
+  reg         link_stale;
 
   always @(*) begin
     link_select = 30'd0;
@@ -380,13 +384,18 @@ module header_buffer
     link_occupied <= merge_linked & (|(link_onehot & occupied));
     link_open <= |(link_onehot & (buffered | waiting));
     link_closed <= |(link_onehot & sent);
+    link_stale <= |(link_onehot & stale);
   end
 
   wire         link_current = link_occupied & (link_line == merge_line);
   wire         link_live = link_current & link_open;
   wire         link_sent = link_current & link_closed;
   wire         merge_checking = (merge_state == MERGE_CHECK) & merge_valid;
-  wire         merge_refuse = link_sent | (~link_live & ~free_any);
+  // A record from before a descriptor rewrite takes no block of an entry
+  // allocated after it, and a stale entry joins no record, because their
+  // header line addresses may differ. Such a merge waits for the record to
+  // leave.
+  wire         merge_refuse = link_sent | (~link_live & ~free_any) | (link_current & (link_stale | merge_stale));
   wire         target_live = |(merge_target & (buffered | waiting));
   wire         merge_try = merge_writing & merge_valid & merge_go & ~clearing;
   wire         merge_fit = merge_allowed & (merge_new | target_live);
@@ -396,6 +405,16 @@ module header_buffer
   assign merge_abort = (merge_checking & merge_refuse) | (merge_try & ~merge_fit);
   assign create_onehot = {32{merge_done & merge_new}} & merge_target;
   assign merge_onehot = {32{merge_done}} & merge_target;
+
+  // records from before a descriptor rewrite
+  always @(posedge clk) begin
+    if (rst) begin
+      stale <= 32'd0;
+    end else begin
+      stale <= ({32{merge_stale | remap}} & create_onehot)
+              | (~create_onehot & ~freed & (stale | ({32{remap}} & occupied)));
+    end
+  end
 
   // the line address row and the record row read at the last edge
   wire [119:0] merge_read = merge_read_bank ? bank_rdata[1][119:0] : bank_rdata[0][119:0];
@@ -482,17 +501,31 @@ module header_buffer
   reg         cap_wanted;
   wire        cap_needed = cap_wanted & ~(|waiting) & ~(|sent);
   wire        head_old = head_expired & (expired_record == head_record);
-  wire        writeout = head_buffered & ~snoop_removes & (flush | head_old | cap_needed);
+  // A stale line is written out at once, so that the new record of its line
+  // does not wait for its age.
+  wire        stale_buffered = |(stale & buffered);
+  wire        writeout = head_buffered & ~snoop_removes & (flush | head_old | cap_needed | stale_buffered);
 
   assign writeout_onehot = {32{writeout}} & head_onehot;
+
+  // A record number can come back to the head under a new line, so a stamp
+  // is dropped when its record leaves the order, and so is a stamp read
+  // whose record leaves before the read ends.
+  wire        order_remove = snoop_removes | writeout;
+  wire [4:0]  removed_record = snoop_removes ? stage3_record : head_record;
+  wire        stamp_removed = order_remove & (removed_record == stamp_record);
+  wire        read_removed = order_remove & (removed_record == stamp_read_record);
+  wire        created_removed = order_remove & (removed_record == merge_record);
+  reg         read_lost;
+  wire        read_taken = stamp_stage & ~read_lost & ~read_removed;
 
   header_order u_order (
     .clk(clk),
     .rst(rst),
     .create_valid(create),
     .create_record(merge_record),
-    .remove_valid(snoop_removes | writeout),
-    .remove_record(snoop_removes ? stage3_record : head_record),
+    .remove_valid(order_remove),
+    .remove_record(removed_record),
     .head_record(head_record),
     .empty(order_empty),
     .create_at_head(create_at_head)
@@ -511,12 +544,21 @@ module header_buffer
       stamp_request <= (stamp_request & ~stamp_read_go) | (~stamp_request & ~stamp_stage & ~created_head & head_buffered & ~stamp_known);
       stamp_stage <= stamp_read_go;
       created_head <= create_at_head;
-      if (created_head | stamp_stage) begin
+      if (created_head) begin
+        stamp_valid <= ~created_removed;
+      end else if (read_taken) begin
         stamp_valid <= 1'b1;
+      end else if (stamp_removed) begin
+        stamp_valid <= 1'b0;
       end
-      head_known <= head_buffered & stamp_known;
-      head_aged <= head_known;
-      head_expired <= head_aged & (head_age > {1'b0, writeout_age});
+      head_known <= head_buffered & stamp_known & ~stamp_removed;
+      head_aged <= head_known & ~stamp_removed;
+      head_expired <= head_aged & ~stamp_removed & (head_age > {1'b0, writeout_age});
+    end
+    if (stamp_request | stamp_stage) begin
+      read_lost <= read_lost | read_removed;
+    end else begin
+      read_lost <= order_remove & (removed_record == head_record);
     end
     if (~stamp_request) begin
       stamp_read_record <= head_record;
@@ -524,7 +566,7 @@ module header_buffer
     if (created_head) begin
       stamp_record <= merge_record;
       head_stamp <= merge_row[119:103];
-    end else if (stamp_stage) begin
+    end else if (read_taken) begin
       stamp_record <= stamp_read_record;
       head_stamp <= stamp_read_record[0] ? bank_rdata[1][119:103] : bank_rdata[0][119:103];
     end

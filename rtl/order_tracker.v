@@ -7,6 +7,7 @@ module order_tracker
 
   input  [7:0]   retire_time,
   input  [15:0]  writeout_age,
+  input          remap,
 
   input          lk_valid,
   output         lk_ready,
@@ -133,6 +134,7 @@ module order_tracker
   reg  [31:0]  entry_valid;
   wire [959:0] entry_lines;
   reg  [31:0]  entry_overflow;
+  reg  [31:0]  entry_stale;
   reg  [6:0]   busy_count [0:31];
   reg  [2:0]   commit_timer [0:31];
   reg  [7:0]   join_timer [0:31];
@@ -476,7 +478,9 @@ module order_tracker
     end
   end
 
-  wire [31:0] lookup_found = view_found & {32{lookup_busy}};
+  // A stale entry that a waiting lookup has found may still retire, since
+  // the lookup only waits for it to go.
+  wire [31:0] lookup_found = view_found & {32{lookup_busy}} & ~entry_stale;
   wire [31:0] retired_found = view_found & ~entry_valid;
   wire        lookup_snooped = (snoop_valid_1 & (snoop_addr_1 == lookup_addr)) | view_snooped;
   wire        lookup_stale = (|stale_reports) | (view_dispatched & (view_dispatch_entry == view_index)) | (|retired_found)
@@ -500,7 +504,12 @@ module order_tracker
   wire        lookup_drop = lookup_committed | lookup_pending | (lookup_in_flight & ~lookup_cancelled);
   wire        lookup_dispatch = ~lookup_drop & ~lookup_cancelled;
   wire        lookup_room = view_tracked | (view_free & ~entry_write_busy & ~allocating);
-  wire        lookup_decide = lookup_busy & ~lookup_snooped & ~lookup_stale & ~dispatch_valid & (~lookup_dispatch | lookup_room);
+  // A block joins no entry allocated before a descriptor rewrite, because
+  // the entry's header line address may be the old one. It waits until the
+  // entry has retired.
+  wire        lookup_remapped = |(view_found & entry_stale);
+  wire        lookup_decide = lookup_busy & ~lookup_snooped & ~lookup_stale & ~dispatch_valid & (~lookup_dispatch | lookup_room)
+                            & ~(lookup_dispatch & lookup_remapped);
   wire        dispatch_fire = lookup_decide & lookup_dispatch;
   wire        allocate_fire = dispatch_fire & ~view_tracked;
   wire [4:0]  dispatch_index = view_tracked ? view_index : view_free_index;
@@ -730,6 +739,15 @@ module order_tracker
     end
   end
 
+  // entries from before a descriptor rewrite
+  always @(posedge clk) begin
+    if (rst) begin
+      entry_stale <= 32'd0;
+    end else begin
+      entry_stale <= {32{remap}} | (entry_stale & ~allocating_onehot);
+    end
+  end
+
   always @(posedge clk) begin
     for (i = 0; i < 32; i = i + 1) begin
       if (rst) begin
@@ -814,6 +832,7 @@ module order_tracker
     .scan_en(scan_en),
     .writeout_age(writeout_age),
     .flush(flush_req),
+    .remap(remap),
     .snoop_valid(snoop_valid_1),
     .snoop_addr(snoop_addr_1),
     .snoop_column(buffer_snoop_column),
@@ -839,6 +858,7 @@ module order_tracker
     .merge_ratio(retire_high & retire_low),
     .merge_linked(retire_linked),
     .merge_link(retire_link),
+    .merge_stale(|(retire_onehot & entry_stale)),
     .merge_done(merge_done),
     .merge_abort(merge_abort),
     .wc_hdr_valid(wc_hdr_valid),

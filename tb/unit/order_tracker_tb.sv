@@ -50,6 +50,7 @@ module order_tracker_tb;
     .scan_en(1'b0),
     .retire_time(retire_time),
     .writeout_age(writeout_age),
+    .remap(1'b0),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
     .lk_addr(lk_addr),
