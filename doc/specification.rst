@@ -596,7 +596,8 @@ dirty_queue
    their way, so the SRAM holds at most 2,044. A flush (``rb_inv_flush`` = 1) is never queued: ``rb_inv_ready`` stays
    low for it until the queue, the retry buffer, the tracker and the header
    buffer are empty, every committed block's last beat has left the east port
-   register, and every header write-out has its credit back. The flush is
+   register, and the walker holds all four header credits, which after a core
+   reset means that the combiner's pool has arrived. The flush is
    then accepted in one cycle. The flush rule holds whatever ``CTRL.enable``
    is. Each queued entry increments its surface's busy count, which falls
    when the entry leaves the sequencer by dispatch or as a duplicate, not
@@ -678,6 +679,12 @@ order_tracker
    committed blocks are then merged into the header buffer as a pending mask
    and a ratio mask, and the entry is freed.
 
+   A write to any descriptor's ``BLOCK_BASE``, ``HEADER_BASE_LO`` or
+   ``HEADER_BASE_HI`` marks every entry then allocated as stale, because its
+   header line address may be the old one. A block that would join a stale
+   entry waits in the lookup until that entry has retired, and then allocates
+   an entry of its own.
+
 header_buffer
    The buffer has 32 records. Each holds one header line that is buffered,
    waiting to be written, or written and waiting for its credit, so buffered
@@ -691,10 +698,20 @@ header_buffer
    or else it creates a record, and it waits while its line's only record is
    written and waiting for a credit.
 
+   The descriptor write that marks the tracker's entries stale also marks
+   every record then held, and a record created from a stale entry is
+   stale. No retire merges into a stale record, and the retire of a stale
+   entry merges into no record. Such a retire waits until the line's record
+   has been freed, and then creates a record. Stale lines are written out at
+   once, so that the wait is short.
+
    Buffered lines are written out in creation order when older than
-   WRITEOUT_AGE cycles, counted from the record's creation, so a block merged
-   into an older record can leave sooner, during a flush, and when a retire finds no free
-   record and no record waiting or written. A waiting record is sent on
+   WRITEOUT_AGE cycles, counted from the record's creation (so a block merged
+   into an older record can leave sooner), during a flush, when a retire
+   finds no free record and no record waiting or written, and while a stale
+   line is buffered. The creation time of the oldest line is dropped when its
+   record leaves the order, so a record number that comes back under a new
+   line is aged from the new creation. A waiting record is sent on
    ``wc_hdr`` (data nibble 1 or 2 where the mask is set, 0 elsewhere) once a
    header credit is held, and is freed when that credit returns, which the
    write combiner does only once L2 reads see the header. Header writes
@@ -898,8 +915,9 @@ APB reset alone
    The slave returns to idle. An access in progress is abandoned. A write
    whose request had reached the core takes effect, one that had not is lost.
    The core side completes its handshake and waits for the request to fall.
-   After ``apb_presetn`` is released the slave holds wait states for two
-   ``apb_pclk`` cycles.
+   The slave raises no request before the fifth ``apb_pclk`` edge that samples
+   ``apb_presetn`` high, so the first access after the reset has at most 6
+   wait states.
 
 Model checking
 --------------
