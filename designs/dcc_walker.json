@@ -86,6 +86,8 @@
    "+test=apb_reset",
    "+test=descriptors",
    "+test=streak",
+   "+test=header_age",
+   "+test=descriptor_rewrite",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ],

@@ -99,6 +99,13 @@ package dcc_bench_pkg;
   } assembly_t;
 
   typedef struct {
+    int port_edge;
+    bit [38:0] addr;
+    bit [63:0] mask;
+    bit [255:0] data;
+  } header_write_t;
+
+  typedef struct {
     bit enable;
     bit [29:0] block_base;
     bit [29:0] line_count;
@@ -203,6 +210,8 @@ package dcc_bench_pkg;
   int header_writes = 0;
   int header_write_reads [int][$];
   bit [29:0] line_map [bit [38:0]];
+  header_write_t header_log [$];
+  bit [255:0] header_lines [bit [38:0]];
 
   // render backend
   snoop_request_t snoop_queue [$];
@@ -1035,6 +1044,34 @@ package dcc_bench_pkg;
     end
   endfunction
 
+  // header lines as the combiner leaves them, by header line address
+  function automatic void log_header(int port_edge, sample_t s);
+    header_write_t entry;
+    bit [255:0] nibbles;
+
+    entry.port_edge = port_edge;
+    entry.addr = s.wc_hdr_addr;
+    entry.mask = s.wc_hdr_mask;
+    entry.data = s.wc_hdr_data;
+    header_log.push_back(entry);
+
+    nibbles = '0;
+    for (int n = 0; n < 64; n++) begin
+      nibbles[4 * n +: 4] = {4{s.wc_hdr_mask[n]}};
+    end
+    if (!header_lines.exists(s.wc_hdr_addr)) begin
+      header_lines[s.wc_hdr_addr] = '0;
+    end
+    header_lines[s.wc_hdr_addr] = (header_lines[s.wc_hdr_addr] & ~nibbles) | (s.wc_hdr_data & nibbles);
+  endfunction
+
+  function automatic bit [3:0] header_code(bit [38:0] line, int nibble);
+    if (!header_lines.exists(line)) begin
+      return 0;
+    end
+    return header_lines[line][4 * nibble +: 4];
+  endfunction
+
   function automatic void take_header(sample_t s);
     bit [29:0] block_line;
     bit [35:0] addr;
@@ -1053,6 +1090,7 @@ package dcc_bench_pkg;
     hdr_credit_due.push_back(edge_count + uniform(hdr_credit_delay_min, hdr_credit_delay_max));
     hdr_credit_write.push_back(write);
     checked_headers++;
+    log_header(port_edge, s);
 
     if (!line_map.exists(s.wc_hdr_addr)) begin
       fail($sformatf("wc_hdr to header line %h, which no surface ever mapped", s.wc_hdr_addr));

@@ -1750,6 +1750,275 @@ module dcc_tb;
     finish_run(0);
   endtask
 
+  // header write-out age
+
+  // every header write of the round is checked against the commit of its earliest block, because its
+  // record cannot be made before that entry retires, 8 cycles after the commit at the soonest
+  task automatic age_round(int first_line, int line_count, int blocks_per_line, int gap);
+    bit [35:0] targets [$];
+    int ids [$];
+    int first_write;
+    int start;
+    int id;
+    int first;
+    int earliest;
+    bit done;
+
+    first_write = header_log.size();
+    start = edge_count;
+    for (int line = first_line; line < first_line + line_count; line++) begin
+      for (int n = 0; n < blocks_per_line; n++) begin
+        invalidate(0, block_at(0, line, 7 + n));
+        targets.push_back(block_at(0, line, 7 + n));
+      end
+    end
+    wait_queues(1000);
+
+    done = 0;
+    while (!done && edge_count - start < writeout_age + 600) begin
+      @(negedge clk);
+      done = 1;
+      foreach (targets[i]) begin
+        id = latest_read(targets[i]);
+        if (id < 0 || reads[id].accept_edge < start || reads[id].credit_edge < 0 || reads[id].credit_edge > edge_count) begin
+          done = 0;
+        end
+      end
+    end
+    foreach (targets[i]) begin
+      id = latest_read(targets[i]);
+      if (id < 0 || reads[id].accept_edge < start) begin
+        fail($sformatf("block %h was not read within %0d cycles of its invalidation", targets[i], edge_count - start));
+      end else if (reads[id].header_edge < 0) begin
+        fail($sformatf("header of block %h, committed at edge %0d, not written out by edge %0d with WRITEOUT_AGE %0d",
+                       targets[i], reads[id].commit_edge, edge_count, writeout_age));
+      end
+    end
+
+    for (int write = first_write; write < header_log.size(); write++) begin
+      if (!header_write_reads.exists(write) || header_write_reads[write].size() == 0) begin
+        continue;
+      end
+      ids = header_write_reads[write];
+      first = ids[0];
+      foreach (ids[i]) begin
+        if (reads[ids[i]].commit_edge < reads[first].commit_edge) begin
+          first = ids[i];
+        end
+      end
+      earliest = reads[first].commit_edge + 8 + writeout_age;
+      $display("header age: line %h mask %h written at edge %0d, %0d cycles after the commit of block %h",
+               header_log[write].addr, header_log[write].mask, header_log[write].port_edge,
+               header_log[write].port_edge - reads[first].commit_edge, reads[first].addr);
+      if (header_log[write].port_edge < earliest) begin
+        fail($sformatf("header line %h (mask %h) written at edge %0d, %0d cycles after the commit of block %h at edge %0d, before WRITEOUT_AGE %0d allows (edge %0d)",
+                       header_log[write].addr, header_log[write].mask, header_log[write].port_edge,
+                       header_log[write].port_edge - reads[first].commit_edge, reads[first].addr,
+                       reads[first].commit_edge, writeout_age, earliest));
+      end
+    end
+    cycles(gap);
+  endtask
+
+  // lone lines with idle gaps between them, so that a new record takes the number of one written
+  // out long before; each must still wait out WRITEOUT_AGE from its own creation
+  task automatic test_header_age();
+    pct_flat = 0;
+    pct_4to1 = 50;
+    pct_2to1 = 50;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    l2_in_order = 1;
+    start_walker(1, 64);
+    apb_write(RETIRE_TIME, 32'd0);
+    apb_write(WRITEOUT_AGE, 32'd300);
+    cycles(20);
+
+    age_round(0, 1, 1, 500);
+    age_round(1, 1, 1, 500);
+    age_round(2, 2, 1, 120);
+    age_round(4, 1, 1, 0);
+    age_round(5, 1, 8, 350);
+    age_round(6, 1, 1, 0);
+    finish_run(0);
+  endtask
+
+  // descriptor rewrite over pending lines
+
+  bit [38:0] rewrite_expected [bit [35:0]];
+  bit [38:0] rewrite_old [bit [35:0]];
+
+  function automatic bit [38:0] header_line_of(int slot, bit [35:0] addr);
+    return surfaces[slot].header_base + 39'(addr[35:6] - surfaces[slot].block_base);
+  endfunction
+
+  // callers leave the descriptor alone until the invalidation is accepted, so these are the fields it meets
+  task automatic rewrite_invalidate(int slot, bit [35:0] addr, bit after_rewrite, bit [38:0] old_header);
+    invalidate(3'(slot), addr);
+    rewrite_expected[addr] = header_line_of(slot, addr);
+    if (after_rewrite) begin
+      rewrite_old[addr] = old_header + 39'(addr[35:6] - surfaces[slot].block_base);
+    end
+  endtask
+
+  task automatic rewrite_header(int slot, bit [38:0] header);
+    bit [11:0] descriptor;
+    bit [31:0] data;
+    int tries;
+
+    descriptor = 12'h100 + 12'h20 * 12'(slot);
+    apb_write(descriptor, 32'd0);
+    tries = 0;
+    data = 32'h2;
+    while (data[1] && tries < 20) begin
+      apb_read(descriptor, data);
+      tries++;
+    end
+    if (data[1]) begin
+      fail($sformatf("descriptor %0d stayed busy with its entries dispatched", slot));
+    end
+    apb_write(descriptor + 12'h0c, header[31:0]);
+    apb_write(descriptor + 12'h10, {25'd0, header[38:32]});
+    apb_write(descriptor, 32'd1);
+  endtask
+
+  task automatic wait_committed(bit [35:0] addr, int after, int limit);
+    int start;
+    int id;
+
+    start = edge_count;
+    id = latest_read(addr);
+    while ((id < 0 || reads[id].accept_edge < after || !reads[id].committed) && edge_count - start < limit) begin
+      @(negedge clk);
+      id = latest_read(addr);
+    end
+  endtask
+
+  // each block's code must reach the header line of the fields at its invalidation, and a block
+  // invalidated after the rewrite must never reach a line of the old mapping
+  function automatic void check_rewrite_lines(int first_write);
+    string when;
+    bit [35:0] addr;
+    int id;
+    int nibble;
+    int found;
+
+    foreach (rewrite_expected[a]) begin
+      addr = a;
+      nibble = int'(addr[5:0]);
+      id = latest_read(addr);
+      if (id < 0) begin
+        fail($sformatf("block %h was never read", addr));
+        continue;
+      end
+      found = 0;
+      for (int write = first_write; write < header_log.size(); write++) begin
+        if (!header_log[write].mask[nibble] || !line_map.exists(header_log[write].addr) ||
+            line_map[header_log[write].addr] != addr[35:6]) begin
+          continue;
+        end
+        if (header_log[write].addr == rewrite_expected[addr]) begin
+          found++;
+        end else begin
+          if (rewrite_old.exists(addr)) begin
+            when = "after";
+          end else begin
+            when = "before";
+          end
+          fail($sformatf("header of block %h, invalidated %s the descriptor rewrite, written to header line %h (mask %h) at edge %0d, expected line %h",
+                         addr, when, header_log[write].addr, header_log[write].mask, header_log[write].port_edge,
+                         rewrite_expected[addr]));
+        end
+      end
+      if (found == 0) begin
+        fail($sformatf("no header write of block %h reached header line %h", addr, rewrite_expected[addr]));
+      end else if (header_code(rewrite_expected[addr], nibble) != 4'(reads[id].code)) begin
+        fail($sformatf("header line %h holds code %0d for block %h, committed with code %0d",
+                       rewrite_expected[addr], header_code(rewrite_expected[addr], nibble), addr, reads[id].code));
+      end
+      if (rewrite_old.exists(addr) && header_code(rewrite_old[addr], nibble) != 0) begin
+        fail($sformatf("header line %h of the old mapping holds code %0d for block %h, invalidated after the rewrite",
+                       rewrite_old[addr], header_code(rewrite_old[addr], nibble), addr));
+      end
+    end
+    rewrite_expected.delete();
+    rewrite_old.delete();
+  endfunction
+
+  // blocks of one header line before and after HEADER_BASE is rewritten, first while the line's
+  // tracker entry is live with its reads held, then once only its buffered record is left
+  task automatic test_descriptor_rewrite();
+    bit [38:0] old_header;
+    bit [35:0] late;
+    int first_write;
+    int start;
+    int id;
+
+    pct_flat = 0;
+    pct_4to1 = 50;
+    pct_2to1 = 50;
+    l2_in_order = 1;
+    start_walker(2, 4);
+    apb_write(WRITEOUT_AGE, 32'd30000);
+
+    // live tracker entry
+    apb_write(RETIRE_TIME, 32'd255);
+    l2_latency_min = 1500;
+    l2_latency_max = 1500;
+    first_write = header_log.size();
+    start = edge_count;
+    old_header = surfaces[0].header_base;
+    for (int n = 0; n < 4; n++) begin
+      rewrite_invalidate(0, block_at(0, 1, n), 0, old_header);
+    end
+    wait_queues(1000);
+    for (int n = 0; n < 4; n++) begin
+      wait_read(block_at(0, 1, n), start, id);
+    end
+    rewrite_header(0, 39'h5a_1234_5670);
+    late = block_at(0, 1, 57);
+    start = edge_count;
+    rewrite_invalidate(0, late, 1, old_header);
+    wait_queues(1000);
+    wait_committed(late, start, 4000);
+    cycles(300);
+    wait_flush();
+    check_rewrite_lines(first_write);
+
+    // buffered record only
+    apb_write(RETIRE_TIME, 32'd0);
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    first_write = header_log.size();
+    start = edge_count;
+    old_header = surfaces[1].header_base;
+    for (int n = 0; n < 4; n++) begin
+      rewrite_invalidate(1, block_at(1, 2, n), 0, old_header);
+    end
+    wait_queues(1000);
+    for (int n = 0; n < 4; n++) begin
+      wait_committed(block_at(1, 2, n), start, 1000);
+    end
+    cycles(100);
+    for (int n = 0; n < 4; n++) begin
+      id = latest_read(block_at(1, 2, n));
+      if (id >= 0 && reads[id].header_edge >= 0) begin
+        fail($sformatf("header of block %h written at edge %0d, long before WRITEOUT_AGE %0d",
+                       block_at(1, 2, n), reads[id].header_edge, writeout_age));
+      end
+    end
+    rewrite_header(1, 39'h01_fedc_ba90);
+    late = block_at(1, 2, 40);
+    start = edge_count;
+    rewrite_invalidate(1, late, 1, old_header);
+    wait_queues(1000);
+    wait_committed(late, start, 2000);
+    cycles(100);
+    wait_flush();
+    check_rewrite_lines(first_write);
+    finish_run(0);
+  endtask
+
   task automatic run_test(string name);
     apb_presetn <= 1'b0;
     rst_n <= 1'b0;
@@ -1770,6 +2039,8 @@ module dcc_tb;
       "descriptors": test_descriptors();
       "random": test_random();
       "streak": test_streak();
+      "header_age": test_header_age();
+      "descriptor_rewrite": test_descriptor_rewrite();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
