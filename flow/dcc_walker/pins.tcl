@@ -33,6 +33,19 @@ proc pin_row {names x step layers y} {
   }
 }
 
+# a column of pins along the west or east edge, downwards, alternating
+# between layers
+proc pin_column {names y step layers x} {
+  upvar tracks tracks
+  set k 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$k % [llength $layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $x [snap [dict get $tracks $layer] $y]] -force_to_die_boundary
+    set y [expr {$y - $step}]
+    incr k
+  }
+}
+
 # west edge, L2 crossbar
 # Channel j enters slice 0 as read lane j after its end-column stations, so
 # each of its pins stands level with that lane's slice pin and the wires
@@ -79,14 +92,17 @@ for {set slice_index 0} {$slice_index < 4} {incr slice_index} {
     -force_to_die_boundary
 }
 
+# The header writes leave level with the top strip, east of the header
+# SRAMs and their datapath lane.
+pin_column [ports wc_hdr_*] [expr {$core_top - 2.0}] 0.12 {M4 M6} $die_width
+
 # north edge
 # Invalidations at the north-west, the clock and core reset in the middle,
-# snoop and header writes at the north-east next to the tracker and the
-# header buffer.
+# snoops at the north-east next to the tracker and the header buffer.
 set north_step 0.12
 pin_row [ports rb_inv_*] [expr {$margin + 2.0}] $north_step {M5 M7} $die_height
 pin_row {clk rst_n} [expr {$die_width / 2}] 0.48 {M5} $die_height
-set north_east [concat [ports rb_snoop_*] [ports wc_hdr_*]]
+set north_east [ports rb_snoop_*]
 pin_row $north_east [expr {$die_width - $margin - 2.0 - [llength $north_east] * $north_step}] $north_step {M5 M7} $die_height
 
 # south edge
