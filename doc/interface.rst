@@ -193,7 +193,8 @@ walker, and the walker counts credits from the 16th ``clk`` edge after that
 at the latest.
 Credits of writes sent before the reset are not returned. A count never
 exceeds its pool. The combiner returns a header credit only once L2 reads see
-the header.
+the header. Header credits come back in the order of the header writes, and
+each answers the oldest header write still without one.
 
 A header write carries only codes 1 and 2, and its mask is never 0. It leaves
 the east port register after the last beat of every block whose mask bit it
@@ -267,8 +268,9 @@ entry every two cycles.
 
 A flush (``rb_inv_flush`` = 1) is never queued. ``rb_inv_ready`` stays 0 for
 it until the queue, retry buffer, tracker and header buffer are empty, every
-committed block's last beat has left the east port register, and every header
-write has its credit back. Every invalidation accepted before the flush has
+committed block's last beat has left the east port register, and the walker
+holds all four header credits, which after a core reset means that the
+combiner's pool has arrived. Every invalidation accepted before the flush has
 then ended, and every header the walker wrote is visible to L2 reads. The rule
 is the same whatever ``CTRL.enable`` is.
 
@@ -319,9 +321,11 @@ APB (south)
 The slave follows APB3, with a setup phase and an access phase that lasts until
 ``apb_pready`` is 1. Every port of the group is synchronous to ``apb_pclk``.
 An access to a core register has wait states while its request and acknowledge
-cross between ``apb_pclk`` and ``clk``, and their number is not fixed. A read
-that completes with ``apb_pslverr`` returns 0, and a write that completes with
-it has no effect.
+cross between ``apb_pclk`` and ``clk``. At the rated clock periods it has at
+most 3 wait states, or 4 when its setup phase directly follows the completion
+of the previous access. The first access after ``apb_presetn`` rises has at
+most 6. A read that completes with ``apb_pslverr`` returns 0, and a write that
+completes with it has no effect.
 
 Test
 ~~~~
@@ -385,11 +389,14 @@ reset.
      - ``STATUS``
      - [0] idle, [15:8] busy
      - RO
-     - 0x001
+     - 0x000
      - idle is 1 when the queue, retry buffer, tracker, header buffer and
-       write-out slots are empty and every committed block's last beat has
-       left the east port register. Bit 8 + s is ``SURF_CTRL.busy`` of
-       descriptor s.
+       write-out slots are empty, every committed block's last beat has left
+       the east port register, and the walker holds all four header credits
+       (after a core reset, once the combiner's pool has arrived). An
+       invalidation accepted while ``CTRL.enable`` is 1 holds idle at 0 from
+       the edge after its acceptance until it has ended, its three range-check
+       stages included. Bit 8 + s is ``SURF_CTRL.busy`` of descriptor s.
    * - 0x008
      - ``RETIRE_TIME``
      - [7:0]
@@ -670,16 +677,22 @@ Other meetings
        entries are rebuilt with the unchanged fields, busy falls once they
        are looked up, and the fields may then be written.
    * - Descriptor rewritten while lines of the old surface are pending
-     - Allowed once the descriptor is disabled and not busy. Pending lines
-       keep the header line address computed when their tracker entry was
-       allocated.
+     - Allowed once the descriptor is disabled and not busy. Blocks
+       invalidated before the rewrite keep the old header line address, and
+       blocks invalidated after it get the new one, also in a line that is
+       still pending. The old surface's header lines may be put to other use
+       only after a flush accepted after the rewrite.
    * - Invalidation and a write to ``CTRL`` or its ``SURF_CTRL`` taking
        effect at one edge
      - The order is free. busy keeps the fields locked either way.
    * - ``RETIRE_TIME`` or ``WRITEOUT_AGE`` written during traffic
      - The new value applies to later decisions. The order is free.
    * - Counter or ``STATUS`` read during traffic
-     - Returns the value at the edge at which the core performs the read.
+     - Returns the value at the edge at which the core performs the read. A
+       counter counts its event within 4 cycles of the commit edge for
+       ``REBUILT_2TO1`` and ``REBUILT_4TO1``, and within 5 cycles of the
+       snoop's sampling edge for ``HEADER_HITS`` and of the acceptance for
+       ``ERRORS``.
    * - APB access that starts 3 or more ``apb_pclk`` cycles after ``rst_n``
        falls, while it stays low
      - Completes at once with ``apb_pslverr``.
@@ -706,7 +719,9 @@ Core reset alone
 
 While ``rst_n`` is low, and until the slices have left reset after it rises,
 the walker takes and offers no transfer. These outputs are 0 over that time,
-and snoops and credits are ignored.
+and snoops and credits are ignored. Counting the first ``clk`` edge that
+samples ``rst_n`` high as edge 1, the neighbours sample these outputs as 0 up
+to edge 3, and the walker takes transfers from edge 4.
 
 .. list-table::
    :header-rows: 1
@@ -759,3 +774,5 @@ Besides the channel rules above, the walker relies on these.
   write included.
 * The combiner orders a block write and a later header write to the same
   block as they reach its ports.
+* The combiner returns a header credit only once L2 reads see the header, and
+  returns header credits in the order of the header writes.
