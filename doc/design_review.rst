@@ -112,8 +112,9 @@ First review
        sign-off needs.
      - serious
      - Macros are derated by 10%, SRAM paths are budgeted at 240 ps clock to
-       output and 55 ps setup and hold, and the figures are marked as
-       estimates.
+       output and 55 ps setup and hold, and the slack, sign-off verdicts and
+       power that rest on these views are marked as estimates in the
+       README, ``doc/integration.rst`` and ``doc/handoff.rst``.
      - signoff ``--early`` (sdc), both levels
      - passes (P1)
    * - The dirty queue's single SRAM port is fully used when the queue is

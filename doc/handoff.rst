@@ -182,8 +182,8 @@ same layouts, and the case failed as expected.
 
    * - Level
      - Mode
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Setup at SS (ps, estimate)
+     - Hold at FF (ps, estimate)
    * - ``dcc_slice``
      - ``func``
      - +21.61
@@ -201,15 +201,16 @@ same layouts, and the case failed as expected.
      - +484.97
      - +14.30
 
-The top's setup at SS reads +3.94 ps from the slice's shipped views, where
-flat timing of both netlists reads +2.69 ps and sign-off +19.5 ps (S17);
-its hold at FF reads +14.30 ps, flat timing +8.90 ps and sign-off +14.7 ps.
-On T14 (C2, commit 2e4b603) the same read-back gave the top +10.94 / +2.51
-ps in ``func``.
+The top's setup at SS reads +3.94 ps (estimate) from the slice's shipped
+views, where flat timing of both netlists reads +2.69 ps (estimate) and
+sign-off (S17) +19.5 ps (estimate); its hold at FF reads +14.30 ps
+(estimate), flat timing +8.90 ps (estimate) and sign-off +14.7 ps
+(estimate). On T14 (C2, commit 2e4b603) the same read-back gave the top
++10.94 / +2.51 ps (estimates) in ``func``.
 
 The first runs were at commit 8abd3c6 on the routed databases of run T10
-(commit 13dc777), whose final reports give setup
-+21.02 ps for the slice and +12.39 ps for the top. The commands were ``make
+(commit 13dc777), whose final reports give setup +21.02 ps (estimate) for
+the slice and +12.39 ps (estimate) for the top. The commands were ``make
 handoff``, ``make handoff-readback`` and ``make handoff-readback-case``,
 one after the other, on a machine shared with other runs.
 
@@ -248,8 +249,8 @@ read-back, and the case failed as expected.
 
    * - Level
      - Mode
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Setup at SS (ps, estimate)
+     - Hold at FF (ps, estimate)
    * - ``dcc_slice``
      - ``func``
      - +21.14

@@ -170,8 +170,9 @@ clock wires were priced by the platform's layer values and the east
 column's clocks read 55 ps late. With estimates that follow the extraction
 rules those cells are gone: the write lanes need 196.3 ps and the scan
 outputs 182.7 ps on T29. The top is timed with the slices' own timing
-views, and flat timing across both levels gives +13.53 ps of setup at SS
-and +7.76 ps of hold at FF on T29 (``make flat-timing``).
+views, and flat timing across both levels gives +13.53 ps (estimate) of
+setup at SS and +7.76 ps (estimate) of hold at FF on T29 (``make
+flat-timing``).
 
 Resets and start-up
 -------------------
@@ -295,7 +296,7 @@ the GPU's grid up to the M9 pins comes on top. Each level is held to 2% of
    * - Figure
      - Value
      - Run
-   * - power drawn by one copy, the bench's workload at TT
+   * - power drawn by one copy, the bench's workload at TT (estimate)
      - 356.6 mW at 0.70 V, about 0.51 A (six copies 2.14 W, 3.06 A), of
        which 307.3 mW is the macros' (the four slices at their own run's
        70.7 mW each and the SRAMs at the values above)
@@ -378,9 +379,9 @@ Open items
 ----------
 
 Release 1.0's layouts are signed off: ``make signoff`` on a clean checkout
-of 1cd95f4 (F2) gave SIGNOFF PASS at the slice (S16) and at the top (S17),
-and every own check passed. The top's sign-off on T29 is not yet
-recorded. The items below stay open.
+of 1cd95f4 (F2) gave SIGNOFF PASS (estimate) at the slice (S16) and at the
+top (S17), and every own check passed. The top's sign-off on T29 is not
+yet recorded. The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +391,8 @@ recorded. The items below stay open.
      - Run
    * - Port timing in ``shift`` mode
      - not reported by ``scripts/top_ports.tcl``, which times ``func``
-       mode only; sign-off times it (S17: setup +491 ps, hold +14.7 ps)
+       mode only; sign-off times it (S17: setup +491 ps (estimate), hold
+       +14.7 ps (estimate))
      - S17
 
 Rebuilding the figures
