@@ -86,10 +86,8 @@
    "+test=apb_reset",
    "+test=descriptors",
    "+test=streak",
-   "+test=header_age",
-   "+test=descriptor_rewrite",
-   "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=header_lines",
+   "+test=random +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1664,7 +1664,18 @@ module dcc_tb;
 
   // random traffic
 
+  // two rounds, each with its own draw of the neighbours' timing and the two registers
   task automatic test_random();
+    pct_precompressed = 10;
+    start_walker(3, 6);
+    random_round();
+    wait_queues(10000);
+    wait_flush();
+    random_round();
+    finish_run(0);
+  endtask
+
+  task automatic random_round();
     int slot;
     int pick;
     bit [35:0] addr;
@@ -1677,8 +1688,6 @@ module dcc_tb;
     blk_credit_delay_max = uniform(1, 30);
     hdr_credit_delay_max = uniform(2, 60);
     inv_idle_pct = uniform(0, 40);
-    pct_precompressed = 10;
-    start_walker(3, 6);
     apb_write(RETIRE_TIME, 32'(uniform(1, 64)));
     apb_write(WRITEOUT_AGE, 32'(uniform(8, 400)));
 
@@ -1711,7 +1720,7 @@ module dcc_tb;
       end
       blk_credit_hold = cycle >= 1000 && cycle < 1400;
     end
-    finish_run(0);
+    blk_credit_hold = 0;
   endtask
 
   // Render writes on every edge to 64 blocks whose headers the tracker
@@ -1822,14 +1831,10 @@ module dcc_tb;
 
   // lone lines with idle gaps between them, so that a new record takes the number of one written
   // out long before; each must still wait out WRITEOUT_AGE from its own creation
-  task automatic test_header_age();
-    pct_flat = 0;
-    pct_4to1 = 50;
-    pct_2to1 = 50;
+  // lone lines with gaps, so that a new line's record takes the number of the last head record
+  task automatic header_age();
     l2_latency_min = 20;
     l2_latency_max = 20;
-    l2_in_order = 1;
-    start_walker(1, 64);
     apb_write(RETIRE_TIME, 32'd0);
     apb_write(WRITEOUT_AGE, 32'd300);
     cycles(20);
@@ -1840,7 +1845,6 @@ module dcc_tb;
     age_round(4, 1, 1, 0);
     age_round(5, 1, 8, 350);
     age_round(6, 1, 1, 0);
-    finish_run(0);
   endtask
 
   // descriptor rewrite over pending lines
@@ -1947,18 +1951,13 @@ module dcc_tb;
 
   // blocks of one header line before and after HEADER_BASE is rewritten, first while the line's
   // tracker entry is live with its reads held, then once only its buffered record is left
-  task automatic test_descriptor_rewrite();
+  task automatic descriptor_rewrite();
     bit [38:0] old_header;
     bit [35:0] late;
     int first_write;
     int start;
     int id;
 
-    pct_flat = 0;
-    pct_4to1 = 50;
-    pct_2to1 = 50;
-    l2_in_order = 1;
-    start_walker(2, 4);
     apb_write(WRITEOUT_AGE, 32'd30000);
 
     // live tracker entry
@@ -2016,6 +2015,16 @@ module dcc_tb;
     cycles(100);
     wait_flush();
     check_rewrite_lines(first_write);
+  endtask
+
+  task automatic test_header_lines();
+    pct_flat = 0;
+    pct_4to1 = 50;
+    pct_2to1 = 50;
+    l2_in_order = 1;
+    start_walker(2, 64);
+    header_age();
+    descriptor_rewrite();
     finish_run(0);
   endtask
 
@@ -2039,8 +2048,7 @@ module dcc_tb;
       "descriptors": test_descriptors();
       "random": test_random();
       "streak": test_streak();
-      "header_age": test_header_age();
-      "descriptor_rewrite": test_descriptor_rewrite();
+      "header_lines": test_header_lines();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
