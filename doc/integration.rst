@@ -4,18 +4,17 @@ Manitoba-DCC integration
 The GPU places six ``dcc_walker`` blocks, one for each L2 slice pair. Each
 copy is a hard block with a core clock, an APB clock, two resets, an APB
 port and 36 scan chains. It meets the four neighbours of its slice pair at fixed edges:
-the L2 crossbar at the west edge, the write combiner at the east edge and the
-north-east corner, the render backend at the north edge, and software and
+the L2 crossbar at the west edge, the write combiner at the east edge, the render backend at the north edge, and software and
 test at the south edge. Signals are routed up to M7. M8 and M9 hold only the
 supply grid, and the M9 straps are the block's supply pins.
 
 Each figure below names the run that made it. The tables are generated
-from the routed layout of both levels of run T29 (commit 9b9edd6), by
+from the routed layout of both levels of run T31 (commit fb29eb8), by
 ``make integration-doc`` and ``make slice-budgets-doc`` (see `Rebuilding the
-figures`_), and each names T29 in its title. The die is 548.96 x 276.21 um,
+figures`_), and each names T31 in its title. The die is 548.96 x 276.21 um,
 about 2:1, and each slice is 97.90 x 176.58 um (R19). Power and IR drop
 come from the sign-off runs of F2 (S16 and S17, commit 1cd95f4), on
-release 1.0's layouts. The top's sign-off on T29 is not yet recorded.
+release 1.0's layouts.
 
 Outline and pins
 ----------------
@@ -47,13 +46,11 @@ therefore reach both ends of the west edge.
 
 The write combiner stands east of the block. The four block write channels
 (``wc_blkK_*``) leave the middle of the east edge, level with slice 3's write
-lanes. The header write port (``wc_hdr_*``) leaves the north edge at the
-north-east corner, beside the header buffer, so the combiner must also reach
-round that corner.
+lanes. The header write port (``wc_hdr_*``) leaves the east edge above
+them, level with the top strip, beside the header buffer.
 
 The render backend stands north. Invalidations (``rb_inv_*``) enter at the
-north-west corner and snoops (``rb_snoop_*``) at the north-east corner, next
-to ``wc_hdr_*``. The APB port and the APB domain's chain are at the
+north-west corner and snoops (``rb_snoop_*``) at the north-east corner. The APB port and the APB domain's chain are at the
 south-west corner, and the other scan ports are spread along the south edge.
 
 Port timing
@@ -109,17 +106,17 @@ Because the budgets count from the mean arrival, the GPU's clock tree must
 treat each copy's ``clk`` pin as a sink whose insertion delay is the mean of
 the tables above. The tree must bring the block's mean arrival level with
 the registers of the crossbar, the combiner and the render backend that
-share its channels. On T29 the mean moves by 123 ps between SS and FF
-(329.4 and 206.3 ps), so any part of that change that the GPU's tree does
+share its channels. On T31 the mean moves by 130 ps between SS and FF
+(335.9 and 206.1 ps), so any part of that change that the GPU's tree does
 not follow at its neighbours' registers appears as skew, and comes out of
 the slack above. ``apb_pclk`` is handled the same way at 10 ns, where the
 budgets leave ample room.
 
 The port registers are the first registers behind each interface's inputs
 and the last ones before its outputs. Their spread from the mean is already
-in the slack above. On T29 the tracker's snoop registers come nearest the
-bound of the project's clock check, 9.0 ps from the mean at SS against 5%
-of the period (35.45 ps).
+in the slack above. On T31 an east station's payload register comes nearest
+the bound of the project's clock check, 11.5 ps from the mean at SS against
+5% of the period (35.45 ps).
 
 .. include:: generated/port_registers_slow.rst
 
@@ -151,14 +148,14 @@ the period, not from a measurement.
 
 .. include:: generated/slice_budgets.rst
 
-On T29, with the top's extracted wires, every group of the four copies lies
+On T31, with the top's extracted wires, every group of the four copies lies
 within its budgets at SS and FF. Slot release comes nearest to its minimum:
-its outputs must hold 18.1 ps after the mean at FF against a minimum output
-delay of -20 ps. The write lanes' outputs hold 24.7 ps (budget 30 ps), the
-reports 4.2 ps (budget 15 ps, set from T28, where the slices got their own
+its outputs must hold 17.7 ps after the mean at FF against a minimum output
+delay of -20 ps. The write lanes' outputs hold 28.3 ps (budget 30 ps), the
+reports 4.9 ps (budget 15 ps, set from T28, where the slices got their own
 clock branch and the tracker's report register came 17 ps after the mean),
-the earliest read lane arrives 34.2 ps after the mean (budget 20 ps), and
-the dispatch inputs, at 366.1 ps, come nearest to their maximum (405).
+the earliest read lane arrives 30.8 ps after the mean (budget 20 ps), and
+the write lanes' inputs, at 285.3 ps, come nearest to their maximum (310).
 The write lanes, slot release, reports and
 the reset took new budgets from the runs before, and each new slice moved
 the top's arrivals by up to 90 ps (``runs/clock-plan.rst``).
@@ -168,10 +165,10 @@ outputs 349.3 ps at SS, against 245 and 315) came from delay cells that the
 top's hold repair put after the slice pins at global route, where the
 clock wires were priced by the platform's layer values and the east
 column's clocks read 55 ps late. With estimates that follow the extraction
-rules those cells are gone: the write lanes need 196.3 ps and the scan
-outputs 182.7 ps on T29. The top is timed with the slices' own timing
-views, and flat timing across both levels gives +13.53 ps (estimate) of
-setup at SS and +7.76 ps (estimate) of hold at FF on T29 (``make
+rules those cells are gone: the write lanes need 201.7 ps and the scan
+outputs 185.7 ps on T31. The top is timed with the slices' own timing
+views, and flat timing across both levels gives +11.71 ps (estimate) of
+setup at SS and +8.08 ps (estimate) of hold at FF on T31 (``make
 flat-timing``).
 
 Resets and start-up
@@ -343,7 +340,7 @@ Only the flip-flops of the two reset synchronizers are left out of the chains.
      - south-west, beside the APB port
 
 The lengths below are traced through the routed netlists of both levels of
-T29 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
+T31 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
 shift cycles, 19.86 us at 10 ns.
 
 .. include:: generated/scan_chains.rst
@@ -373,15 +370,14 @@ routing tracks for M4 to M7. Each copy needs a separate ``clk`` branch,
 balanced as described under `Clock`_, an ``rst_n`` shared with the channel
 ends of its slice pair, and a separate ``apb_psel``. Its 36 chains are
 separate from those of the other copies. The six copies cover 909,774 um2
-on T29 (6 x 151,629 um2).
+on T31 (6 x 151,629 um2).
 
 Open items
 ----------
 
 Release 1.0's layouts are signed off: ``make signoff`` on a clean checkout
 of 1cd95f4 (F2) gave SIGNOFF PASS (estimate) at the slice (S16) and at the
-top (S17), and every own check passed. The top's sign-off on T29 is not
-yet recorded. The items below stay open.
+top (S17), and every own check passed. The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +396,8 @@ Rebuilding the figures
 
 The tables are written from a routed layout of both levels with::
 
-   make integration-doc INTEGRATION_RUN="T29, commit 9b9edd6"
-   make slice-budgets-doc INTEGRATION_RUN="T29, commit 9b9edd6"
+   make integration-doc INTEGRATION_RUN="T31, commit fb29eb8"
+   make slice-budgets-doc INTEGRATION_RUN="T31, commit fb29eb8"
 
 where ``INTEGRATION_RUN`` names the run of the layout that is read. Each
 table carries it in its title and each fragment in its first line, and the
