@@ -358,7 +358,7 @@ other port. In shift mode the clocks run at 10 ns and the maximum delays
 open to 4,000 ps, while the minimum delays stay those of func mode
 (``constraints/dcc_slice.sdc``, ``constraints/dcc_walker.sdc``). A port's
 hold is then set by its first or last register's offset from the mean,
-which ``make clock-groups`` reports (R19 and T29 at SS):
+which ``make clock-groups`` reports (R19 and T31 at SS):
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ which ``make clock-groups`` reports (R19 and T29 at SS):
    * - ``dcc_walker``, chains 0 to 34 (func)
      - 100 / 0
      - 100 / 0
-     - inputs -2.5 to +4.0, outputs -8.2 to +5.6 for the top's own 11
+     - inputs -5.0 to +8.3, outputs -10.6 to +11.5 for the top's own 11
        chains; chains 0 to 23 start and end at slice pins
    * - ``dcc_walker``, chains 0 to 34 (shift)
      - 4,000 / 0
@@ -394,8 +394,8 @@ register of its neighbour. Their hold is the launch station's clock to
 output and the channel, against the minimum input delay of 20 ps (credits
 10 ps). The capture station may be late by its own offset from the mean
 and by the difference between the two copies' clock pins. The routed top
-brings the earliest lane at FF 34.2 ps after the slice's mean clock
-arrival (T29), so the budget leaves 14 ps for both, and flat timing, which
+brings the earliest lane at FF 30.8 ps after the slice's mean clock
+arrival (T31), so the budget leaves 10.8 ps for both, and flat timing, which
 reads both netlists with their derates, judges these crossings.
 
 Top
@@ -414,7 +414,7 @@ the top's tree is built again on every new slice, and the slice's budgets
 are measured again on that top (``make slice-budgets``). The branch keeps
 the offset from the registers' mean that the tree builder would give the
 pins: it chooses its start net and cells for that. Arrivals at SS, from
-the mean arrival at the top's 20,690 registers (run T29):
+the mean arrival at the top's 20,757 registers (run T31):
 
 .. list-table::
    :header-rows: 1
@@ -423,27 +423,27 @@ the mean arrival at the top's 20,690 registers (run T29):
      - Clock pins
      - From the mean, ps
    * - order tracker, walk sequencer, dirty queue, APB registers (strip)
-     - 15,040
-     - -3.7 to -0.1 (group means)
+     - 15,107
+     - -2.7 to -0.9 (group means)
    * - west stations
      - 2,684
-     - +1.0
+     - +3.7
    * - east stations
      - 2,964
-     - +1.9
+     - +3.6
    * - SRAMs
      - 3
-     - -1.8 to +6.2
+     - +5.6 to +11.8
    * - slice clock pins
      - 4
-     - -189.9, within 0.3 ps of each other (0.4 ps at FF)
+     - -197.4, within 0.8 ps of each other (0.6 ps at FF)
    * - clock gates
      - 100
-     - -41.2
+     - -54.5
 
-The slice pins are 189.9 ps before the top's mean at SS while the slice's
-mean insertion is 208.1 ps, so the slices' registers are clocked 18.2 ps
-after the top's (7.8 ps at FF). The four slice pins must stay within 15 ps
+The slice pins are 197.4 ps before the top's mean at SS while the slice's
+mean insertion is 208.1 ps, so the slices' registers are clocked 10.7 ps
+after the top's (6.9 ps at FF). The four slice pins must stay within 15 ps
 of each other at FF, and the crossings between copies are judged by flat
 timing with both levels' derates. Without the branch, the tree builder
 left them 16.0 ps apart at SS and 19.4 ps at FF (T26): the end copies hung
@@ -473,16 +473,16 @@ Insertion and skew
      - 116.1 to 133.9, mean 124.6
      - not measured
      - 14.1
-   * - ``dcc_walker`` (T29)
+   * - ``dcc_walker`` (T31)
      - SS
-     - 318.3 to 342.1, mean 329.4
-     - 9.0
-     - 19.7
-   * - ``dcc_walker`` (T29)
+     - 323.7 to 347.4, mean 335.9
+     - 11.5
+     - 14.7
+   * - ``dcc_walker`` (T31)
      - FF
-     - 196.2 to 216.4, mean 206.3
+     - 190.8 to 215.8, mean 206.1
      - not measured
-     - 12.6
+     - 14.3
 
 Port registers must lie within 5% of the period (35.45 ps) of the mean,
 which ``make metrics-slice-clock`` and ``make metrics-walker-clock`` check
