@@ -245,7 +245,9 @@ pins are identical. The west column is 45 um wide, with ``west_stations`` and
 the queue's logic along the die edge, the 2048x39 macro from the north edge
 down and the APB slave below it. The east column is 80 um wide: a 30 um lane
 for the header buffer's datapath, the two 256x256 SRAMs stacked from the
-north edge, then ``east_stations`` along the die edge.
+north edge, then ``east_stations`` along the die edge. The block write
+channels leave the east edge level with slice 3's write lanes, and the
+header writes (``wc_hdr_*``) leave it above them, level with the strip.
 
 Each slice port has its buffer next to its pin, except where a register file
 stands between, and the outputs are sized for 8 fF with a 250 ps slew limit,
