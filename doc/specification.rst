@@ -516,7 +516,7 @@ Delay cells by cause
 ``make hold-causes`` follows each delay cell, and each buffer that hold
 repair put in, back to the driver of its chain and forward to its loads,
 and counts it under the first cause that fits. Release 1.0 is runs R7 and
-T17, this build R19 and T29.
+T17, this build R19 and T31.
 
 .. list-table::
    :header-rows: 1
@@ -525,42 +525,42 @@ T17, this build R19 and T29.
      - Slice, R7
      - Slice, R19
      - Top, T17
-     - Top, T29
+     - Top, T31
    * - scan hops
      - 5,805
      - 475
      - 13,048
-     - 266
+     - 312
    * - input ports against their minimum budget
      - 2,099
      - 2,093
      - 4,112
-     - 2,994
+     - 2,321
    * - outputs (top: slice outputs into the top's registers)
      - 9
      - 532
      - 1,200 (3,869)
-     - 1,270 (39)
+     - 1,249 (62)
    * - register file or SRAM inputs
      - 523
      - 530
      - 322
-     - 357
+     - 359
    * - registers to registers, directly or through logic
      - 59
      - 194
      - 1,424
-     - 602
+     - 610
    * - other
      - 17 and 50
      - 20 and 82
      - 39 and 288
-     - 26 and 328
+     - 33 and 326
    * - total
      - 8,562
      - 3,926
      - 24,302
-     - 5,882
+     - 5,272
 
 The scan hops fell with the stitch along the leaves. The slice outputs
 into the top's registers fell at the top with the estimates at global
