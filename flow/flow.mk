@@ -73,7 +73,11 @@ endef
 # slice
 slice-synth: build/flow/dcc_slice/synth/dcc_slice.v
 
-build/flow/dcc_slice/synth/dcc_slice.v: $(FLOW_RTL_FILES) constraints/dcc_slice.sdc constraints/dcc_slice.func.sdc tools/synth.tcl
+# The slice is rebuilt only when its own RTL changes, since a rebuilt GDS
+# needs the slice's sign-off again before the top's.
+SLICE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dcc_slice.json'))['files']))")
+
+build/flow/dcc_slice/synth/dcc_slice.v: $(SLICE_RTL_FILES) constraints/dcc_slice.sdc constraints/dcc_slice.func.sdc tools/synth.tcl
 	$(call synthesize,dcc_slice,constraints/dcc_slice.func.sdc,$@,build/flow/dcc_slice/synth,$(FLOW_RTL_FILES))
 
 slice-place: build/flow/dcc_slice/placed.def
