@@ -594,6 +594,28 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``clock-plan.rst``
+   * - T30
+     - e0e33ca's RTL before its last line, fb29eb8's pins, with R19
+     - ``dcc_walker``
+     - detailed route, fill, GDS, header writes on the east edge
+     - +21.30
+     - 0
+     - +14.77
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``header-path.rst``
+   * - T31
+     - fb29eb8 with R19 (R19 rebuilt bit for bit)
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +10.69
+     - 0
+     - +10.52
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``header-path.rst``
 
 Sign-off runs
 -------------
@@ -1021,6 +1043,29 @@ Sign-off runs
      - slice 30 of 30 and 19 of 20, survivor 96; top 30 of 30 and 18 of
        20, survivors 103 and 106; the three are equivalent
        (``mutants.rst``)
+   * - S28
+     - 4288fe7 (R19)
+     - ``signoff run --record -j 6`` in full on the slice, on a clean build
+     - SIGNOFF PASS, 28 checks, 37 min; 70.385 mW
+   * - S30
+     - eb6295c (R19)
+     - ``signoff run --record -j 4`` in full on the slice, with the
+       testbench of 12 runs, beside S29's first 40 minutes
+     - SIGNOFF PASS, 28 checks; 70.385 mW, the same figures as S28
+   * - S29a
+     - b9b1c9a (T31)
+     - the top's whole run, stopped after 8 checks
+     - ``design`` failed on 14 bench runs (at most 12)
+   * - S29
+     - eb6295c (T31)
+     - ``signoff run --record -j 6`` in full on the top, 2 h 40 min
+     - SIGNOFF FAIL: 28 passed, ``levels`` failed (the slice's report in
+       its default folder judged an earlier GDS of R19); setup +14.3 ps,
+       hold +8.35 ps, 74.01 mW for the top without its slices
+   * - L1
+     - eb6295c (T31)
+     - ``--only levels`` on the top with S30 in the slice's default folder
+     - PASS
 
 Testbench and mutant runs
 -------------------------
@@ -1037,6 +1082,25 @@ Testbench and mutant runs
      - ``signoff run --only lock,design,bench`` on ``dcc_walker``, eleven runs
      - every run ends BENCH PASS; 2.018 cycles a block, west and east 6 to
        6, snoop 4 to 4, scattered 11.917 cycles a block
+   * - B2
+     - 4288fe7's RTL
+     - the two new directed tests of the header path, 8 and 4 lanes
+     - both fail with the faults of ``header-path.rst``
+   * - B3
+     - first version of e0e33ca
+     - 14 runs
+     - the rewrite test hangs (a waiting lookup kept its stale entry from
+       retiring); the other 13 pass
+   * - B4
+     - e0e33ca
+     - 14 runs, 8 lanes, and the new tests at 4
+     - every run ends BENCH PASS
+   * - B5
+     - eb6295c
+     - the 12 runs of ``designs/dcc_walker.json`` and ``random +seed=2``;
+       ``header_lines`` on 4288fe7's RTL and at 4 lanes
+     - every run ends BENCH PASS; on 4288fe7's RTL ``header_lines`` fails
+       with both faults
    * - M1
      - 49238d4
      - ``signoff run --only mutants`` on ``dcc_walker``, 8 cores, 697 s

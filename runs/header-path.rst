@@ -117,6 +117,14 @@ Runs
    * - S28
      - ``signoff run --record -j 6`` on the slice (R19)
      - SIGNOFF PASS, 28 checks, 70.385 mW (estimate)
+   * - S30
+     - the slice's whole run on eb6295c, ``-j 4``, beside S29's first 40
+       minutes, in a folder of its own
+     - SIGNOFF PASS, 28 checks, the same figures as S28
+   * - S29
+     - the top's whole run on T31 and eb6295c, ``-j 6``, 2 h 40 min
+     - SIGNOFF FAIL: 28 checks passed and ``levels`` failed (``dcc_slice:
+       no run of its own has judged this GDS``), see below
 
 .. list-table:: The top before and after (T29 on 9b9edd6, T31 on fb29eb8)
    :header-rows: 1
@@ -148,6 +156,24 @@ Runs
    * - ``wc_hdr_*`` pins
      - north edge, x = 502.57 to 545.77 um
      - east edge
+
+S29 passed every check but ``levels``. Its timing reads setup +14.3 ps
+(estimate) at SS (``rb_snoop_addr[2]`` to the tracker's snoop column
+register) and hold +8.35 ps (estimate) at FF (a scan hop in the tracker's
+retire state), static drop 0.41% on VDD and 0.53% on VSS, gate-level runs
+24 of 24, mutants 30 of 30 and 18 of 20 (survivors 103 and 106, as before),
+lines 99.82% and branches 99.46%, and port registers within 13.8 ps of the
+mean at SS. Its timing audit took 2 h 10 min (func and shift at SS, one
+thread each), against more than 3 h on T27 and T29. ``levels`` failed
+because the slice had been rebuilt at 05:16 by a later ``make`` target: the
+slice's synthesis waited on every RTL file, so the top's mend made it stale
+by date. The DEF came out the same (md5 fa11ad6e...), but the GDS bytes
+differed, and the slice report in the default folder (S28) was on the
+earlier GDS. S30 had judged the new one; with its report in the default
+folder, ``signoff run --only levels`` passes. The slice's synthesis now
+waits on the slice's own files only (flow/flow.mk), and the top's whole run
+was started again (S31). Power in S29 (74.01 mW) is the top's own cells and
+SRAMs, without the slices, because the slice's run was not taken.
 
 Synthesis of the top gave 98,444 cells for T31 (98,650 for T30). The
 slice budgets hold on T31 at SS and FF (``make slice-budgets``). The
