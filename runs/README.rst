@@ -1066,6 +1066,13 @@ Sign-off runs
      - eb6295c (T31)
      - ``--only levels`` on the top with S30 in the slice's default folder
      - PASS
+   * - S31
+     - a9e5445 (T31)
+     - the top's whole run again, with S30 in the slice's default folder
+     - stopped after 56 min with 18 checks passed and none failed (power
+       now counts each slice with the 70.38 mW of its own run; the total
+       was not written before the stop); the audit had reached 821 of 2,904
+       ports
 
 Testbench and mutant runs
 -------------------------

@@ -170,9 +170,11 @@ slice's synthesis waited on every RTL file, so the top's mend made it stale
 by date. The DEF came out the same (md5 fa11ad6e...), but the GDS bytes
 differed, and the slice report in the default folder (S28) was on the
 earlier GDS. S30 had judged the new one; with its report in the default
-folder, ``signoff run --only levels`` passes. The slice's synthesis now
-waits on the slice's own files only (flow/flow.mk), and the top's whole run
-was started again (S31). Power in S29 (74.01 mW) is the top's own cells and
+folder, ``signoff run --only levels`` passes (L1). The slice's synthesis
+now waits on the slice's own files only (``flow/flow.mk``). The top's
+whole run was started again (S31) and stopped after 56 minutes, with 18
+checks passed and its audit a quarter done, to give a dry run of CI the
+machine before the records were closed. Power in S29 (74.01 mW) is the top's own cells and
 SRAMs, without the slices, because the slice's run was not taken.
 
 Synthesis of the top gave 98,444 cells for T31 (98,650 for T30). The
