@@ -1066,6 +1066,11 @@ Sign-off runs
      - eb6295c (T31)
      - ``--only levels`` on the top with S30 in the slice's default folder
      - PASS
+   * - C15
+     - a9e5445
+     - CI's steps on a clean checkout with an empty home
+     - 15 of 15 steps pass in 41 min; the flow rebuilt R19 and T31 bit for
+       bit (DEF md5 fa11ad6e... and 458588f6...)
    * - S31
      - a9e5445 (T31)
      - the top's whole run again, with S30 in the slice's default folder

@@ -174,7 +174,9 @@ folder, ``signoff run --only levels`` passes (L1). The slice's synthesis
 now waits on the slice's own files only (``flow/flow.mk``). The top's
 whole run was started again (S31) and stopped after 56 minutes, with 18
 checks passed and its audit a quarter done, to give a dry run of CI the
-machine before the records were closed. Power in S29 (74.01 mW) is the top's own cells and
+machine before the records were closed. That dry run (C15, a9e5445)
+passed CI's 15 steps in 41 minutes and rebuilt R19 and T31 bit for bit
+(top DEF md5 458588f64d592884e662c37c6708eba1). Power in S29 (74.01 mW) is the top's own cells and
 SRAMs, without the slices, because the slice's run was not taken.
 
 Synthesis of the top gave 98,444 cells for T31 (98,650 for T30). The
