@@ -53,6 +53,18 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE_ROUTE)" $(2)
 endef
 
+# A stage is redone only when an input's content changes. make asks again
+# whenever an input is newer than the target; each recipe then compares the
+# inputs with the stamp written when the target was last made
+# (scripts/stamp.sh), and touches the target when they are the same. Each
+# stamp lies beside its target, so a stage whose folder is cleared is redone.
+# $(call same_inputs,TARGET,INPUTS) is non-empty when nothing changed.
+same_inputs = $(shell sh scripts/stamp.sh same $(1) $(2))
+# $(call keep_stage,TARGET)
+keep_stage = touch $(1) && echo "$(1): inputs unchanged, kept"
+# $(call stamp_stage,TARGET,INPUTS), the last line of each recipe
+stamp_stage = sh scripts/stamp.sh save $(1) $(2)
+
 # $(call slice_view,CORNER)
 define slice_view
 $(call pnr_script,flow/views.tcl,build/flow/dcc_slice/views/$(1).log,\
@@ -68,7 +80,8 @@ $(call pnr_script,flow/views.tcl,build/flow/dcc_slice/final/$(1).log,\
 endef
 
 .PHONY: slice-synth slice-place slice-views slice-cts slice-grt slice-route slice-gds slice-final-views \
-  walker-synth walker-place walker-cts walker-grt walker-route walker-gds walker-final check-floorplan-case
+  walker-synth walker-place walker-cts walker-grt walker-route walker-gds walker-final check-floorplan-case \
+  stamp-case
 
 # slice
 slice-synth: build/flow/dcc_slice/synth/dcc_slice.v
@@ -78,101 +91,140 @@ slice-synth: build/flow/dcc_slice/synth/dcc_slice.v
 SLICE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dcc_slice.json'))['files']))")
 
 build/flow/dcc_slice/synth/dcc_slice.v: $(SLICE_RTL_FILES) constraints/dcc_slice.sdc constraints/dcc_slice.func.sdc tools/synth.tcl
-	$(call synthesize,dcc_slice,constraints/dcc_slice.func.sdc,$@,build/flow/dcc_slice/synth,$(FLOW_RTL_FILES))
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),\
+	  $(call synthesize,dcc_slice,constraints/dcc_slice.func.sdc,$@,build/flow/dcc_slice/synth,$(FLOW_RTL_FILES)))
+	$(call stamp_stage,$@,$^)
 
 slice-place: build/flow/dcc_slice/placed.def
 
 build/flow/dcc_slice/placed.def: build/flow/dcc_slice/synth/dcc_slice.v $(wildcard flow/dcc_slice/*) \
   $(wildcard flow/*.tcl) constraints/dcc_slice.sdc constraints/dcc_slice.flow.sdc scripts/check_floorplan.tcl
-	$(call run_flow,dcc_slice,$(FLOW_SLICE_LEFS))
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call run_flow,dcc_slice,$(FLOW_SLICE_LEFS)))
+	$(call stamp_stage,$@,$^)
 
 slice-views: build/flow/dcc_slice/views/dcc_slice.lef
 
+define slice_views
+mkdir -p build/flow/dcc_slice/views
+$(call slice_view,fast)
+$(call slice_view,typical)
+$(call slice_view,slow)
+endef
+
 build/flow/dcc_slice/views/dcc_slice.lef: build/flow/dcc_slice/placed.def constraints/dcc_slice.func.sdc flow/views.tcl
-	mkdir -p build/flow/dcc_slice/views
-	$(call slice_view,fast)
-	$(call slice_view,typical)
-	$(call slice_view,slow)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(slice_views))
+	$(call stamp_stage,$@,$^)
 
 SLICE_RESULTS = build/flow/dcc_slice/results/asap7/dcc_slice/base
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
 $(SLICE_RESULTS)/4_cts.odb: build/flow/dcc_slice/placed.def tools/cts_estimates.tcl flow/clock_wires.tcl
-	$(call flow_stage,dcc_slice,do-cts)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_slice,do-cts))
+	$(call stamp_stage,$@,$^)
 
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb tools/route_estimates.tcl
-	$(call flow_stage,dcc_slice,do-5_1_grt)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_slice,do-5_1_grt))
+	$(call stamp_stage,$@,$^)
 
 slice-route: $(SLICE_RESULTS)/5_route.odb
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(call flow_stage,dcc_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	$(call stamp_stage,$@,$^)
 
 slice-gds: $(SLICE_RESULTS)/6_final.gds
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
-	$(call flow_stage,dcc_slice,do-finish do-gds)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_slice,do-finish do-gds))
+	$(call stamp_stage,$@,$^)
 
 slice-final-views: build/flow/dcc_slice/final/dcc_slice.lef
 
+define slice_final_views
+mkdir -p build/flow/dcc_slice/final
+$(call slice_final_view,fast)
+$(call slice_final_view,typical)
+$(call slice_final_view,slow)
+cp $(SLICE_RESULTS)/6_final.v build/flow/dcc_slice/final/dcc_slice.v
+cp $(SLICE_RESULTS)/6_final.def build/flow/dcc_slice/final/dcc_slice.def
+cp $(SLICE_RESULTS)/6_final.spef build/flow/dcc_slice/final/dcc_slice.spef
+cp $(SLICE_RESULTS)/6_final.gds build/flow/dcc_slice/final/dcc_slice.gds
+endef
+
+# The views are written from the routed database, its parasitics and its
+# netlist, which the stage beside the GDS writes; their content is hashed too.
+SLICE_FINAL_INPUTS = $(addprefix $(SLICE_RESULTS)/6_final,.odb .spef .v .def)
+
 build/flow/dcc_slice/final/dcc_slice.lef: $(SLICE_RESULTS)/6_final.gds constraints/dcc_slice.func.sdc flow/views.tcl
-	mkdir -p build/flow/dcc_slice/final
-	$(call slice_final_view,fast)
-	$(call slice_final_view,typical)
-	$(call slice_final_view,slow)
-	cp $(SLICE_RESULTS)/6_final.v build/flow/dcc_slice/final/dcc_slice.v
-	cp $(SLICE_RESULTS)/6_final.def build/flow/dcc_slice/final/dcc_slice.def
-	cp $(SLICE_RESULTS)/6_final.spef build/flow/dcc_slice/final/dcc_slice.spef
-	cp $(SLICE_RESULTS)/6_final.gds build/flow/dcc_slice/final/dcc_slice.gds
+	$(if $(call same_inputs,$@,$^ $(SLICE_FINAL_INPUTS)),$(call keep_stage,$@),$(slice_final_views))
+	$(call stamp_stage,$@,$^ $(SLICE_FINAL_INPUTS))
 
 # top
 walker-synth: build/flow/dcc_walker/synth/dcc_walker.v
 
+# The slice's timing views are written with its LEF, and read with it.
+SLICE_VIEW_LIBS = $(addprefix build/flow/dcc_slice/final/dcc_slice_,slow.lib typical.lib fast.lib)
+
 build/flow/dcc_walker/synth/dcc_walker.v: $(FLOW_RTL_FILES) constraints/dcc_walker.sdc constraints/dcc_walker.func.sdc \
   tools/synth.tcl build/flow/dcc_slice/final/dcc_slice.lef
-	$(call synthesize,dcc_walker,constraints/dcc_walker.func.sdc,$@,build/flow/dcc_walker/synth,$(FLOW_RTL_FILES),\
-	  dcc_slice $(abspath build/flow/dcc_slice/final))
+	$(if $(call same_inputs,$@,$^ $(SLICE_VIEW_LIBS)),$(call keep_stage,$@),\
+	  $(call synthesize,dcc_walker,constraints/dcc_walker.func.sdc,$@,build/flow/dcc_walker/synth,$(FLOW_RTL_FILES),\
+	  dcc_slice $(abspath build/flow/dcc_slice/final)))
+	$(call stamp_stage,$@,$^ $(SLICE_VIEW_LIBS))
 
 walker-place: build/flow/dcc_walker/placed.def
 
 build/flow/dcc_walker/placed.def: build/flow/dcc_walker/synth/dcc_walker.v build/flow/dcc_slice/final/dcc_slice.lef \
   $(wildcard flow/dcc_walker/*) $(wildcard flow/*.tcl) constraints/dcc_walker.sdc constraints/dcc_walker.flow.sdc \
   scripts/check_floorplan.tcl
-	$(call run_flow,dcc_walker,$(FLOW_WALKER_LEFS))
+	$(if $(call same_inputs,$@,$^ $(SLICE_VIEW_LIBS)),$(call keep_stage,$@),$(call run_flow,dcc_walker,$(FLOW_WALKER_LEFS)))
+	$(call stamp_stage,$@,$^ $(SLICE_VIEW_LIBS))
 
 WALKER_RESULTS = build/flow/dcc_walker/results/asap7/dcc_walker/base
 
 walker-cts: $(WALKER_RESULTS)/4_cts.odb
 
 $(WALKER_RESULTS)/4_cts.odb: build/flow/dcc_walker/placed.def tools/cts_estimates.tcl flow/clock_wires.tcl
-	$(call flow_stage,dcc_walker,do-cts)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_walker,do-cts))
+	$(call stamp_stage,$@,$^)
 
 walker-grt: $(WALKER_RESULTS)/5_1_grt.odb
 
 $(WALKER_RESULTS)/5_1_grt.odb: $(WALKER_RESULTS)/4_cts.odb tools/route_estimates.tcl
-	$(call flow_stage,dcc_walker,do-5_1_grt)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_walker,do-5_1_grt))
+	$(call stamp_stage,$@,$^)
 
 walker-route: $(WALKER_RESULTS)/5_route.odb
 
 $(WALKER_RESULTS)/5_route.odb: $(WALKER_RESULTS)/5_1_grt.odb
-	$(call flow_stage,dcc_walker,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_walker,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	$(call stamp_stage,$@,$^)
 
 walker-gds: $(WALKER_RESULTS)/6_final.gds
 
-$(WALKER_RESULTS)/6_final.gds: $(WALKER_RESULTS)/5_route.odb
-	$(call flow_stage,dcc_walker,do-finish do-gds)
+# The slice's GDS is merged into the top's here.
+$(WALKER_RESULTS)/6_final.gds: $(WALKER_RESULTS)/5_route.odb build/flow/dcc_slice/final/dcc_slice.gds
+	$(if $(call same_inputs,$@,$^),$(call keep_stage,$@),$(call flow_stage,dcc_walker,do-finish do-gds))
+	$(call stamp_stage,$@,$^)
 
 walker-final: build/flow/dcc_walker/final/dcc_walker.def
 
+define walker_final
+mkdir -p build/flow/dcc_walker/final
+cp $(WALKER_RESULTS)/6_final.v build/flow/dcc_walker/final/dcc_walker.v
+cp $(WALKER_RESULTS)/6_final.spef build/flow/dcc_walker/final/dcc_walker.spef
+cp $(WALKER_RESULTS)/6_final.gds build/flow/dcc_walker/final/dcc_walker.gds
+cp $(WALKER_RESULTS)/6_final.def build/flow/dcc_walker/final/dcc_walker.def
+endef
+
+WALKER_FINAL_INPUTS = $(addprefix $(WALKER_RESULTS)/6_final,.v .spef .def)
+
 build/flow/dcc_walker/final/dcc_walker.def: $(WALKER_RESULTS)/6_final.gds
-	mkdir -p build/flow/dcc_walker/final
-	cp $(WALKER_RESULTS)/6_final.v build/flow/dcc_walker/final/dcc_walker.v
-	cp $(WALKER_RESULTS)/6_final.spef build/flow/dcc_walker/final/dcc_walker.spef
-	cp $(WALKER_RESULTS)/6_final.gds build/flow/dcc_walker/final/dcc_walker.gds
-	cp $(WALKER_RESULTS)/6_final.def $@
+	$(if $(call same_inputs,$@,$^ $(WALKER_FINAL_INPUTS)),$(call keep_stage,$@),$(walker_final))
+	$(call stamp_stage,$@,$^ $(WALKER_FINAL_INPUTS))
 
 # The floorplan check must fail on a placement that breaks each of its rules.
 check-floorplan-case:
@@ -189,3 +241,19 @@ check-floorplan-case:
 	  test $$? -eq 1
 	grep "^FAIL" build/flow/check_case/outline.log | diff tests/cases/outline_bad/expected.txt -
 	@echo "check_floorplan fails on tests/cases/outline_bad as expected"
+
+# The content stamp must read a changed input, and a missing stamp, as a
+# change, and a newer date alone as none.
+stamp-case:
+	rm -rf build/flow/stamp_case && mkdir -p build/flow/stamp_case
+	cp tests/cases/stamp_input/input.txt build/flow/stamp_case/input.txt
+	echo made > build/flow/stamp_case/target
+	test -z "$$(sh scripts/stamp.sh same build/flow/stamp_case/target build/flow/stamp_case/input.txt)"
+	sh scripts/stamp.sh save build/flow/stamp_case/target build/flow/stamp_case/input.txt
+	touch build/flow/stamp_case/input.txt
+	test "$$(sh scripts/stamp.sh same build/flow/stamp_case/target build/flow/stamp_case/input.txt)" = same
+	echo changed >> build/flow/stamp_case/input.txt
+	test -z "$$(sh scripts/stamp.sh same build/flow/stamp_case/target build/flow/stamp_case/input.txt)"
+	rm build/flow/stamp_case/input.txt
+	test -z "$$(sh scripts/stamp.sh same build/flow/stamp_case/target build/flow/stamp_case/input.txt)"
+	@echo "stamp.sh reads a missing stamp, a changed input and a missing input as changes, and a newer date alone as none"

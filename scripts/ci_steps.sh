@@ -89,7 +89,7 @@ step equiv make -k equiv-slice equiv-walker equiv-walker-paired
 step handoff make handoff handoff-readback handoff-readback-case
 
 # each own check must fail on its bad input
-step check_cases make -k check-floorplan-case flow-check-case metrics-cases gatesim-cases latency-check-case \
+step check_cases make -k check-floorplan-case stamp-case flow-check-case metrics-cases gatesim-cases latency-check-case \
   equiv-case equiv-walker-case equiv-walker-paired-case integration-cases signoff-summary-case bench-cases
 
 finish_background
