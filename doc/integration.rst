@@ -377,7 +377,9 @@ Open items
 
 Release 1.0's layouts are signed off: ``make signoff`` on a clean checkout
 of 1cd95f4 (F2) gave SIGNOFF PASS (estimate) at the slice (S16) and at the
-top (S17), and every own check passed. The items below stay open.
+top (S17), and every own check passed. The current layouts are signed off
+too: the slice's whole run gave SIGNOFF PASS (estimate) on R19 (S30), and
+the top's on T31 (S32). The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -387,9 +389,9 @@ top (S17), and every own check passed. The items below stay open.
      - Run
    * - Port timing in ``shift`` mode
      - not reported by ``scripts/top_ports.tcl``, which times ``func``
-       mode only; sign-off times it (S17: setup +491 ps (estimate), hold
-       +14.7 ps (estimate))
-     - S17
+       mode only; sign-off times it (S32: setup +504 ps (estimate) at SS,
+       hold +8.35 ps (estimate) at FF)
+     - S32
 
 Rebuilding the figures
 ----------------------

@@ -1078,6 +1078,14 @@ Sign-off runs
        now counts each slice with the 70.38 mW of its own run; the total
        was not written before the stop); the audit had reached 821 of 2,904
        ports
+   * - S32
+     - 8e8c863 (T31; design files as eb6295c)
+     - ``signoff run --record -j 6`` in full on the top, alone on the
+       machine, with S30 in the slice's default folder; 2 h 46 min
+     - SIGNOFF PASS, 29 checks: setup +14.3 ps, hold +8.35 ps, static drop
+       0.70% VDD and 0.74% VSS, gate-level runs 24 of 24, mutants 30 of 30
+       and 18 of 20, 355.55 mW with the slices; ``runs/signoff.csv`` is its
+       record
 
 Testbench and mutant runs
 -------------------------

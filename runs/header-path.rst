@@ -125,6 +125,11 @@ Runs
      - the top's whole run on T31 and eb6295c, ``-j 6``, 2 h 40 min
      - SIGNOFF FAIL: 28 checks passed and ``levels`` failed (``dcc_slice:
        no run of its own has judged this GDS``), see below
+   * - S32
+     - the top's whole run on T31 and 8e8c863 (design files as eb6295c),
+       ``-j 6``, alone on the machine, with S30 in the slice's default
+       folder, 2 h 46 min
+     - SIGNOFF PASS, 29 checks, see below
 
 .. list-table:: The top before and after (T29 on 9b9edd6, T31 on fb29eb8)
    :header-rows: 1
@@ -178,6 +183,19 @@ machine before the records were closed. That dry run (C15, a9e5445)
 passed CI's 15 steps in 41 minutes and rebuilt R19 and T31 bit for bit
 (top DEF md5 458588f64d592884e662c37c6708eba1). Power in S29 (74.01 mW) is the top's own cells and
 SRAMs, without the slices, because the slice's run was not taken.
+
+S32, the top's whole run on the same files with S30 in the slice's default
+folder, gave SIGNOFF PASS with 29 checks in 2 h 46 min (its timing audit
+ended 9,970 s after the start). Its timing, gate-level runs, mutants and
+coverage read as S29's: setup +14.3 ps (estimate) at SS, hold +8.35 ps
+(estimate) at FF, 24 of 24, 30 of 30 and 18 of 20, lines 99.82% and
+branches 99.46%, port registers within 13.8 ps of the mean at SS. With each
+slice counted at the 70.38 mW of its own run, power is 355.55 mW
+(estimate) and static drop 0.70% on VDD and 0.74% on VSS. ``levels``
+passed. The flow now redoes a stage only when an input's content changes
+(``scripts/stamp.sh``), so a slice rebuilt to the same views no longer
+remakes the top's synthesis, placement and routing; the top's GDS, which
+merges the slice's, is written again whenever the slice's GDS bytes change.
 
 Synthesis of the top gave 98,444 cells for T31 (98,650 for T30). The
 slice budgets hold on T31 at SS and FF (``make slice-budgets``). The

@@ -39,7 +39,7 @@ dcc_walker,exceptions,8
 dcc_walker,hold_slack_ns,0.008351
 dcc_walker,max_delays_ns,0.709
 dcc_walker,period_ns,0.709
-dcc_walker,power_mw,74.0078
+dcc_walker,power_mw,355.547
 dcc_walker,setup_slack_ns,0.014304
 dcc_walker,snoop_latency_spread,0
 dcc_walker,synth_cells,98437
