@@ -56,3 +56,27 @@ mutant-shadows:
 	done
 	@cat $(SHADOW_DIR)/*.run.log | awk '/^SHADOW/ { for (i = 3; i <= NF; i++) { split($$i, pair, "="); total[$$2 " " pair[1]] += pair[2] } } \
 	  END { for (key in total) print "shadow " key " " total[key] }' | sort
+
+# random and header_lines at seeds 2 to 41, outside CI and outside the
+# sign-off's bench, which runs seed 1; every run must end BENCH PASS
+BENCH_SEED_DIR = build/tb/seeds
+BENCH_SEED_RUNS = $(foreach test,random header_lines,$(foreach seed,$(shell seq 2 41),$(test).$(seed)))
+
+.PHONY: bench-seeds
+
+bench-seeds:
+	@rm -rf $(BENCH_SEED_DIR) && mkdir -p $(BENCH_SEED_DIR)
+	@$(MAKE) -k --no-print-directory -j 4 $(addprefix bench-seed-,$(BENCH_SEED_RUNS)) > $(BENCH_SEED_DIR)/make.log 2>&1; \
+	  misses=0; \
+	  for run in $(BENCH_SEED_RUNS); do \
+	    if ! grep -q '^BENCH PASS' $(BENCH_SEED_DIR)/$$run.log 2>/dev/null; then \
+	      misses=$$((misses + 1)); \
+	      echo "MISS bench-seeds $$run: $$(grep -m1 '^ERROR' $(BENCH_SEED_DIR)/$$run.log 2>/dev/null || echo 'no BENCH PASS line')"; \
+	    fi; \
+	  done; \
+	  echo "bench-seeds: $$misses of $(words $(BENCH_SEED_RUNS)) runs missed"; \
+	  test $$misses -eq 0
+
+bench-seed-%:
+	$(call simulate,tb/bench.f,dcc_tb,$(BENCH_SEED_DIR)/$*.log,+test=$(basename $*) +seed=$(patsubst .%,%,$(suffix $*)))
+	grep -q '^BENCH PASS' $(BENCH_SEED_DIR)/$*.log

@@ -1121,6 +1121,20 @@ Testbench and mutant runs
        ``header_lines`` on 4288fe7's RTL and at 4 lanes
      - every run ends BENCH PASS; on 4288fe7's RTL ``header_lines`` fails
        with both faults
+   * - B6
+     - 279fded
+     - ``make bench-seeds``: ``random`` and ``header_lines`` at seeds 2 to
+       41, 8 lanes, 39 s at 4 jobs
+     - 77 of 80 end BENCH PASS; ``random`` misses at seeds 11, 27 and 30 on
+       the snoop check (a snoop answered after its header's credit, or not
+       answered before it); the bench credits each header write out of
+       order, see ``header-path.rst``. On 4288fe7's RTL with the same bench,
+       ``random`` misses at seed 11 of 2 to 41
+   * - B7
+     - 279fded, a copy of ``tb/dcc_bench_pkg.sv`` outside the tree
+     - the bench's combiner gives each header credit to the oldest
+       outstanding write; ``random`` and ``header_lines`` at seeds 1 to 41
+     - 82 of 82 end BENCH PASS
    * - M1
      - 49238d4
      - ``signoff run --only mutants`` on ``dcc_walker``, 8 cores, 697 s

@@ -203,8 +203,22 @@ nearest minimums are ``slot_free_*`` at -17.7 ps against -20 ps and
 ``rpt_*`` at -4.9 ps against -15 ps.
 
 Not run: the Verilator build of the bench was made on the first mend only
-(all 14 runs gave the simulator's results there), and the tests ran with
-seed 1 only. ``designs/dcc_slice.json`` lists the same bench's runs without
+(all 14 runs gave the simulator's results there). The sign-off's bench runs
+seed 1 only. ``make bench-seeds`` (B6, outside CI) runs ``random`` and
+``header_lines`` at seeds 2 to 41: ``header_lines`` passes at all 40, and
+``random`` misses at seeds 11, 27 and 30 on the snoop check. In each miss
+the bench's write combiner returned two header credits in the order of
+their drawn delays, not of the writes, and credited the first to the later
+write, while the walker frees the oldest sent line on each credit, as the
+interface states. The bench then expects a hit on a line that the walker
+has freed (seeds 27 and 30), or none on one that it still holds (seed 11).
+At seed 30, write 33 (edge 3603) drew credit edge 3610 and write 32 (edge
+3589) drew 3627; the walker freed write 32's record at 3610, and the snoop
+of one of its blocks at 3622 missed. Giving each credit to the oldest
+outstanding write in a copy of the bench (B7) passed all 82 runs at seeds 1
+to 41. The bench in the tree is left as S30 and S32 judged it, and the miss
+stands in ``signoff/pending`` (``bench_credit_order``) until both levels'
+whole runs are taken on the mended bench. ``designs/dcc_slice.json`` lists the same bench's runs without
 ``header_lines``, which exercises the top's tracker and header buffer.
 The bound that the age phase applies (commit + 8 + WRITEOUT_AGE) is 16
 cycles looser than the 324 cycles that the design gives, so a line that
