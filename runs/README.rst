@@ -1086,6 +1086,15 @@ Sign-off runs
        0.70% VDD and 0.74% VSS, gate-level runs 24 of 24, mutants 30 of 30
        and 18 of 20, 355.55 mW with the slices; ``runs/signoff.csv`` is its
        record
+   * - C16
+     - e4f5775
+     - CI's steps on a clean checkout with an empty home; then, in the same
+       build on c2317e8, ``make walker-final`` after touching two RTL
+       files, and the steps that read ``signoff/pending`` or the new make
+       files (flow check, metrics, flat timing, check cases)
+     - 15 of 15 steps pass in 25 min, the flow (385 s) rebuilding R19 and
+       T31 bit for bit (DEF md5 fa11ad6e... and 458588f6...); every stage
+       then kept its result in 4 s, and the four steps pass
 
 Testbench and mutant runs
 -------------------------
