@@ -1201,9 +1201,10 @@ package dcc_bench_pkg;
     end else if (!hdr_credit_hold) begin
       index = take_due(hdr_credit_due, edge_count + 1);
       if (index >= 0) begin
-        write = hdr_credit_write[index];
+        // a credit answers the oldest header write, whichever draw is due
+        write = hdr_credit_write[0];
         hdr_credit_due.delete(index);
-        hdr_credit_write.delete(index);
+        hdr_credit_write.delete(0);
         drive.wc_hdr_credit = 1;
         if (write >= 0 && header_write_reads.exists(write)) begin
           for (int i = 0; i < header_write_reads[write].size(); i++) begin
