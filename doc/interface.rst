@@ -682,6 +682,14 @@ Other meetings
        blocks invalidated after it get the new one, also in a line that is
        still pending. The old surface's header lines may be put to other use
        only after a flush accepted after the rewrite.
+   * - A second descriptor of the same blocks enabled once the first is
+       disabled and not busy, while lines of the first are pending
+     - Allowed. Each block gets the header line address of the descriptor
+       through which it was invalidated, also in a line that is still
+       pending. Here, as after a rewrite, a block invalidated again while it
+       is still in flight, committed or pending from before is dropped like
+       any repeated invalidation, so its code reaches only the header line it
+       was rebuilt for.
    * - Invalidation and a write to ``CTRL`` or its ``SURF_CTRL`` taking
        effect at one edge
      - The order is free. busy keeps the fields locked either way.

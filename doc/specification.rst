@@ -645,9 +645,9 @@ walk_sequencer
    pops.
 
 order_tracker
-   32 entries, each one header line ({address[35:6], header line address})
-   with a 2-bit state for each of its 64 blocks: idle, in flight, committed
-   2:1 and committed 4:1. A lookup's dispatch answer sets in flight, a commit
+   32 entries, each one header line ({address[35:6], surface, header line
+   address}) with a 2-bit state for each of its 64 blocks: idle, in flight,
+   committed 2:1 and committed 4:1. A lookup's dispatch answer sets in flight, a commit
    report sets committed and a skip or drop report sets idle. The tracker
    has one write port for block states, and a snoop's clear takes it ahead
    of a dispatch, so the dispatch is written at the first edge without a
@@ -683,17 +683,22 @@ order_tracker
 
    A write to any descriptor's ``BLOCK_BASE``, ``HEADER_BASE_LO`` or
    ``HEADER_BASE_HI`` marks every entry then allocated as stale, because its
-   header line address may be the old one. A block that would join a stale
-   entry waits in the lookup until that entry has retired, and then allocates
-   an entry of its own.
+   header line address may be the old one. An entry's header line address is
+   the one that a block's own descriptor gives only if the entry was
+   allocated through the block's surface and is not stale. A block that
+   would join any other entry of its line waits in the lookup until that
+   entry has retired, and then allocates an entry of its own. A block that is
+   in flight or committed in such an entry, or pending in a stale record or
+   one of another surface, is dropped like any repeated invalidation, so its
+   code reaches only the header line it was rebuilt for.
 
 header_buffer
    The buffer has 32 records. Each holds one header line that is buffered,
    waiting to be written, or written and waiting for its credit, so buffered
    lines plus lines on their way out never exceed 32 and a snoop hit can
-   always move a line out. A record's address bits [35:6] and pending mask
-   are flip-flops. Its header line address, ratio mask and creation time are
-   kept in row r[4:1] of bank r[0] of the two 256x256 SRAMs
+   always move a line out. A record's address bits [35:6], surface and
+   pending mask are flip-flops. Its header line address, ratio mask and
+   creation time are kept in row r[4:1] of bank r[0] of the two 256x256 SRAMs
    (``sram_256x256``), and rows 16 to 31 hold the header line address of each
    tracker entry. A line has at most one record. A retire merges into its
    line's buffered or waiting record by reading the row and writing it back,
@@ -702,10 +707,12 @@ header_buffer
 
    The descriptor write that marks the tracker's entries stale also marks
    every record then held, and a record created from a stale entry is
-   stale. No retire merges into a stale record, and the retire of a stale
-   entry merges into no record. Such a retire waits until the line's record
-   has been freed, and then creates a record. Stale lines are written out at
-   once, so that the wait is short.
+   stale. A retire merges only into a record of its entry's surface, and
+   only when neither of them is stale, because the header line addresses
+   may differ otherwise. Any other retire into the line waits until the
+   line's record has been freed, and then creates a record. A record of
+   another surface that a retire finds is marked stale. Stale lines are
+   written out at once, so that the wait is short.
 
    Buffered lines are written out in creation order when older than
    WRITEOUT_AGE cycles, counted from the record's creation (so a block merged

@@ -36,6 +36,7 @@ module header_buffer
   input          merge_allowed,
   input  [4:0]   merge_entry,
   input  [29:0]  merge_line,
+  input  [2:0]   merge_surface,
   input  [63:0]  merge_committed,
   input  [63:0]  merge_ratio,
   input          merge_linked,
@@ -64,6 +65,7 @@ module header_buffer
   wire [31:0]   occupied = buffered | waiting | sent;
   reg  [31:0]   stale;
   wire [959:0]  record_lines;
+  wire [95:0]   record_surfaces;
   wire [2047:0] record_pending;
 
   reg  [16:0]   now;
@@ -366,7 +368,9 @@ module header_buffer
   // change before the write, which checks the record again.
   wire [31:0] link_onehot = 32'd1 << merge_link;
   reg  [29:0] link_select;
+  reg  [2:0]  link_surface_select;
   reg  [29:0] link_line;
+  reg  [2:0]  link_surface;
   reg         link_occupied;
   reg         link_open;
   reg         link_closed;
@@ -374,13 +378,16 @@ module header_buffer
 
   always @(*) begin
     link_select = 30'd0;
+    link_surface_select = 3'd0;
     for (i = 0; i < 32; i = i + 1) begin
       link_select = link_select | ({30{link_onehot[i]}} & record_lines[30*i +: 30]);
+      link_surface_select = link_surface_select | ({3{link_onehot[i]}} & record_surfaces[3*i +: 3]);
     end
   end
 
   always @(posedge clk) begin
     link_line <= link_select;
+    link_surface <= link_surface_select;
     link_occupied <= merge_linked & (|(link_onehot & occupied));
     link_open <= |(link_onehot & (buffered | waiting));
     link_closed <= |(link_onehot & sent);
@@ -391,11 +398,14 @@ module header_buffer
   wire         link_live = link_current & link_open;
   wire         link_sent = link_current & link_closed;
   wire         merge_checking = (merge_state == MERGE_CHECK) & merge_valid;
-  // A record from before a descriptor rewrite takes no block of an entry
-  // allocated after it, and a stale entry joins no record, because their
-  // header line addresses may differ. Such a merge waits for the record to
-  // leave.
-  wire         merge_refuse = link_sent | (~link_live & ~free_any) | (link_current & (link_stale | merge_stale));
+  // A record takes the blocks of an entry only where both were made through
+  // one surface since the last descriptor rewrite, because their header line
+  // addresses may differ otherwise. Such a merge waits for the record to
+  // leave, and a record of another surface is marked stale so that it leaves
+  // at once.
+  wire         link_foreign = link_current & (link_surface != merge_surface);
+  wire         merge_refuse = link_sent | (~link_live & ~free_any) | (link_current & (link_stale | merge_stale)) | link_foreign;
+  wire [31:0]  foreign_onehot = {32{merge_checking & link_foreign}} & link_onehot;
   wire         target_live = |(merge_target & (buffered | waiting));
   wire         merge_try = merge_writing & merge_valid & merge_go & ~clearing;
   wire         merge_fit = merge_allowed & (merge_new | target_live);
@@ -412,7 +422,7 @@ module header_buffer
       stale <= 32'd0;
     end else begin
       stale <= ({32{merge_stale | remap}} & create_onehot)
-              | (~create_onehot & ~freed & (stale | ({32{remap}} & occupied)));
+              | (~create_onehot & ~freed & (stale | ({32{remap}} & occupied) | foreign_onehot));
     end
   end
 
@@ -767,6 +777,7 @@ module header_buffer
       wire        line_clock;
       reg  [63:0] pending;
       reg  [29:0] line;
+      reg  [2:0]  surface;
 
       clock_gate u_pending_gate (
         .clk(clk),
@@ -791,11 +802,13 @@ module header_buffer
       always @(posedge line_clock) begin
         if (create_onehot[r]) begin
           line <= merge_line;
+          surface <= merge_surface;
         end
       end
 
       assign record_pending[64*r +: 64] = pending;
       assign record_lines[30*r +: 30] = line;
+      assign record_surfaces[3*r +: 3] = surface;
     end
   endgenerate
 

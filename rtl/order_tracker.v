@@ -52,11 +52,6 @@ module order_tracker
   localparam logic [1:0] KIND_DROP = 2'd2;
   localparam logic [1:0] KIND_RETRY = 2'd3;
 
-  // the header line address already carries the surface
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [2:0] surface_unused = lk_surface;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   integer i;
   integer k;
 
@@ -135,6 +130,7 @@ module order_tracker
   wire [959:0] entry_lines;
   reg  [31:0]  entry_overflow;
   reg  [31:0]  entry_stale;
+  wire [95:0]  entry_surfaces;
   reg  [6:0]   busy_count [0:31];
   reg  [2:0]   commit_timer [0:31];
   reg  [7:0]   join_timer [0:31];
@@ -356,10 +352,12 @@ module order_tracker
   reg         search_held;
   reg         column_held;
   reg  [38:0] lookup_line_addr;
+  reg  [2:0]  lookup_surface;
   reg  [63:0] lookup_column;
   reg  [63:0] buffer_lookup_column;
   wire        lookup_accept = lk_valid & lk_ready;
   wire [35:0] search_addr = search_held ? lookup_addr : lk_addr;
+  wire [2:0]  search_surface = search_held ? lookup_surface : lk_surface;
   wire [63:0] search_column = column_held ? lookup_column : (64'd1 << lk_addr[5:0]);
   wire [63:0] buffer_search_column = column_held ? buffer_lookup_column : (64'd1 << lk_addr[5:0]);
   reg         allocating;
@@ -386,6 +384,16 @@ module order_tracker
     .hits(search_hits)
   );
 
+  // entries of the line allocated through another surface, the one
+  // allocated at the next edge included
+  reg  [31:0] search_other;
+
+  always @(*) begin
+    for (i = 0; i < 32; i = i + 1) begin
+      search_other[i] = (allocating_onehot[i] ? lookup_surface : entry_surfaces[3*i +: 3]) != search_surface;
+    end
+  end
+
   always @(*) begin
     search_index = 5'd0;
     free_index = 5'd0;
@@ -411,6 +419,7 @@ module order_tracker
   end
 
   reg  [31:0] view_found;
+  reg  [31:0] view_other;
   reg         view_tracked;
   reg [127:0] view_high;
   reg [127:0] view_low;
@@ -425,6 +434,7 @@ module order_tracker
   always @(posedge clk) begin
     if (rst) begin
       view_found <= 32'd0;
+      view_other <= 32'd0;
       view_tracked <= 1'b0;
       view_reported <= 4'd0;
       view_dispatched <= 1'b0;
@@ -432,6 +442,7 @@ module order_tracker
       view_snooped <= 1'b0;
     end else begin
       view_found <= search_found;
+      view_other <= search_found & search_other;
       view_tracked <= |search_found;
       view_reported <= search_reported;
       view_dispatched <= dispatch_valid & (dispatch_id[5:0] == search_addr[5:0]);
@@ -478,9 +489,11 @@ module order_tracker
     end
   end
 
-  // A stale entry that a waiting lookup has found may still retire, since
-  // the lookup only waits for it to go.
-  wire [31:0] lookup_found = view_found & {32{lookup_busy}} & ~entry_stale;
+  // An entry whose header line address may differ from the lookup's, being
+  // stale or of another surface, may still retire while a lookup that found
+  // it waits, since the lookup only waits for it to go.
+  wire [31:0] view_foreign = view_found & (entry_stale | view_other);
+  wire [31:0] lookup_found = view_found & {32{lookup_busy}} & ~view_foreign;
   wire [31:0] retired_found = view_found & ~entry_valid;
   wire        lookup_snooped = (snoop_valid_1 & (snoop_addr_1 == lookup_addr)) | view_snooped;
   wire        lookup_stale = (|stale_reports) | (view_dispatched & (view_dispatch_entry == view_index)) | (|retired_found)
@@ -504,12 +517,12 @@ module order_tracker
   wire        lookup_drop = lookup_committed | lookup_pending | (lookup_in_flight & ~lookup_cancelled);
   wire        lookup_dispatch = ~lookup_drop & ~lookup_cancelled;
   wire        lookup_room = view_tracked | (view_free & ~entry_write_busy & ~allocating);
-  // A block joins no entry allocated before a descriptor rewrite, because
-  // the entry's header line address may be the old one. It waits until the
-  // entry has retired.
-  wire        lookup_remapped = |(view_found & entry_stale);
+  // A block joins only an entry allocated through its own surface since the
+  // last descriptor rewrite, because only then is the entry's header line
+  // address the block's own. Otherwise it waits until the entry has retired.
+  wire        lookup_foreign = |view_foreign;
   wire        lookup_decide = lookup_busy & ~lookup_snooped & ~lookup_stale & ~dispatch_valid & (~lookup_dispatch | lookup_room)
-                            & ~(lookup_dispatch & lookup_remapped);
+                            & ~(lookup_dispatch & lookup_foreign);
   wire        dispatch_fire = lookup_decide & lookup_dispatch;
   wire        allocate_fire = dispatch_fire & ~view_tracked;
   wire [4:0]  dispatch_index = view_tracked ? view_index : view_free_index;
@@ -571,6 +584,7 @@ module order_tracker
     if (lookup_accept) begin
       lookup_addr <= lk_addr;
       lookup_line_addr <= lk_line_addr;
+      lookup_surface <= lk_surface;
     end
   end
 
@@ -647,10 +661,12 @@ module order_tracker
   reg  [63:0] retire_high;
   reg  [63:0] retire_low;
   reg  [29:0] retire_line;
+  reg  [2:0]  retire_surface;
   reg         retire_linked;
   reg  [4:0]  retire_link;
   reg         retire_touched;
   reg  [29:0] line_select;
+  reg  [2:0]  surface_select;
   reg         linked_select;
   reg  [4:0]  link_select;
   wire        retire_committed = |retire_high;
@@ -699,6 +715,7 @@ module order_tracker
       retire_low <= row_low;
       retire_touched <= retire_snooped;
       retire_line <= line_select;
+      retire_surface <= surface_select;
       retire_linked <= linked_select;
       retire_link <= link_select;
     end else begin
@@ -708,10 +725,12 @@ module order_tracker
 
   always @(*) begin
     line_select = 30'd0;
+    surface_select = 3'd0;
     linked_select = 1'b0;
     link_select = 5'd0;
     for (i = 0; i < 32; i = i + 1) begin
       line_select = line_select | ({30{retire_onehot[i]}} & entry_lines[30*i +: 30]);
+      surface_select = surface_select | ({3{retire_onehot[i]}} & entry_surfaces[3*i +: 3]);
       linked_select = linked_select | (retire_onehot[i] & link_valid[i]);
       link_select = link_select | ({5{retire_onehot[i]}} & link_index[5*i +: 5]);
     end
@@ -772,12 +791,14 @@ module order_tracker
     end
   end
 
-  // line and link of each entry, written at allocation on its own gated clock
+  // line, surface and link of each entry, written at allocation on its own
+  // gated clock
   genvar e;
   generate
     for (e = 0; e < 32; e = e + 1) begin : g_entry
       wire        entry_clock;
       reg  [29:0] line;
+      reg  [2:0]  surface;
       reg         linked;
       reg  [4:0]  link;
 
@@ -790,11 +811,13 @@ module order_tracker
 
       always @(posedge entry_clock) begin
         line <= lookup_addr[35:6];
+        surface <= lookup_surface;
         linked <= allocating_linked;
         link <= allocating_link;
       end
 
       assign entry_lines[30*e +: 30] = line;
+      assign entry_surfaces[3*e +: 3] = surface;
       assign link_valid[e] = linked;
       assign link_index[5*e +: 5] = link;
     end
@@ -854,6 +877,7 @@ module order_tracker
     .merge_allowed(retire_clean),
     .merge_entry(retire_index),
     .merge_line(retire_line),
+    .merge_surface(retire_surface),
     .merge_committed(retire_high),
     .merge_ratio(retire_high & retire_low),
     .merge_linked(retire_linked),
