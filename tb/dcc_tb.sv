@@ -480,7 +480,7 @@ module dcc_tb;
     return 39'h00_4000_0000 + 39'h10_0000 * 39'(slot);
   endfunction
 
-  task automatic setup_surface(int slot, bit [29:0] base, bit [29:0] lines, bit [38:0] header);
+  task automatic setup_surface(int slot, bit [29:0] base, bit [29:0] lines, bit [38:0] header, bit enable = 1);
     bit [11:0] descriptor;
 
     descriptor = 12'h100 + 12'h20 * 12'(slot);
@@ -488,7 +488,9 @@ module dcc_tb;
     apb_write(descriptor + 12'h08, {2'b00, lines});
     apb_write(descriptor + 12'h0c, header[31:0]);
     apb_write(descriptor + 12'h10, {25'd0, header[38:32]});
-    apb_write(descriptor, 32'd1);
+    if (enable) begin
+      apb_write(descriptor, 32'd1);
+    end
   endtask
 
   task automatic start_walker(int surface_count, bit [29:0] lines);
@@ -1865,7 +1867,7 @@ module dcc_tb;
     end
   endtask
 
-  task automatic rewrite_header(int slot, bit [38:0] header);
+  task automatic disable_descriptor(int slot);
     bit [11:0] descriptor;
     bit [31:0] data;
     int tries;
@@ -1881,6 +1883,13 @@ module dcc_tb;
     if (data[1]) begin
       fail($sformatf("descriptor %0d stayed busy with its entries dispatched", slot));
     end
+  endtask
+
+  task automatic rewrite_header(int slot, bit [38:0] header);
+    bit [11:0] descriptor;
+
+    descriptor = 12'h100 + 12'h20 * 12'(slot);
+    disable_descriptor(slot);
     apb_write(descriptor + 12'h0c, header[31:0]);
     apb_write(descriptor + 12'h10, {25'd0, header[38:32]});
     apb_write(descriptor, 32'd1);
@@ -1898,9 +1907,29 @@ module dcc_tb;
     end
   endtask
 
+  task automatic wait_late(bit [35:0] addr, int after, int limit);
+    int id;
+
+    wait_committed(addr, after, limit);
+    id = latest_read(addr);
+    if (id < 0 || reads[id].accept_edge < after || !reads[id].committed) begin
+      fail($sformatf("block %h was not committed within %0d cycles of its invalidation", addr, limit));
+    end
+  endtask
+
+  function automatic void check_held(bit [35:0] addr);
+    int id;
+
+    id = latest_read(addr);
+    if (id >= 0 && reads[id].header_edge >= 0) begin
+      fail($sformatf("header of block %h written at edge %0d, long before WRITEOUT_AGE %0d",
+                     addr, reads[id].header_edge, writeout_age));
+    end
+  endfunction
+
   // each block's code must reach the header line of the fields at its invalidation, and a block
-  // invalidated after the rewrite must never reach a line of the old mapping
-  function automatic void check_rewrite_lines(int first_write);
+  // invalidated after the change must never reach a line of the old mapping
+  function automatic void check_rewrite_lines(int first_write, string change = "the descriptor rewrite");
     string when;
     bit [35:0] addr;
     int id;
@@ -1929,8 +1958,8 @@ module dcc_tb;
           end else begin
             when = "before";
           end
-          fail($sformatf("header of block %h, invalidated %s the descriptor rewrite, written to header line %h (mask %h) at edge %0d, expected line %h",
-                         addr, when, header_log[write].addr, header_log[write].mask, header_log[write].port_edge,
+          fail($sformatf("header of block %h, invalidated %s %s, written to header line %h (mask %h) at edge %0d, expected line %h",
+                         addr, when, change, header_log[write].addr, header_log[write].mask, header_log[write].port_edge,
                          rewrite_expected[addr]));
         end
       end
@@ -1941,8 +1970,14 @@ module dcc_tb;
                        rewrite_expected[addr], header_code(rewrite_expected[addr], nibble), addr, reads[id].code));
       end
       if (rewrite_old.exists(addr) && header_code(rewrite_old[addr], nibble) != 0) begin
-        fail($sformatf("header line %h of the old mapping holds code %0d for block %h, invalidated after the rewrite",
-                       rewrite_old[addr], header_code(rewrite_old[addr], nibble), addr));
+        fail($sformatf("header line %h of the old mapping holds code %0d for block %h, invalidated after %s",
+                       rewrite_old[addr], header_code(rewrite_old[addr], nibble), addr, change));
+      end
+
+      // two header lines now describe the block, and memory is read through the one its own
+      // invalidation gave, so a code sent to the other leaves check_memory with data under header 0
+      if (reads[id].committed && reads[id].overwrite_edge < 0) begin
+        blocks[addr].hdr = header_code(rewrite_expected[addr], nibble);
       end
     end
     rewrite_expected.delete();
@@ -2000,11 +2035,7 @@ module dcc_tb;
     end
     cycles(100);
     for (int n = 0; n < 4; n++) begin
-      id = latest_read(block_at(1, 2, n));
-      if (id >= 0 && reads[id].header_edge >= 0) begin
-        fail($sformatf("header of block %h written at edge %0d, long before WRITEOUT_AGE %0d",
-                       block_at(1, 2, n), reads[id].header_edge, writeout_age));
-      end
+      check_held(block_at(1, 2, n));
     end
     rewrite_header(1, 39'h01_fedc_ba90);
     late = block_at(1, 2, 40);
@@ -2017,6 +2048,88 @@ module dcc_tb;
     check_rewrite_lines(first_write);
   endtask
 
+  // two descriptors over the same blocks
+
+  task automatic switch_descriptor(int from, int to);
+    disable_descriptor(from);
+    apb_write(12'h100 + 12'h20 * 12'(to), 32'd1);
+  endtask
+
+  // descriptors 2 and 3 map the same blocks to different header lines and are enabled in turn, and
+  // a late block of a pending line comes in through the other one, first while the line's tracker
+  // entry is live with its reads held, then once only its buffered record is left
+  task automatic descriptor_switch();
+    bit [38:0] first_header;
+    bit [35:0] late;
+    bit live;
+    int first_write;
+    int start;
+    int id;
+
+    apb_write(WRITEOUT_AGE, 32'd30000);
+    setup_surface(2, 30'h04cd_b708, 4, 39'h59_ab68_ceb1);
+    setup_surface(3, 30'h04cd_b708, 4, 39'h59_ab70_49cc, 0);
+
+    // live tracker entry
+    apb_write(RETIRE_TIME, 32'd255);
+    l2_latency_min = 800;
+    l2_latency_max = 800;
+    first_write = header_log.size();
+    first_header = surfaces[2].header_base;
+    start = edge_count;
+    for (int n = 0; n < 4; n++) begin
+      rewrite_invalidate(2, block_at(2, 1, n), 0, first_header);
+    end
+    wait_queues(1000);
+    for (int n = 0; n < 4; n++) begin
+      wait_read(block_at(2, 1, n), start, id);
+    end
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    switch_descriptor(2, 3);
+    late = block_at(3, 1, 50);
+    start = edge_count;
+    rewrite_invalidate(3, late, 1, first_header);
+    wait_queues(1000);
+    live = 0;
+    for (int n = 0; n < 4; n++) begin
+      id = latest_read(block_at(2, 1, n));
+      live |= id >= 0 && reads[id].returned < 8;
+    end
+    if (!live) begin
+      fail($sformatf("bench: every read of line %h returned before block %h was accepted", late[35:6], late));
+    end
+    wait_late(late, start, 4000);
+    wait_flush();
+    check_rewrite_lines(first_write, "the switch to descriptor 3 with the line's entry live");
+
+    // buffered record only, switching back
+    apb_write(RETIRE_TIME, 32'd0);
+    first_write = header_log.size();
+    first_header = surfaces[3].header_base;
+    start = edge_count;
+    for (int n = 0; n < 4; n++) begin
+      rewrite_invalidate(3, block_at(3, 3, n), 0, first_header);
+    end
+    wait_queues(1000);
+    for (int n = 0; n < 4; n++) begin
+      wait_committed(block_at(3, 3, n), start, 1000);
+    end
+    cycles(100);
+    for (int n = 0; n < 4; n++) begin
+      check_held(block_at(3, 3, n));
+    end
+    switch_descriptor(3, 2);
+    late = block_at(2, 3, 41);
+    start = edge_count;
+    rewrite_invalidate(2, late, 1, first_header);
+    wait_queues(1000);
+    wait_late(late, start, 2000);
+    cycles(100);
+    wait_flush();
+    check_rewrite_lines(first_write, "the switch to descriptor 2 with only the line's record left");
+  endtask
+
   task automatic test_header_lines();
     pct_flat = 0;
     pct_4to1 = 50;
@@ -2025,6 +2138,7 @@ module dcc_tb;
     start_walker(2, 64);
     header_age();
     descriptor_rewrite();
+    descriptor_switch();
     finish_run(0);
   endtask
 
