@@ -79,15 +79,15 @@ Measured routes
 ---------------
 
 The table gives the wire length and layers of every net at a slice pin in
-the routed top of run T31 (commit fb29eb8), as ``scripts/bus_routes.py``
+the routed top of run T32 (commit 033851a), as ``scripts/bus_routes.py``
 reads them from its DEF (``make bus-routes``). A tied net joins a tie cell
 to one slice pin. This table and the one of latencies below are written to
-``doc/generated`` by ``make bus-plan-doc INTEGRATION_RUN="T31, commit
-fb29eb8"``, which runs ``make bus-routes`` and ``make latency-check`` first.
+``doc/generated`` by ``make bus-plan-doc INTEGRATION_RUN="T32, commit
+033851a"``, which runs ``make bus-routes`` and ``make latency-check`` first.
 
 .. include:: generated/bus_routes.rst
 
-On T31 no slice-to-slice lane is longer than 10.4 um, and these nets stay
+On T32 no slice-to-slice lane is longer than 10.4 um, and these nets stay
 on M4 and M6, the layers of their pins. The channels between the slices are
 10.05 um wide (slice pitch 107.95 um less the slice width of 97.90 um).
 

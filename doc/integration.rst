@@ -9,9 +9,9 @@ test at the south edge. Signals are routed up to M7. M8 and M9 hold only the
 supply grid, and the M9 straps are the block's supply pins.
 
 Each figure below names the run that made it. The tables are generated
-from the routed layout of both levels of run T31 (commit fb29eb8), by
+from the routed layout of both levels of run T32 (commit 033851a), by
 ``make integration-doc`` and ``make slice-budgets-doc`` (see `Rebuilding the
-figures`_), and each names T31 in its title. The die is 548.96 x 276.21 um,
+figures`_), and each names T32 in its title. The die is 548.96 x 276.21 um,
 about 2:1, and each slice is 97.90 x 176.58 um (R19). Power and IR drop
 come from the sign-off runs of F2 (S16 and S17, commit 1cd95f4), on
 release 1.0's layouts.
@@ -106,16 +106,16 @@ Because the budgets count from the mean arrival, the GPU's clock tree must
 treat each copy's ``clk`` pin as a sink whose insertion delay is the mean of
 the tables above. The tree must bring the block's mean arrival level with
 the registers of the crossbar, the combiner and the render backend that
-share its channels. On T31 the mean moves by 130 ps between SS and FF
-(335.9 and 206.1 ps), so any part of that change that the GPU's tree does
+share its channels. On T32 the mean moves by 126 ps between SS and FF
+(320.6 and 194.9 ps), so any part of that change that the GPU's tree does
 not follow at its neighbours' registers appears as skew, and comes out of
 the slack above. ``apb_pclk`` is handled the same way at 10 ns, where the
 budgets leave ample room.
 
 The port registers are the first registers behind each interface's inputs
 and the last ones before its outputs. Their spread from the mean is already
-in the slack above. On T31 an east station's payload register comes nearest
-the bound of the project's clock check, 11.5 ps from the mean at SS against
+in the slack above. On T32 an east station's payload register comes nearest
+the bound of the project's clock check, 13.1 ps from the mean at SS against
 5% of the period (35.45 ps).
 
 .. include:: generated/port_registers_slow.rst
@@ -148,15 +148,18 @@ the period, not from a measurement.
 
 .. include:: generated/slice_budgets.rst
 
-On T31, with the top's extracted wires, every group of the four copies lies
-within its budgets at SS and FF. Slot release comes nearest to its minimum:
-its outputs must hold 17.7 ps after the mean at FF against a minimum output
-delay of -20 ps. The write lanes' outputs hold 28.3 ps (budget 30 ps), the
-reports 4.9 ps (budget 15 ps, set from T28, where the slices got their own
-clock branch and the tracker's report register came 17 ps after the mean),
-the earliest read lane arrives 30.8 ps after the mean (budget 20 ps), and
-the write lanes' inputs, at 285.3 ps, come nearest to their maximum (310).
-The write lanes, slot release, reports and
+On T32, with the top's extracted wires, three groups of the four copies
+leave the bounds of the sign-off configuration, and ``make slice-budgets``
+marks them. The write lanes' outputs need 300.1 ps at SS against 245 ps
+(the SDC times them at 370 ps). The read lanes' outputs must hold 9.9 ps
+after the mean at FF against a minimum output delay of 0, and slot
+release's outputs 21.1 ps against -20 ps. Every other group lies within
+its budgets at SS and FF. The write lanes' outputs hold 24.4 ps at FF
+(budget 30 ps), the reports 3.5 ps (budget 15 ps, set from T28, where the
+slices got their own clock branch and the tracker's report register came
+17 ps after the mean), and the earliest read lane arrives 38.1 ps after
+the mean (budget 20 ps). At SS the write lanes' inputs, at 303.9 ps, come
+nearest to their maximum (310). The write lanes, slot release, reports and
 the reset took new budgets from the runs before, and each new slice moved
 the top's arrivals by up to 90 ps (``runs/clock-plan.rst``).
 
@@ -165,11 +168,14 @@ outputs 349.3 ps at SS, against 245 and 315) came from delay cells that the
 top's hold repair put after the slice pins at global route, where the
 clock wires were priced by the platform's layer values and the east
 column's clocks read 55 ps late. With estimates that follow the extraction
-rules those cells are gone: the write lanes need 201.7 ps and the scan
-outputs 185.7 ps on T31. The top is timed with the slices' own timing
-views, and flat timing across both levels gives +11.71 ps (estimate) of
-setup at SS and +8.08 ps (estimate) of hold at FF on T31 (``make
-flat-timing``).
+rules most of those cells are gone (68 on T32 against 3,869 on T17, ``make
+hold-causes``), and the scan outputs need 182.5 ps on T32. The write lanes
+need 300.1 ps, because the path from ``u_slice3/wr_out_beat[7]`` to an east
+station passes three delay cells, one put in at the clock tree stage and
+two at global route (``make cells-by-stage``). The top is timed with the
+slices' own timing views, and flat timing across both levels gives a
+setup slack of +13.53 ps (estimate) at SS and a hold slack of +8.08 ps
+(estimate) at FF on T32 (``make flat-timing``).
 
 Resets and start-up
 -------------------
@@ -340,7 +346,7 @@ Only the flip-flops of the two reset synchronizers are left out of the chains.
      - south-west, beside the APB port
 
 The lengths below are traced through the routed netlists of both levels of
-T31 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
+T32 by ``scripts/gatesim.py chains``. The longest chain sets a load at 1,986
 shift cycles, 19.86 us at 10 ns.
 
 .. include:: generated/scan_chains.rst
@@ -370,16 +376,17 @@ routing tracks for M4 to M7. Each copy needs a separate ``clk`` branch,
 balanced as described under `Clock`_, an ``rst_n`` shared with the channel
 ends of its slice pair, and a separate ``apb_psel``. Its 36 chains are
 separate from those of the other copies. The six copies cover 909,774 um2
-on T31 (6 x 151,629 um2).
+on T32 (6 x 151,629 um2).
 
 Open items
 ----------
 
 Release 1.0's layouts are signed off: ``make signoff`` on a clean checkout
 of 1cd95f4 (F2) gave SIGNOFF PASS (estimate) at the slice (S16) and at the
-top (S17), and every own check passed. The current layouts are signed off
-too: the slice's whole run gave SIGNOFF PASS (estimate) on R19 (S30), and
-the top's on T31 (S32). The items below stay open.
+top (S17), and every own check passed. The slice's whole run gave SIGNOFF
+PASS (estimate) on R19 (S30), which is still the slice's layout, and the
+top's on T31 (S32). The top's sign-off on T32 is not yet recorded. The
+items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +396,8 @@ the top's on T31 (S32). The items below stay open.
      - Run
    * - Port timing in ``shift`` mode
      - not reported by ``scripts/top_ports.tcl``, which times ``func``
-       mode only; sign-off times it (S32: setup +504 ps (estimate) at SS,
-       hold +8.35 ps (estimate) at FF)
+       mode only; sign-off times it (S32 on T31: setup +504 ps
+       (estimate) at SS, hold +8.35 ps (estimate) at FF)
      - S32
 
 Rebuilding the figures
@@ -398,8 +405,8 @@ Rebuilding the figures
 
 The tables are written from a routed layout of both levels with::
 
-   make integration-doc INTEGRATION_RUN="T31, commit fb29eb8"
-   make slice-budgets-doc INTEGRATION_RUN="T31, commit fb29eb8"
+   make integration-doc INTEGRATION_RUN="T32, commit 033851a"
+   make slice-budgets-doc INTEGRATION_RUN="T32, commit 033851a"
 
 where ``INTEGRATION_RUN`` names the run of the layout that is read. Each
 table carries it in its title and each fragment in its first line, and the

@@ -360,7 +360,7 @@ other port. In shift mode the clocks run at 10 ns and the maximum delays
 open to 4,000 ps, while the minimum delays stay those of func mode
 (``constraints/dcc_slice.sdc``, ``constraints/dcc_walker.sdc``). A port's
 hold is then set by its first or last register's offset from the mean,
-which ``make clock-groups`` reports (R19 and T31 at SS):
+which ``make clock-groups`` reports (R19 and T32 at SS):
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ which ``make clock-groups`` reports (R19 and T31 at SS):
    * - ``dcc_walker``, chains 0 to 34 (func)
      - 100 / 0
      - 100 / 0
-     - inputs -5.0 to +8.3, outputs -10.6 to +11.5 for the top's own 11
+     - inputs -6.8 to +11.0, outputs -5.1 to +5.8 for the top's own 11
        chains; chains 0 to 23 start and end at slice pins
    * - ``dcc_walker``, chains 0 to 34 (shift)
      - 4,000 / 0
@@ -396,8 +396,8 @@ register of its neighbour. Their hold is the launch station's clock to
 output and the channel, against the minimum input delay of 20 ps (credits
 10 ps). The capture station may be late by its own offset from the mean
 and by the difference between the two copies' clock pins. The routed top
-brings the earliest lane at FF 30.8 ps after the slice's mean clock
-arrival (T31), so the budget leaves 10.8 ps for both, and flat timing, which
+brings the earliest lane at FF 38.1 ps after the slice's mean clock
+arrival (T32), so the budget leaves 18.1 ps for both, and flat timing, which
 reads both netlists with their derates, judges these crossings.
 
 Top
@@ -416,7 +416,7 @@ the top's tree is built again on every new slice, and the slice's budgets
 are measured again on that top (``make slice-budgets``). The branch keeps
 the offset from the registers' mean that the tree builder would give the
 pins: it chooses its start net and cells for that. Arrivals at SS, from
-the mean arrival at the top's 20,757 registers (run T31):
+the mean arrival at the top's 20,990 registers (run T32):
 
 .. list-table::
    :header-rows: 1
@@ -425,27 +425,27 @@ the mean arrival at the top's 20,757 registers (run T31):
      - Clock pins
      - From the mean, ps
    * - order tracker, walk sequencer, dirty queue, APB registers (strip)
-     - 15,107
-     - -2.7 to -0.9 (group means)
+     - 15,340
+     - -4.6 to +0.7 (group means)
    * - west stations
      - 2,684
-     - +3.7
+     - +6.3
    * - east stations
      - 2,964
-     - +3.6
+     - +0.5
    * - SRAMs
      - 3
-     - +5.6 to +11.8
+     - -5.7 to +1.5
    * - slice clock pins
      - 4
-     - -197.4, within 0.8 ps of each other (0.6 ps at FF)
+     - -178.8, within 1.1 ps of each other (0.8 ps at FF)
    * - clock gates
      - 100
-     - -54.5
+     - -49.5
 
-The slice pins are 197.4 ps before the top's mean at SS while the slice's
-mean insertion is 208.1 ps, so the slices' registers are clocked 10.7 ps
-after the top's (6.9 ps at FF). The four slice pins must stay within 15 ps
+The slice pins are 178.8 ps before the top's mean at SS while the slice's
+mean insertion is 208.1 ps, so the slices' registers are clocked 29.3 ps
+after the top's (21.7 ps at FF). The four slice pins must stay within 15 ps
 of each other at FF, and the crossings between copies are judged by flat
 timing with both levels' derates. Without the branch, the tree builder
 left them 16.0 ps apart at SS and 19.4 ps at FF (T26): the end copies hung
@@ -475,21 +475,22 @@ Insertion and skew
      - 116.1 to 133.9, mean 124.6
      - not measured
      - 14.1
-   * - ``dcc_walker`` (T31)
+   * - ``dcc_walker`` (T32)
      - SS
-     - 323.7 to 347.4, mean 335.9
-     - 11.5
-     - 14.7
-   * - ``dcc_walker`` (T31)
+     - 312.1 to 335.2, mean 320.6
+     - 13.1
+     - 18.1
+   * - ``dcc_walker`` (T32)
      - FF
-     - 190.8 to 215.8, mean 206.1
-     - not measured
-     - 14.3
+     - 186.0 to 210.3, mean 194.9
+     - 15.2
+     - 12.8
 
 Port registers must lie within 5% of the period (35.45 ps) of the mean,
 which ``make metrics-slice-clock`` and ``make metrics-walker-clock`` check
-at SS. ``scripts/clock_groups.tcl`` reports the groups and the scan hops
-of a routed level at either corner.
+at SS, and ``make metrics-walker-clock-fast`` checks for the top at FF.
+``scripts/clock_groups.tcl`` reports the groups and the scan hops of a
+routed level at either corner.
 
 Hold margin
 ~~~~~~~~~~~
@@ -516,7 +517,7 @@ Delay cells by cause
 ``make hold-causes`` follows each delay cell, and each buffer that hold
 repair put in, back to the driver of its chain and forward to its loads,
 and counts it under the first cause that fits. Release 1.0 is runs R7 and
-T17, this build R19 and T31.
+T17, this build R19 and T32.
 
 .. list-table::
    :header-rows: 1
@@ -525,42 +526,42 @@ T17, this build R19 and T31.
      - Slice, R7
      - Slice, R19
      - Top, T17
-     - Top, T31
+     - Top, T32
    * - scan hops
      - 5,805
      - 475
      - 13,048
-     - 312
+     - 422
    * - input ports against their minimum budget
      - 2,099
      - 2,093
      - 4,112
-     - 2,321
+     - 3,531
    * - outputs (top: slice outputs into the top's registers)
      - 9
      - 532
      - 1,200 (3,869)
-     - 1,249 (62)
+     - 1,235 (68)
    * - register file or SRAM inputs
      - 523
      - 530
      - 322
-     - 359
+     - 323
    * - registers to registers, directly or through logic
      - 59
      - 194
      - 1,424
-     - 610
+     - 822
    * - other
      - 17 and 50
      - 20 and 82
      - 39 and 288
-     - 33 and 326
+     - 31 and 272
    * - total
      - 8,562
      - 3,926
      - 24,302
-     - 5,272
+     - 6,704
 
 The scan hops fell with the stitch along the leaves. The slice outputs
 into the top's registers fell at the top with the estimates at global
