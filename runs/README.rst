@@ -616,6 +616,17 @@ diagnosis and what followed.
      - 0
      - 548.96 x 276.21
      - ``header-path.rst``
+   * - T32
+     - 033851a with R19 (R19 rebuilt bit for bit)
+     - ``dcc_walker``
+     - detailed route, fill, GDS
+     - +29.66
+     - 0
+     - +8.20
+     - 0
+     - 0
+     - 548.96 x 276.21
+     - ``descriptor-switch.rst``
 
 Sign-off runs
 -------------
@@ -1144,6 +1155,24 @@ Testbench and mutant runs
      - the bench's combiner gives each header credit to the oldest
        outstanding write; ``random`` and ``header_lines`` at seeds 1 to 41
      - 82 of 82 end BENCH PASS
+   * - B8
+     - 66f8eed
+     - the surface mend with the mended bench: the 12 runs of
+       ``designs/dcc_walker.json``, ``make bench-seeds`` and the 16 unit
+       tracker tests
+     - every run passes; 80 of 80 in ``make bench-seeds``
+   * - B9
+     - 033851a, and its bench on eb18a3b's RTL
+     - ``header_lines`` with ``descriptor_switch``, 8 and 4 lanes, seeds 1
+       to 41; the other 11 runs of ``designs/dcc_walker.json``; a Verilator
+       build of the bench on eb18a3b's RTL
+     - on eb18a3b's RTL both phases fail at every seed and at 4 lanes, and
+       the Verilator build gives the same errors; on 033851a every run ends
+       BENCH PASS, 4 lanes too
+   * - B10
+     - 033851a
+     - ``make bench-seeds``
+     - 80 of 80 end BENCH PASS, 48 s at 4 jobs
    * - M1
      - 49238d4
      - ``signoff run --only mutants`` on ``dcc_walker``, 8 cores, 697 s
