@@ -1106,6 +1106,35 @@ Sign-off runs
      - 15 of 15 steps pass in 25 min, the flow (385 s) rebuilding R19 and
        T31 bit for bit (DEF md5 fa11ad6e... and 458588f6...); every stage
        then kept its result in 4 s, and the four steps pass
+   * - S33
+     - 033851a (R19)
+     - ``signoff run --record -j 4`` in full on the slice, in its default
+       folder, beside S34's first 45 minutes
+     - SIGNOFF PASS, 28 checks, 45 min; setup +18.5 ps, hold +7.8 ps,
+       70.385 mW, mutants with survivor 96 as before
+   * - C17
+     - 306894f
+     - CI's steps on a clean checkout with an empty home, beside S34
+     - 15 of 15 steps pass in 25 min, the flow (481 s) rebuilding R19 and
+       T32 bit for bit (DEF md5 fa11ad6e... and 9a5046c0...)
+   * - S34
+     - 033851a (T32)
+     - ``signoff run --record -j 6`` in full on the top, begun 5 s before
+       S33, beside S33, C17 and W4; 3 h 4 min
+     - SIGNOFF FAIL: 28 passed, ``levels`` failed (``dcc_slice: no run of
+       its own has judged this GDS``); setup +26.6 ps, hold +3.75 ps,
+       static drop 0.45% VDD and 0.42% VSS, gate-level runs 24 of 24,
+       mutants 30 of 30 and 18 of 20, 73.22 mW for the top without its
+       slices; ``runs/signoff.csv`` is its record
+   * - W4
+     - 033851a (T32)
+     - ``signoff run --only power -j 4`` on the top, with S33 in the
+       slice's default folder
+     - 354.76 mW for the top with its slices
+   * - L2
+     - 033851a (T32)
+     - ``--only levels`` on the top, with S33 in the slice's default folder
+     - PASS
 
 Testbench and mutant runs
 -------------------------

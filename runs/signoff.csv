@@ -29,20 +29,20 @@ dcc_walker,bench_snoop_latency_max,4
 dcc_walker,bench_snoop_latency_min,4
 dcc_walker,bench_west_latency_max,6
 dcc_walker,bench_west_latency_min,6
-dcc_walker,cell_area_um2,17012.9
+dcc_walker,cell_area_um2,17347.1
 dcc_walker,core_area_um2,149852
 dcc_walker,die_area_um2,151629
 dcc_walker,east_latency_spread,0
 dcc_walker,encode_rate,0.99108
 dcc_walker,excepted_endpoints,332
 dcc_walker,exceptions,8
-dcc_walker,hold_slack_ns,0.008351
+dcc_walker,hold_slack_ns,0.003754
 dcc_walker,max_delays_ns,0.709
 dcc_walker,period_ns,0.709
-dcc_walker,power_mw,355.547
-dcc_walker,setup_slack_ns,0.014304
+dcc_walker,power_mw,73.2242
+dcc_walker,setup_slack_ns,0.026582
 dcc_walker,snoop_latency_spread,0
-dcc_walker,synth_cells,98437
-dcc_walker,timed_endpoints,100346
+dcc_walker,synth_cells,99927
+dcc_walker,timed_endpoints,101278
 dcc_walker,west_latency_spread,0
-dcc_walker,wire_length_um,1.36314e+06
+dcc_walker,wire_length_um,1.42085e+06
