@@ -174,7 +174,13 @@ The write lanes' outputs of ``u_slice3`` need 300.1 ps at SS against the
 slice's 245 ps: three delay cells of the top's hold repair (238 ps) stand
 between ``wr_out_beat[7]`` and the east station's payload register, whose
 clock arrives 300.6 ps after the port against 151.4 ps at the slice's pin.
-On T31 the write lanes needed 201.7 ps. The slice is timed at the top by
+On T31 the write lanes needed 201.7 ps. At the tree stage the slice
+clock branch put the pins 194.0 ps before the registers' mean, as the tree
+builder had them (193.9 ps, ``4_1_cts.log``). Routed and extracted, the
+registers' mean reads 320.6 ps at SS against 340.6 ps at the tree stage,
+and the pins 141.8 ps against 146.4 ps, so the registers came 20.0 ps
+earlier than the tree stage's estimate and the pins 4.6 ps, and the slices
+now run 29.3 ps after the top's registers. The slice is timed at the top by
 its own timing views, so these paths are timed in full in the top's
 sign-off, and flat timing across both levels passes at SS and FF. What is
 lost is the margin between the slice's budgets and its use in the top.
