@@ -1135,6 +1135,12 @@ Sign-off runs
      - 033851a (T32)
      - ``--only levels`` on the top, with S33 in the slice's default folder
      - PASS
+   * - C18
+     - e8d86d1
+     - CI's steps on a clean checkout with an empty home, with the pending
+       row ``walker_signoff``
+     - 15 of 15 steps pass in 23 min, the flow (396 s) rebuilding R19 and
+       T32 bit for bit (DEF md5 fa11ad6e... and 9a5046c0...)
 
 Testbench and mutant runs
 -------------------------

@@ -118,6 +118,9 @@ Runs
    * - C17
      - CI's steps on a clean checkout of 306894f with an empty home
      - 15 of 15 in 25 min, R19 and T32 rebuilt bit for bit
+   * - C18
+     - CI's steps on a clean checkout of e8d86d1 with an empty home
+     - 15 of 15 in 23 min, R19 and T32 rebuilt bit for bit
 
 .. list-table:: The top before and after (T31 on fb29eb8, T32 on 033851a)
    :header-rows: 1
