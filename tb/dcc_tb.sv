@@ -2050,27 +2050,111 @@ module dcc_tb;
 
   // two descriptors over the same blocks
 
+  // an invalidation is queued 4 edges after its acceptance, popped at the next edge and looked up 4 edges
+  // after the pop. A lookup with nothing to wait for is answered one edge later, and its read is taken 3 edges
+  // after that, through the dispatch register, the block table and the l2_req port register.
+  localparam int LOOKUP_EDGES = 4 + 1 + 4;
+  localparam int READ_EDGES = LOOKUP_EDGES + 1 + 3;
+
+  // the specification gives a merge's least time only, so the retire bounds below allow a merge this
+  // many cycles slower than five
+  localparam int MERGE_SLACK = 16;
+
+  bit [38:0] repeat_line [bit [35:0]];
+  int repeat_edge [bit [35:0]];
+
   task automatic switch_descriptor(int from, int to);
     disable_descriptor(from);
     apb_write(12'h100 + 12'h20 * 12'(to), 32'd1);
   endtask
 
+  // same block again through the other descriptor
+  task automatic repeat_invalidate(int slot, bit [35:0] addr, bit pending);
+    string state;
+    bit reached;
+    int id;
+
+    invalidate(3'(slot), addr);
+    wait_queues(1000);
+    id = latest_read(addr);
+    if (pending) begin
+      state = "committed with its header pending";
+      reached = id >= 0 && reads[id].committed && reads[id].header_edge < 0;
+    end else begin
+      state = "in flight";
+      reached = id >= 0 && reads[id].returned < 8;
+    end
+    if (!reached) begin
+      fail($sformatf("block %h was not %s when it was invalidated again at edge %0d", addr, state, edge_count));
+    end
+    repeat_line[addr] = header_line_of(slot, addr);
+    repeat_edge[addr] = edge_count;
+  endtask
+
+  // repeats dropped and counted
+  task automatic check_repeats(string change, ref bit [31:0] duplicates);
+    bit [31:0] count;
+    bit [35:0] addr;
+    bit [3:0] code;
+    int id;
+
+    apb_read(DUPLICATES, count);
+    if (count - duplicates != 32'(repeat_edge.size())) begin
+      fail($sformatf("DUPLICATES rose by %0d over %s, expected %0d for the repeated invalidations",
+                     count - duplicates, change, repeat_edge.size()));
+    end
+    duplicates = count;
+    foreach (repeat_edge[a]) begin
+      addr = a;
+      id = latest_read(addr);
+      if (id >= 0 && reads[id].accept_edge > repeat_edge[a]) begin
+        fail($sformatf("block %h, invalidated again at edge %0d after %s, was read again at edge %0d",
+                       addr, repeat_edge[a], change, reads[id].accept_edge));
+      end
+      code = header_code(repeat_line[a], int'(addr[5:0]));
+      if (code != 0) begin
+        fail($sformatf("header line %h holds code %0d for block %h, whose invalidation through that line's descriptor at edge %0d must be dropped",
+                       repeat_line[a], code, addr, repeat_edge[a]));
+      end
+    end
+    repeat_line.delete();
+    repeat_edge.delete();
+  endtask
+
   // descriptors 2 and 3 map the same blocks to different header lines and are enabled in turn, and
   // a late block of a pending line comes in through the other one, first while the line's tracker
-  // entry is live with its reads held, then once only its buffered record is left
+  // entry is live with its reads held, then once only its buffered record is left. In both phases a
+  // block of the line is also invalidated again through the other descriptor.
   task automatic descriptor_switch();
+    string change;
     bit [38:0] first_header;
+    bit [38:0] old_line;
+    bit [35:0] addr;
     bit [35:0] late;
+    bit [35:0] snooped;
+    bit [31:0] duplicates;
+    bit [31:0] cancelled;
+    bit [31:0] count;
+    bit [63:0] mask;
+    bit [3:0] code;
     bit live;
     int first_write;
     int start;
+    int accepted;
     int id;
+    int last_commit;
+    int record_bound;
+    int stale_bound;
+    int write;
 
     apb_write(WRITEOUT_AGE, 32'd30000);
     setup_surface(2, 30'h04cd_b708, 4, 39'h59_ab68_ceb1);
     setup_surface(3, 30'h04cd_b708, 4, 39'h59_ab70_49cc, 0);
+    apb_read(DUPLICATES, duplicates);
+    apb_read(CANCELLED, cancelled);
 
     // live tracker entry
+    change = "the switch to descriptor 3 with the line's entry live";
     apb_write(RETIRE_TIME, 32'd255);
     l2_latency_min = 800;
     l2_latency_max = 800;
@@ -2087,6 +2171,21 @@ module dcc_tb;
     l2_latency_min = 20;
     l2_latency_max = 20;
     switch_descriptor(2, 3);
+
+    // snoop of a held block
+    snooped = block_at(3, 1, 3);
+    render_write(snooped);
+    wait_landed();
+    id = latest_read(snooped);
+    if (id < 0 || reads[id].returned == 8) begin
+      fail($sformatf("bench: the read of block %h returned before its snoop at edge %0d", snooped, blocks[snooped].last_snoop_edge));
+    end
+
+    // the cancelled block owes no header to either line
+    rewrite_expected.delete(snooped);
+
+    // repeat in flight, then the late block
+    repeat_invalidate(3, block_at(3, 1, 1), 0);
     late = block_at(3, 1, 50);
     start = edge_count;
     rewrite_invalidate(3, late, 1, first_header);
@@ -2101,33 +2200,112 @@ module dcc_tb;
     end
     wait_late(late, start, 4000);
     wait_flush();
-    check_rewrite_lines(first_write, "the switch to descriptor 3 with the line's entry live");
+    check_rewrite_lines(first_write, change);
+    check_repeats(change, duplicates);
+    apb_read(CANCELLED, count);
+    if (count - cancelled != 1) begin
+      fail($sformatf("CANCELLED rose by %0d over %s, expected 1 for the snoop of block %h at edge %0d",
+                     count - cancelled, change, snooped, blocks[snooped].last_snoop_edge));
+    end
+    for (int slot = 2; slot < 4; slot++) begin
+      code = header_code(header_line_of(slot, snooped), int'(snooped[5:0]));
+      if (code != 0) begin
+        fail($sformatf("header line %h holds code %0d for block %h, cancelled by its snoop at edge %0d",
+                       header_line_of(slot, snooped), code, snooped, blocks[snooped].last_snoop_edge));
+      end
+    end
 
-    // buffered record only, switching back
+    // buffered record only
+    change = "the switch back to descriptor 2";
     apb_write(RETIRE_TIME, 32'd0);
+    l2_latency_min = 400;
+    l2_latency_max = 400;
     first_write = header_log.size();
     first_header = surfaces[3].header_base;
+    old_line = header_line_of(3, block_at(3, 3, 0));
     start = edge_count;
     for (int n = 0; n < 4; n++) begin
       rewrite_invalidate(3, block_at(3, 3, n), 0, first_header);
     end
     wait_queues(1000);
     for (int n = 0; n < 4; n++) begin
-      wait_committed(block_at(3, 3, n), start, 1000);
+      wait_read(block_at(3, 3, n), start, id);
     end
-    cycles(100);
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    switch_descriptor(3, 2);
+    last_commit = -1;
+    mask = '0;
+    for (int n = 0; n < 4; n++) begin
+      addr = block_at(3, 3, n);
+      wait_late(addr, start, 1000);
+      id = latest_read(addr);
+      if (id >= 0 && reads[id].committed) begin
+        last_commit = reads[id].commit_edge > last_commit ? reads[id].commit_edge : last_commit;
+        mask[n] = reads[id].rows > 0;
+      end
+    end
+
+    // the last commit report is received one edge after its commit and lets the entry retire 8 cycles
+    // later with RETIRE_TIME 0. The retire's candidates, pick and snapshot and its merge then leave only
+    // the line's record, so the late block is sent for a lookup no sooner than that.
+    record_bound = last_commit + 1 + 8 + retire_time + 3 + 5 + MERGE_SLACK;
+    if (edge_count > record_bound - LOOKUP_EDGES) begin
+      fail($sformatf("bench: %s ended at edge %0d, too late for a lookup at the record bound, edge %0d",
+                     change, edge_count, record_bound));
+    end
+    while (edge_count < record_bound - LOOKUP_EDGES) begin
+      @(negedge clk);
+    end
     for (int n = 0; n < 4; n++) begin
       check_held(block_at(3, 3, n));
     end
-    switch_descriptor(3, 2);
     late = block_at(2, 3, 41);
-    start = edge_count;
     rewrite_invalidate(2, late, 1, first_header);
     wait_queues(1000);
-    wait_late(late, start, 2000);
-    cycles(100);
+    accepted = edge_count;
+    repeat_invalidate(2, block_at(2, 3, 2), 1);
+    wait_late(late, accepted, 2000);
+    id = latest_read(late);
+    if (id >= 0 && !reads[id].committed) begin
+      id = -1;
+    end
+
+    // a lookup that finds the line's entry still in the tracker waits for its retire. The one edge more
+    // is the lookup's own when a merge reached its line at the edge before its decision.
+    if (id >= 0 && reads[id].accept_edge > accepted + READ_EDGES + 1) begin
+      fail($sformatf("block %h, invalidated at edge %0d, was read at edge %0d, so line %h still had its tracker entry after edge %0d",
+                     late, accepted, reads[id].accept_edge, old_line, record_bound));
+    end
+
+    // the late entry may retire 9 edges after its commit, and its candidates, pick, snapshot and a merge
+    // refused at the other surface's record mark that record stale. A stale line is picked
+    // within 4 cycles, as an aged one is, and its send takes 4 more.
+    if (id >= 0) begin
+      stale_bound = reads[id].commit_edge + 1 + 8 + retire_time + 3 + 5 + MERGE_SLACK + 4 + 4;
+      write = -1;
+      while (write < 0 && edge_count <= stale_bound + 1) begin
+        for (int w = first_write; w < header_log.size() && write < 0; w++) begin
+          if (header_log[w].addr == old_line) begin
+            write = w;
+          end
+        end
+        if (write < 0) begin
+          @(negedge clk);
+        end
+      end
+      if (write < 0) begin
+        fail($sformatf("header line %h was not written out by edge %0d, after block %h of its line committed through descriptor 2 at edge %0d",
+                       old_line, stale_bound, late, reads[id].commit_edge));
+      end else if (header_log[write].port_edge <= reads[id].commit_edge + 9 || header_log[write].mask != mask) begin
+        fail($sformatf("header line %h written at edge %0d with mask %h, expected mask %h between edges %0d and %0d",
+                       old_line, header_log[write].port_edge, header_log[write].mask, mask,
+                       reads[id].commit_edge + 10, stale_bound));
+      end
+    end
     wait_flush();
-    check_rewrite_lines(first_write, "the switch to descriptor 2 with only the line's record left");
+    check_rewrite_lines(first_write, change);
+    check_repeats(change, duplicates);
   endtask
 
   task automatic test_header_lines();
