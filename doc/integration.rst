@@ -385,9 +385,7 @@ Release 1.0's layouts are signed off: ``make signoff`` on a clean checkout
 of 1cd95f4 (F2) gave SIGNOFF PASS (estimate) at the slice (S16) and at the
 top (S17), and every own check passed. The slice's whole run gave SIGNOFF
 PASS (estimate) on R19 (S33), which is still the slice's layout, and the
-top's on T31 (S32). The top's whole run on T32 (S34) passed every check
-but ``levels``, which passes in a run of its own (L2), so T32 is not yet
-signed off. The items below stay open.
+top's on T32 (S35). The items below stay open.
 
 .. list-table::
    :header-rows: 1
@@ -397,9 +395,9 @@ signed off. The items below stay open.
      - Run
    * - Port timing in ``shift`` mode
      - not reported by ``scripts/top_ports.tcl``, which times ``func``
-       mode only; sign-off times it (S34 on T32: setup +471 ps
+       mode only; sign-off times it (S35 on T32: setup +471 ps
        (estimate) at SS, hold +3.75 ps (estimate) at FF)
-     - S34
+     - S35
 
 Rebuilding the figures
 ----------------------

@@ -1141,6 +1141,20 @@ Sign-off runs
        row ``walker_signoff``
      - 15 of 15 steps pass in 23 min, the flow (396 s) rebuilding R19 and
        T32 bit for bit (DEF md5 fa11ad6e... and 9a5046c0...)
+   * - S35
+     - 9711ca2 (T32; design, constraints and bench as 033851a)
+     - ``signoff run --record -j 6`` in full on the top, alone, begun with
+       S33's report in the slice's default folder; 2 h 56 min
+     - SIGNOFF PASS, 29 checks: setup +26.6 ps, hold +3.75 ps, static drop
+       0.70% VDD and 0.74% VSS, gate-level runs 24 of 24, mutants 30 of 30
+       and 18 of 20, 354.76 mW with the slices; ``runs/signoff.csv`` is
+       its record
+   * - G1
+     - 03948f4 (T32)
+     - ``signoff run --only gatesim -j 6`` on the top with the second
+       version of ``descriptor_switch``
+     - 24 of 24 pass, with ``header_lines`` on the synthesis and the final
+       netlists, 6 min 43 s
 
 Testbench and mutant runs
 -------------------------
@@ -1208,6 +1222,23 @@ Testbench and mutant runs
      - 033851a
      - ``make bench-seeds``
      - 80 of 80 end BENCH PASS, 48 s at 4 jobs
+   * - B11
+     - 03948f4, and copies of its RTL and bench outside the tree
+     - the second version of ``descriptor_switch``: ``header_lines`` at
+       seeds 1 to 12 and at 4 lanes, the other 11 runs of
+       ``designs/dcc_walker.json``, ten bad inputs, a Verilator build
+     - every run on the RTL ends BENCH PASS; each bad input fails
+       (``descriptor-switch.rst``)
+   * - B12
+     - 03948f4
+     - ``make bench-seeds``
+     - 80 of 80 end BENCH PASS, 32 s at 4 jobs
+   * - B13
+     - 03948f4, in a clone (no lock to compare)
+     - ``signoff run --only lock,design,bench,mutants,coverage -j 4`` on
+       the top
+     - bench 16 of 16, lines 99.82%, branches 99.46%, mutants 30 of 30 and
+       18 of 20 (survivors 103 and 106); 15.5 min
    * - M1
      - 49238d4
      - ``signoff run --only mutants`` on ``dcc_walker``, 8 cores, 697 s

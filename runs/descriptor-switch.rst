@@ -76,6 +76,86 @@ second phase the record of 0x59ab7049cf is written out early and block 41
 goes to 0x59ab68ceb4. ``header_lines`` grew from 11,078 to 13,743 edges
 and its wall time stayed within noise (0.8 s at 4 jobs).
 
+Second version of the test
+--------------------------
+
+The first version waited a fixed 100 cycles after the second phase's
+commits and again before its flush, and took the record-only state on
+trust. In the second version (03948f4) the second phase switches
+descriptors while the line's reads are still held, and sends the late
+block once a retire bound has passed. The bound is derived from the
+specification's retire rule: the last commit report arrives one edge after
+its commit, the commit window is 8 cycles, ``RETIRE_TIME`` is 0, and the
+retire's candidates, pick and snapshot take three edges and its merge at
+least five cycles. The specification gives only the merge's least time, so
+the bound allows 16 cycles more. The test then fails if the late block's
+read waits longer than a lookup that finds nothing to wait for (13 edges
+from its acceptance, one more where a merge reached the line first), which
+would mean that the line's entry was still live. It ends the phase by
+waiting for the first descriptor's line, which the late block's retire
+marks stale, to be written out with exactly the four first blocks, after
+that retire and within the stale bound (the retire bound, four cycles for
+the pick and four for the send).
+
+Both phases now also invalidate one block of the pending line again
+through the other descriptor, in flight in the first phase and committed
+with its header pending in the second. The interface drops such a repeat,
+so ``DUPLICATES`` must rise by exactly the number of repeats, the block
+must not be read again, and the other descriptor's line must hold 0 for
+it. The first phase also snoops a held block after the switch, and
+``CANCELLED`` must rise by one with 0 for the block in both lines.
+
+Each new check was seen to fail on a copy of the RTL or of the bench
+outside the tree, at seed 1 and 8 lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - ERROR line
+   * - RTL before the surface mend (66f8eed's parent)
+     - both phases as before, and ``header line 59ab7049cf was not written
+       out by edge 12591, after block 1336dc2e9 of its line committed
+       through descriptor 2 at edge 12550``
+   * - repeats in a record of the other surface not dropped
+       (``header_buffer.v``)
+     - ``DUPLICATES rose by 0 over the switch back to descriptor 2,
+       expected 1 for the repeated invalidations``
+   * - repeats in an entry of the other surface not dropped, and the
+       record change above
+     - ``DUPLICATES rose by 0 over the switch to descriptor 3 with the
+       line's entry live``, and the same for the second phase
+   * - a repeat allocates an entry of its own (``search_found``)
+     - ``header line 59ab7049cd holds code 2 for block 1336dc241, whose
+       invalidation through that line's descriptor at edge 11097 must be
+       dropped``
+   * - snoops never cancel (``snoop_match.v``)
+     - ``block 1336dc243 committed at edge 11690 after a snoop at edge
+       11093 that should have cancelled it``
+   * - a ``SURF_CTRL`` write marks entries and records stale
+       (``apb_regs.v``)
+     - ``header line 59ab7049cf written at edge 12551 with mask
+       000000000000000f, expected mask 000000000000000f between edges 12643
+       and 12674``
+   * - an entry retires 40 cycles after its last commit report in place of 8
+       (``order_tracker.v``)
+     - ``block 1336dc2e9, invalidated at edge 12866, was read at edge
+       12894, so line 59ab7049cf still had its tracker entry after edge
+       12872``
+   * - bench: first phase's reads held 150 cycles in place of 800
+     - ``bench: the read of block 1336dc243 returned before its snoop at
+       edge 11093``
+   * - bench: second phase's reads held 40 cycles in place of 400
+     - ``bench: the switch back to descriptor 2 ended at edge 12346, too
+       late for a lookup at the record bound, edge 12218``
+   * - bench: ``WRITEOUT_AGE`` 1 and 40 cycles before the repeat
+     - ``block 1336dc2c2 was not committed with its header pending when it
+       was invalidated again at edge 12700``
+
+The same retire change with a reload of 23 in place of 40 (a retire 16
+cycles late) passes, because the merge's slack hides it. ``header_lines``
+grew from 13,743 to 14,110 edges, and its wall time stayed within noise.
+
 Runs
 ----
 
@@ -121,6 +201,31 @@ Runs
    * - C18
      - CI's steps on a clean checkout of e8d86d1 with an empty home
      - 15 of 15 in 23 min, R19 and T32 rebuilt bit for bit
+   * - S35
+     - the top's whole run on T32 and 9711ca2 (033851a's design and
+       bench), ``-j 6``, alone, with S33's report in the slice's default
+       folder, 2 h 56 min
+     - SIGNOFF PASS, 29 checks, see below
+   * - B11
+     - the second version of the test (03948f4): ``header_lines`` at
+       seeds 1 to 12, at 4 lanes, the other 11 runs of
+       ``designs/dcc_walker.json``, the bad inputs above, and a Verilator
+       build
+     - every run on the current RTL ends BENCH PASS, and every bad input
+       fails as listed above
+   * - B12
+     - ``make bench-seeds`` on 03948f4
+     - 80 of 80 end BENCH PASS, 32 s at 4 jobs
+   * - B13
+     - ``signoff run --only lock,design,bench,mutants,coverage -j 4`` on
+       the top, 03948f4, in a clone of the repository (``lock`` had no
+       lock there to compare)
+     - bench 16 of 16, lines 99.82% and branches 99.46%, mutants 30 of 30
+       and 18 of 20 (survivors 103 and 106), 15.5 min
+   * - G1
+     - ``signoff run --only gatesim -j 6`` on the top, 03948f4, T32
+     - 24 of 24 pass, with ``header_lines`` on the synthesis and the final
+       netlists, 6 min 43 s
 
 .. list-table:: The top before and after (T31 on fb29eb8, T32 on 033851a)
    :header-rows: 1
@@ -206,21 +311,35 @@ same slice GDS as S34's inputs (sha256 e502b4b5...), and ``signoff run
 --only levels`` passes with it (L2). S34 was begun 5 s before S33, whose
 start emptied that folder and whose report was written 45 minutes later.
 S29, begun beside S30, failed ``levels`` in the same way, and S32, begun
-after S30 had ended, passed, which suggests that the top's run reads the
-slice's report when it begins. The top's whole run must be taken again
-once the slice's has ended, which did not fit in this stop
-(``signoff/pending``, ``walker_signoff``). S34's power, 73.22 mW, is the
-top's own cells and SRAMs; with the four slices at their own runs' 70.38
-mW it is 354.76 mW (W4).
+after S30 had ended, passed, so the top's run reads the slice's report
+when it begins. S34's power, 73.22 mW, is the top's own cells and SRAMs;
+with the four slices at their own runs' 70.38 mW it is 354.76 mW (W4).
 
-Not covered by the test: a repeated invalidation of one block across the
-switch (the drop that the interface describes), snoops during the switch,
-and more than two descriptors over the same blocks. The second phase
-relies on a fixed 100 cycles between the late block's commit and the
-flush, because a flush that comes before the late block's entry has
-retired writes the record out and hides the fault. Its state (only the
-record left) is inferred from ``RETIRE_TIME`` 0, that wait and a check that
-no header has been written yet, not seen at the ports. The memory model
-reads only this test's and ``descriptor_rewrite``'s blocks through their
-own header lines; elsewhere the bench still accepts a code in any header
-line mapped to the block's line.
+S35 was begun alone, with S33's report already in place, on the same
+files as S34 (the top's GDS sha256 3bf71293..., the slice's e502b4b5...),
+and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS dcc_walker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its timing is S34's: setup +26.6 ps (estimate) at SS, hold +3.75 ps
+(estimate) at FF and +22.6 ps (estimate) at SS, and port registers within
+14.5 ps of the mean at SS. With the slices' power in the analysis, static
+drop reads 0.70% on VDD (at ``u_slice3``) and 0.74% on VSS, and power
+354.76 mW (estimate). ``runs/signoff.csv`` is its record.
+
+The test's remaining gaps are these. The ports cannot show the buffered
+record without ending it, because a snoop hit writes the line out, so the
+record-only state is seen only through the late block's prompt read, and
+a retire up to about 19 cycles late passes (the merge's slack and the
+late invalidation's acceptance). A snoop hit on a record of a disabled
+descriptor is not tested, because in the second phase it would write the
+line out before the late block's retire and hide the fault. More than two
+descriptors over the same blocks are not tested. The stale write's mask
+check has no bad input that breaks only the mask. The memory model reads
+only this test's and ``descriptor_rewrite``'s blocks through their own
+header lines; elsewhere the bench still accepts a code in any header line
+mapped to the block's line.

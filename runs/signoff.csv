@@ -39,7 +39,7 @@ dcc_walker,exceptions,8
 dcc_walker,hold_slack_ns,0.003754
 dcc_walker,max_delays_ns,0.709
 dcc_walker,period_ns,0.709
-dcc_walker,power_mw,73.2242
+dcc_walker,power_mw,354.763
 dcc_walker,setup_slack_ns,0.026582
 dcc_walker,snoop_latency_spread,0
 dcc_walker,synth_cells,99927
