@@ -1155,6 +1155,12 @@ Sign-off runs
        version of ``descriptor_switch``
      - 24 of 24 pass, with ``header_lines`` on the synthesis and the final
        netlists, 6 min 43 s
+   * - C19
+     - 4c6bbda
+     - CI's steps on a clean checkout with an empty home, with an empty
+       ``signoff/pending`` and the second version of ``descriptor_switch``
+     - 15 of 15 steps pass in 21 min, the flow (363 s) rebuilding R19 and
+       T32 bit for bit (DEF md5 fa11ad6e... and 9a5046c0...)
 
 Testbench and mutant runs
 -------------------------

@@ -226,6 +226,9 @@ Runs
      - ``signoff run --only gatesim -j 6`` on the top, 03948f4, T32
      - 24 of 24 pass, with ``header_lines`` on the synthesis and the final
        netlists, 6 min 43 s
+   * - C19
+     - CI's steps on a clean checkout of 4c6bbda with an empty home
+     - 15 of 15 in 21 min, R19 and T32 rebuilt bit for bit
 
 .. list-table:: The top before and after (T31 on fb29eb8, T32 on 033851a)
    :header-rows: 1
