@@ -67,6 +67,10 @@ step slice_design signoff run signoff/dcc_slice.toml --only lock,design --out bu
 # unit testbenches of the encoder, the slice and the order tracker
 step unit make -j 4 unit
 
+# the top bench and the encoder and slice benches at 4 lanes, whose RTL
+# branches the 8-lane layouts do not build
+step lanes4 make lanes4-bench
+
 # flow at full size through detailed routing and GDS at both levels
 step flow make walker-final
 
@@ -90,7 +94,8 @@ step handoff make handoff handoff-readback handoff-readback-case
 
 # each own check must fail on its bad input
 step check_cases make -k check-floorplan-case stamp-case flow-check-case metrics-cases gatesim-cases latency-check-case \
-  equiv-case equiv-walker-case equiv-walker-paired-case integration-cases signoff-summary-case bench-cases
+  equiv-case equiv-walker-case equiv-walker-paired-case integration-cases signoff-summary-case bench-cases \
+  lanes4-cases lanes4-bench-case lanes-package-case
 
 finish_background
 

@@ -1458,6 +1458,7 @@ module dcc_tb;
     bit [31:0] new_value;
     bit error;
     int delay_ps;
+    int busy_start;
 
     start_walker(2, 32);
     traffic(0, 900, 30);
@@ -1495,7 +1496,19 @@ module dcc_tb;
     apb_expect(12'h1ac, 32'hdead_beef);
     apb_expect(12'h1b0, 32'h7f);
     apb_write(12'h103, 32'h1);
-    apb_expect(12'h100, 32'h1);
+    // The enable bit reads back at once. The busy bit is 1 while entries of
+    // surface 0 from traffic() are queued; at 8 lanes they have drained by
+    // now, at 4 lanes, which encode half as fast, they have not. So busy is
+    // read again until it falls, for at most 16 cycles for each of the 900
+    // entries, four times a 4-lane slice's 4 cycles a block per slice.
+    apb_read(12'h100, data);
+    busy_start = edge_count;
+    while (!apb_abandoned && data == 32'h3 && edge_count - busy_start < 16 * 900) begin
+      apb_read(12'h100, data);
+    end
+    if (!apb_abandoned && data != 32'h1) begin
+      fail($sformatf("APB read of 100 returned %h, expected 00000001 once surface 0's entries have left the queue", data));
+    end
 
     // every LINE_COUNT bit of the free descriptors, set and cleared
     foreach (line_patterns[p]) begin
