@@ -1040,6 +1040,11 @@ no other snoop in the eight preceding edges. The workload rate is the spacing
 of accepted L2 reads over the middle three quarters of a 1,600-block stream
 fed at the full rate, with L2 latency between 16 and 54 cycles.
 
+The bench and the encoder and slice unit benches run at both values of
+``LANES``: at 8, the built value, in sign-off and CI, and at 4 in CI on a
+copy of the package (``make lanes4-bench``), so that the RTL's 4-lane
+branches are simulated too.
+
 Interface assumptions
 ---------------------
 

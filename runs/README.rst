@@ -1245,6 +1245,25 @@ Testbench and mutant runs
        the top
      - bench 16 of 16, lines 99.82%, branches 99.46%, mutants 30 of 30 and
        18 of 20 (survivors 103 and 106); 15.5 min
+   * - L1
+     - f68654f, package copied at 4 lanes
+     - the 12 runs of ``designs/dcc_walker.json`` and the encoder and slice
+       unit benches at 4 lanes
+     - 11 of 12 and both unit benches pass; ``apb_reset`` reads busy still 1
+       (``lanes4.rst``)
+   * - L2
+     - f68654f, with each of two one-line faults in 4-lane branches
+     - the same runs at 4 lanes
+     - all 12 runs fail on each fault (``lanes4.rst``)
+   * - L3
+     - 5adae8f
+     - ``make lanes4-bench lanes4-cases lanes4-bench-case
+       lanes-package-case``
+     - 0 misses in 12 runs and 2 unit benches; each case fails as it must
+   * - L4
+     - 5adae8f, six more one-line changes outside the tree
+     - ``workload`` at 4 lanes on each
+     - all six fail (``lanes4.rst``)
    * - M1
      - 49238d4
      - ``signoff run --only mutants`` on ``dcc_walker``, 8 cores, 697 s

@@ -1500,7 +1500,8 @@ module dcc_tb;
     // surface 0 from traffic() are queued; at 8 lanes they have drained by
     // now, at 4 lanes, which encode half as fast, they have not. So busy is
     // read again until it falls, for at most 16 cycles for each of the 900
-    // entries, four times a 4-lane slice's 4 cycles a block per slice.
+    // entries: a 4-lane slice's time for a block, four times the rate of
+    // the four slices.
     apb_read(12'h100, data);
     busy_start = edge_count;
     while (!apb_abandoned && data == 32'h3 && edge_count - busy_start < 16 * 900) begin
