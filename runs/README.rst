@@ -1161,6 +1161,14 @@ Sign-off runs
        ``signoff/pending`` and the second version of ``descriptor_switch``
      - 15 of 15 steps pass in 21 min, the flow (363 s) rebuilding R19 and
        T32 bit for bit (DEF md5 fa11ad6e... and 9a5046c0...)
+   * - C20
+     - 5adae8f
+     - CI's steps on a clean checkout with an empty home, with the new step
+       ``lanes4`` and the 4-lane cases
+     - 16 of 16 steps pass in 30 min (``lanes4`` 5 s, the flow 526 s),
+       R19 and T32 rebuilt bit for bit; the top's bench 16 of 16, lines
+       99.82%, branches 99.46%, mutants 30 of 30 and 18 of 20 (survivors
+       103 and 106), as in B13
 
 Testbench and mutant runs
 -------------------------
@@ -1254,7 +1262,8 @@ Testbench and mutant runs
    * - L2
      - f68654f, with each of two one-line faults in 4-lane branches
      - the same runs at 4 lanes
-     - all 12 runs fail on each fault (``lanes4.rst``)
+     - all 12 runs fail on each fault (``lanes4.rst``); at 8 lanes
+       ``workload`` passes on each
    * - L3
      - 5adae8f
      - ``make lanes4-bench lanes4-cases lanes4-bench-case
@@ -1264,6 +1273,11 @@ Testbench and mutant runs
      - 5adae8f, six more one-line changes outside the tree
      - ``workload`` at 4 lanes on each
      - all six fail (``lanes4.rst``)
+   * - G2
+     - f0c8d8d, in a clone (C20's build)
+     - ``signoff run --only gatesim -j 6`` on the top, with the new
+       ``apb_reset``
+     - 24 of 24, 659 s
    * - M1
      - 49238d4
      - ``signoff run --only mutants`` on ``dcc_walker``, 8 cores, 697 s

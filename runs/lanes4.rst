@@ -85,7 +85,8 @@ Runs
      - every one of the 12 runs fails on each fault, the first error a
        block beat whose data differs from the reference encoding; the
        encoder bench fails on ``block_copy_anchor_bit`` and passes on
-       ``intake_left_half_bit``, the slice bench the other way round
+       ``intake_left_half_bit``, the slice bench the other way round; at 8
+       lanes ``workload`` passes on each (run on 5adae8f)
    * - L3
      - 5adae8f
      - ``make lanes4-bench lanes4-cases lanes4-bench-case
@@ -93,6 +94,17 @@ Runs
      - 0 misses in 12 bench runs and 2 unit benches (5 s); each case fails
        as it must; ``apb_reset`` at 8 lanes gives the same log as on
        f68654f
+   * - C20
+     - 5adae8f
+     - CI's steps on a clean checkout with an empty home
+     - 16 of 16 steps in 30 min, ``lanes4`` in 5 s; the top's
+       ``signoff run --only lock,design,bench,mutants,coverage`` gave bench
+       16 of 16, lines 99.82%, branches 99.46%, mutants 30 of 30 and 18 of
+       20 (survivors 103 and 106), the figures of B13 on 03948f4
+   * - G2
+     - f0c8d8d, in a clone (C20's build)
+     - ``signoff run --only gatesim -j 6`` on the top
+     - 24 of 24 gate-level runs pass, 659 s
    * - L4
      - 5adae8f
      - a probe outside the tree: six more one-line changes, one or two in
