@@ -1169,6 +1169,22 @@ Sign-off runs
        R19 and T32 rebuilt bit for bit; the top's bench 16 of 16, lines
        99.82%, branches 99.46%, mutants 30 of 30 and 18 of 20 (survivors
        103 and 106), as in B13
+   * - S36
+     - c8370d1 (R19)
+     - ``signoff run --record -j 4`` in full on the slice, in its default
+       folder, with the new ``apb_reset``
+     - SIGNOFF PASS, 28 checks, 49 min; setup +18.5 ps, hold +7.8 ps,
+       70.385 mW, gate-level runs 22 of 22, mutants with survivor 96 as
+       before; the figures of S33
+   * - S37
+     - c8370d1 (T32)
+     - ``signoff run --record -j 6`` in full on the top, alone, begun with
+       S36's report in the slice's default folder
+     - not finished: 23 checks passed (bench 16 of 16, gate-level runs 24
+       of 24, mutants 30 of 30 and 18 of 20 with survivors 103 and 106,
+       drc after 7,858 s); ``exceptions``, ``clocks``, ``constrained``,
+       ``sdc`` and ``levels`` were still running when the session ended
+       after 3 h 33 min
 
 Testbench and mutant runs
 -------------------------

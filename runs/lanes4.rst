@@ -105,6 +105,19 @@ Runs
      - f0c8d8d, in a clone (C20's build)
      - ``signoff run --only gatesim -j 6`` on the top
      - 24 of 24 gate-level runs pass, 659 s
+   * - S36
+     - c8370d1 (R19)
+     - the slice's whole sign-off run, whose bench runs ``apb_reset``
+     - SIGNOFF PASS, 28 checks, the figures of S33
+   * - S37
+     - c8370d1 (T32)
+     - ``signoff run --record -j 6`` in full on the top, alone, begun with
+       S36's report in the slice's default folder
+     - not finished: 23 checks passed (bench 16 of 16, gate-level runs 24
+       of 24, mutants 30 of 30 and 18 of 20 with survivors 103 and 106,
+       drc after 7,858 s); ``exceptions``, ``clocks``, ``constrained``,
+       ``sdc`` and ``levels`` were still running when the session ended
+       after 3 h 33 min
    * - L4
      - 5adae8f
      - a probe outside the tree: six more one-line changes, one or two in
