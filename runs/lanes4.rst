@@ -116,8 +116,8 @@ Runs
      - not finished: 23 checks passed (bench 16 of 16, gate-level runs 24
        of 24, mutants 30 of 30 and 18 of 20 with survivors 103 and 106,
        drc after 7,858 s); ``exceptions``, ``clocks``, ``constrained``,
-       ``sdc`` and ``levels`` were still running when the session ended
-       after 3 h 33 min
+       ``sdc`` and ``levels`` were still running when it was stopped
+       after 3 h 50 min, to land before the session's end
    * - L4
      - 5adae8f
      - a probe outside the tree: six more one-line changes, one or two in
